@@ -1,0 +1,222 @@
+// Status ingest
+
+module sncp_ingest (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire [127:0] status_tdata,
+  input  wire         status_tvalid,
+  input  wire         status_tlast,
+  output reg          status_tready,
+
+  input  wire         frame_pulse,
+  input  wire         pass_active,
+  input  wire [10:0]  words_read,
+  input  wire         hold,
+
+  output wire         ing_valid,
+  output wire [9:0]   ing_word,
+  output wire [127:0] ing_data,
+  input  wire         ing_ready,
+
+  output wire         empty,
+  output wire         pass_hold,
+
+  input  wire         early_clear,
+  input  wire         extra_clear,
+  output reg  [15:0]  early_count,
+  output reg  [15:0]  extra_count
+);
+
+  localparam [9:0] LAST_BEAT = 10'd1023;
+
+  wire transfer = status_tvalid & status_tready;
+
+  // Frame position of the next beat
+  reg [9:0] beat;
+  reg       dropping;
+  reg       drop_counted;
+
+  wire write_beat = transfer & ~dropping;
+  wire at_last_beat = (beat == LAST_BEAT);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      beat <= 10'd0;
+      dropping <= 1'b1;
+      drop_counted <= 1'b0;
+    end else if (transfer) begin
+      if (status_tlast) begin
+        beat <= 10'd0;
+        dropping <= 1'b0;
+      end else if (!dropping && at_last_beat) begin
+        dropping <= 1'b1;
+        drop_counted <= 1'b1;
+      end else if (!dropping) begin
+        beat <= beat + 10'd1;
+      end
+    end
+  end
+
+  // Input register
+  reg         in_valid;
+  reg [9:0]   in_word;
+  reg [127:0] in_data;
+  reg         early_event;
+  reg         extra_event;
+
+  always @(posedge clk) begin
+    in_word <= beat;
+    in_data <= status_tdata;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      early_event <= 1'b0;
+      extra_event <= 1'b0;
+    end else begin
+      in_valid <= write_beat;
+      early_event <= write_beat & status_tlast & ~at_last_beat;
+      extra_event <= transfer & dropping & drop_counted;
+    end
+  end
+
+  // Skid buffer
+  reg [1:0]   skid_count;
+  reg         skid_head;
+  reg [9:0]   skid_word [0:1];
+  reg [127:0] skid_data [0:1];
+
+  wire skid_busy = (skid_count != 2'd0);
+  wire write_taken = ing_valid & ing_ready;
+  wire skid_pop = write_taken & skid_busy;
+  wire skid_push = in_valid & (skid_busy | ~ing_ready);
+  wire skid_tail = skid_head ^ skid_count[0];
+
+  assign ing_valid = skid_busy | in_valid;
+  assign ing_word = skid_busy ? skid_word[skid_head] : in_word;
+  assign ing_data = skid_busy ? skid_data[skid_head] : in_data;
+
+  reg [1:0] skid_count_next;
+
+  always @(*) begin
+    skid_count_next = skid_count;
+    if (skid_push && !skid_pop) begin
+      skid_count_next = skid_count + 2'd1;
+    end else if (skid_pop && !skid_push) begin
+      skid_count_next = skid_count - 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+      skid_head <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_pop) begin
+        skid_head <= ~skid_head;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (skid_push) begin
+      skid_word[skid_tail] <= in_word;
+      skid_data[skid_tail] <= in_data;
+    end
+  end
+
+  assign empty = ~in_valid & ~skid_busy;
+
+  // Room for one more beat behind the input register
+  wire room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~write_beat);
+
+  // Hold-back against the running pass
+  // Compare every candidate word ahead of the pins, so that only the tlast
+  // and tvalid pins pass through the selection to the tready flip-flop.
+  wire read_first = (words_read != 11'd0);
+  wire read_same = ({1'b0, beat} < words_read);
+  wire read_next = ({1'b0, beat} + 11'd1 < words_read);
+
+  reg next_read;
+
+  always @(*) begin
+    next_read = dropping | read_same;
+    if (transfer && status_tlast) begin
+      next_read = read_first;
+    end else if (transfer && !dropping && !at_last_beat) begin
+      next_read = read_next;
+    end else if (transfer && !dropping) begin
+      next_read = 1'b1;
+    end
+  end
+
+  // Frame pulse window
+  // The pass engine reacts to its own copy of the pulse up to two cycles
+  // later, so hold ingest over that window before trusting words_read.
+  reg pulse_delay1;
+  reg pulse_delay2;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pulse_delay1 <= 1'b0;
+      pulse_delay2 <= 1'b0;
+    end else begin
+      pulse_delay1 <= frame_pulse;
+      pulse_delay2 <= pulse_delay1;
+    end
+  end
+
+  wire pulse_window = frame_pulse | pulse_delay1 | pulse_delay2;
+  wire held_back = pulse_window | (pass_active & ~next_read);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      status_tready <= 1'b0;
+    end else begin
+      status_tready <= room & ~hold & ~held_back;
+    end
+  end
+
+  // Drain before the pass starts
+  // Beats accepted before the pulse but still in the skid could lose their
+  // status macro to the first pass reads, so keep the pass waiting until
+  // the skid is written.
+  reg drain_pending;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      drain_pending <= 1'b0;
+    end else if (frame_pulse) begin
+      drain_pending <= 1'b1;
+    end else if (skid_count_next == 2'd0) begin
+      drain_pending <= 1'b0;
+    end
+  end
+
+  assign pass_hold = drain_pending & skid_busy;
+
+  // Frame error counters
+  always @(posedge clk) begin
+    if (rst) begin
+      early_count <= 16'd0;
+    end else if (early_clear) begin
+      early_count <= {15'd0, early_event};
+    end else if (early_event && early_count != 16'hffff) begin
+      early_count <= early_count + 16'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      extra_count <= 16'd0;
+    end else if (extra_clear) begin
+      extra_count <= {15'd0, extra_event};
+    end else if (extra_event && extra_count != 16'hffff) begin
+      extra_count <= extra_count + 16'd1;
+    end
+  end
+
+endmodule
