@@ -1,0 +1,328 @@
+# Floorplan and scan check
+
+set def_file $::env(PLACED_DEF)
+set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set max_utilization 50.0
+set max_slvt_share 28.0
+set channel_min 8.0
+set channel_max 10.0
+set top_signal_layer M7
+set supply_layers {M8 M9}
+
+# Read the layout
+set lef_folder $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_folder/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $lef_folder/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_folder/fakeram7_256x256.lef
+read_lef $lef_folder/fakeram_256x128.lef
+puts "check: reading $def_file"
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set passed 0
+set failed 0
+
+proc result {name ok text} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $name: $text"
+    } else {
+        incr failed
+        puts "FAIL $name: $text"
+    }
+}
+
+proc um {value} {
+    global dbu
+    format %.3f [expr {double($value) / $dbu}]
+}
+
+# Sort the instances
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+# Outline
+set width [$die dx]
+set height [$die dy]
+result outline [expr {$width * 2 == $height * 3}] \
+    "die [um $width] x [um $height] um, which must be exactly 3:2 with the long side east-west"
+
+# Utilization
+set used 0.0
+foreach inst [concat $cells $macros] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+result utilization [expr {$utilization <= $max_utilization}] \
+    [format "%.2f%% of the core (cells, taps and macros), at most %.0f%%" $utilization $max_utilization]
+
+# Macro set
+set configs 0
+set tables 0
+foreach inst $macros {
+    switch -- [[$inst getMaster] getName] {
+        fakeram7_256x256 { incr configs }
+        fakeram_256x128 { incr tables }
+    }
+}
+result macro_count [expr {[llength $macros] == 12 && $configs == 4 && $tables == 8}] \
+    "[llength $macros] macros, $configs fakeram7_256x256 and $tables fakeram_256x128 (expected 12, 4 and 8)"
+
+# Macro placement
+set misplaced {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    if {!$inside || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend misplaced "[$inst getName] ([$inst getPlacementStatus])"
+    }
+}
+result macro_fixed [expr {![llength $misplaced]}] \
+    "[llength $misplaced] macros outside the core or not fixed [lrange $misplaced 0 3]"
+
+# Macro orientation
+# A macro's pins lie on one edge, which must face the die's centre line: mirrored (MY) in the west half, upright (R0) in the east.
+set turned {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set west [expr {$centre_x < $die_centre_x}]
+    set expected [expr {$west ? "MY" : "R0"}]
+    set pin_x {}
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend pin_x $x
+        }
+    }
+    set pin_mean [expr {[llength $pin_x] ? [tcl::mathop::+ {*}$pin_x] / double([llength $pin_x]) : $centre_x}]
+    set facing [expr {$west ? $pin_mean > $centre_x : $pin_mean < $centre_x}]
+    if {[$inst getOrient] ne $expected || !$facing} {
+        lappend turned "[$inst getName] [$inst getOrient] (expected $expected)"
+    }
+}
+result macro_orientation [expr {![llength $turned]}] \
+    "[llength $turned] macros do not face the centre with their pin edge [lrange $turned 0 3]"
+
+# Banks by quadrant
+# Banks 0 and 2 stand west, 1 and 3 east; 0 and 1 south, 2 and 3 north.
+set quadrants [dict create]
+set wrong_bank {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set east [expr {([$box xMin] + [$box xMax]) / 2.0 > $die_centre_x}]
+    set north [expr {([$box yMin] + [$box yMax]) / 2.0 > $die_centre_y}]
+    set quadrant [expr {$east + 2 * $north}]
+    dict lappend quadrants $quadrant $inst
+    if {[regexp {bank[^0-9/.]*([0-3])} [$inst getName] -> bank] && $bank != $quadrant} {
+        lappend wrong_bank "[$inst getName] in the quadrant of bank $quadrant"
+    }
+}
+set rows_ok 1
+set row_text {}
+foreach quadrant {0 1 2 3} {
+    set members [expr {[dict exists $quadrants $quadrant] ? [dict get $quadrants $quadrant] : {}}]
+    set masters [lsort [lmap inst $members { [$inst getMaster] getName }]]
+    set bottoms [lsort -unique [lmap inst $members { [$inst getBBox] yMin }]]
+    if {$masters ne {fakeram7_256x256 fakeram_256x128 fakeram_256x128} || [llength $bottoms] != 1} {
+        set rows_ok 0
+        lappend row_text "bank $quadrant: [llength $members] macros on [llength $bottoms] rows"
+    }
+}
+result bank_rows $rows_ok "each quadrant holds one config and two table macros side by side $row_text"
+result bank_names [expr {![llength $wrong_bank]}] "[llength $wrong_bank] macros stand outside their bank's quadrant [lrange $wrong_bank 0 3]"
+
+# Pin channels
+# The gap in front of each pin edge, up to the next macro of the same bank, holds the capture registers.
+set narrow {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $die_centre_x}]
+    set edge [expr {$west ? [$box xMax] : [$box xMin]}]
+    set gap {}
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {([$other_box xMin] + [$other_box xMax]) / 2.0 < $die_centre_x != $west} continue
+        set distance [expr {$west ? [$other_box xMin] - $edge : $edge - [$other_box xMax]}]
+        if {$distance >= 0 && ($gap eq "" || $distance < $gap)} {
+            set gap $distance
+        }
+    }
+    if {$gap eq ""} continue
+    set gap_um [expr {double($gap) / $dbu}]
+    if {$gap_um < $channel_min || $gap_um > $channel_max} {
+        lappend narrow "[$inst getName] [format %.2f $gap_um] um"
+    }
+}
+result pin_channels [expr {![llength $narrow]}] \
+    "[llength $narrow] pin channels between macros are outside $channel_min to $channel_max um [lrange $narrow 0 3]"
+
+# Keep-outs
+set covered {}
+foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set macro_box [$macro getBBox]
+        if {[$box xMin] < [$macro_box xMax] && [$box xMax] > [$macro_box xMin] && [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin]} {
+            lappend covered [$inst getName]
+            break
+        }
+    }
+}
+result keepouts [expr {![llength $covered]}] "[llength $covered] standard cells overlap a macro [lrange $covered 0 3]"
+
+# Pin sides
+proc side_of {box} {
+    global die
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+set wrong_side {}
+set egress_x [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set expected south
+    if {[string match fab_in_data* $name]} {
+        set expected west
+    } elseif {[string match fab_out_data* $name]} {
+        set expected east
+    } elseif {[string match eg_* $name]} {
+        set expected north
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend wrong_side "$name unplaced"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[side_of $box] ne $expected} {
+        lappend wrong_side "$name [side_of $box] (expected $expected)"
+    }
+    if {[regexp {^eg_(valid|ready)\[(\d+)\]$} $name -> kind index]} {
+        dict lappend egress_x $index [$box xMin]
+    } elseif {[regexp {^eg_data\[(\d+)\]$} $name -> bit]} {
+        dict lappend egress_x [expr {$bit / 32}] [$box xMin]
+    }
+}
+result pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] pins on the wrong edge [lrange $wrong_side 0 3]"
+
+# Egress order
+set out_of_order {}
+for {set port 1} {$port < 16} {incr port} {
+    set previous [expr {$port - 1}]
+    if {![dict exists $egress_x $port] || ![dict exists $egress_x $previous]} {
+        lappend out_of_order "port $port missing"
+        continue
+    }
+    if {[tcl::mathfunc::max {*}[dict get $egress_x $previous]] >= [tcl::mathfunc::min {*}[dict get $egress_x $port]]} {
+        lappend out_of_order "port $port overlaps port $previous"
+    }
+}
+result egress_order [expr {![llength $out_of_order]}] \
+    "[llength $out_of_order] egress ports are not grouped west to east in port order [lrange $out_of_order 0 3]"
+
+# Routing layers
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+set high_wires {}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {$layer eq "NULL"} continue
+            set level [$layer getRoutingLevel]
+            if {!$supply && $level > $top_level} {
+                lappend high_wires [$net getName]
+            }
+        }
+    }
+    if {!$supply && [$net getWire] ne "NULL"} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != 17} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                lappend high_wires [$net getName]
+                break
+            }
+        }
+    }
+}
+result signal_layers [expr {![llength $high_pins] && ![llength $high_wires]}] \
+    "[llength $high_pins] pins and [llength [lsort -unique $high_wires]] signal nets above $top_signal_layer"
+
+# Flow settings for routing
+set setting ""
+if {[file readable $flow_config]} {
+    set text [read [set channel [open $flow_config]]]
+    close $channel
+    regexp -line {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text -> setting
+}
+result routing_setting [expr {$setting eq $top_signal_layer}] \
+    "MAX_ROUTING_LAYER in $flow_config is '$setting' (expected $top_signal_layer, with [join $supply_layers { and }] for power only)"
+
+# Threshold voltage mix
+set logic 0
+set slvt 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr logic
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+result slvt_share [expr {$logic > 0 && $share <= $max_slvt_share}] \
+    [format "%d of %d logic instances (%.2f%%) are SLVT, at most %.0f%%" $slvt $logic $share $max_slvt_share]
+
+# Scan flops
+set plain {}
+set scan 0
+foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[string match SDF* $name]} {
+        incr scan
+    } elseif {[string match DFF* $name]} {
+        lappend plain "[$inst getName] $name"
+    }
+}
+result scan_flops [expr {$scan > 0 && ![llength $plain]}] \
+    "$scan scan flops, [llength $plain] flops left without scan [lrange $plain 0 3]"
+
+puts "floorplan check: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
