@@ -1,0 +1,46 @@
+# Continuous integration
+
+BUILD ?= build
+DESIGN ?= sncp
+CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
+CI_JOBS := 4
+CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan ci-floorplan-turned
+CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
+
+.PHONY: ci ci-bench ci-early ci-floorplan ci-floorplan-turned
+
+# Run every step, count the results and fail on any failure
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step start $$(date +%H:%M:%S)"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Design description and testbench
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+
+# Constraints and taps on the placed design
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(CI_DEF) --out $(BUILD)/signoff-early -j $(CI_JOBS)
+
+# Floorplan and scan targets
+ci-floorplan:
+	PLACED_DEF=$(CI_DEF) $(CHECK_TOOL) checks/floorplan_check.tcl
+
+# The same check must fail on a copy with one macro turned
+ci-floorplan-turned:
+	tclsh tests/cases/turned_macro.tcl $(CI_DEF) $(BUILD)/checks/turned_macro.def
+	@if PLACED_DEF=$(BUILD)/checks/turned_macro.def $(CHECK_TOOL) checks/floorplan_check.tcl > $(BUILD)/checks/turned_macro.log 2>&1; then \
+	    echo "ci: the floorplan check passed a turned macro"; exit 1; \
+	fi
+	grep "^FAIL macro_orientation" $(BUILD)/checks/turned_macro.log
