@@ -24,12 +24,12 @@ sdc = ["constraints/shift.sdc"]
 # specification's figures per macro are added on top of the Liberty power.
 [[macro]]
 name = "fakeram7_256x256"
-lib = "build/macros/fakeram7_256x256.lib"
+lib = "build/libs/fakeram7_256x256.lib"
 model = ["sim/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-lib = "build/macros/fakeram_256x128.lib"
+lib = "build/libs/fakeram_256x128.lib"
 model = ["sim/fakeram_256x128.v"]
 
 # Power and IR drop
