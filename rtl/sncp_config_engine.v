@@ -134,7 +134,10 @@ module sncp_config_engine (
   reg [2:0] response_beats;
   reg [1:0] result;
 
-  wire output_free = ~cfg_out_tvalid | cfg_out_tready;
+  // A response beat leaves the sequencer whenever the output skid is free,
+  // so that cfg_out_tready only reaches the output registers.
+  reg  skid_full;
+  wire response_take = (state == RESPOND) & ~skid_full;
   wire response_last = (response_index == response_beats);
 
   always @(*) begin
@@ -195,7 +198,7 @@ module sncp_config_engine (
         state_next = RESPOND;
       end
       RESPOND: begin
-        if (output_free && response_last) begin
+        if (response_take && response_last) begin
           state_next = HEADER;
         end
       end
@@ -261,7 +264,7 @@ module sncp_config_engine (
       end else if (opcode == TABLE_READ) begin
         response_beats <= (operand_table == CONFIG_TABLE) ? 3'd4 : 3'd2;
       end
-    end else if (state == RESPOND && output_free) begin
+    end else if (response_take) begin
       response_index <= response_index + 3'd1;
     end
   end
@@ -369,17 +372,44 @@ module sncp_config_engine (
   wire [63:0] header_beat = {RESPONSE_MARKER, opcode, 1'b0, response_beats, tag,
                              6'd0, result, operand};
 
+  wire [63:0] response_beat = (response_index == 3'd0) ? header_beat : data_beat;
+
+  // Output skid
+  reg [63:0] skid_data;
+  reg        skid_last;
+
+  always @(posedge clk) begin
+    if (response_take) begin
+      skid_data <= response_beat;
+      skid_last <= response_last;
+    end
+  end
+
+  wire output_load = ~cfg_out_tvalid | cfg_out_tready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      skid_full <= 1'b0;
+    end else if (output_load) begin
+      skid_full <= 1'b0;
+    end else if (response_take) begin
+      skid_full <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       cfg_out_tvalid <= 1'b0;
       cfg_out_tlast <= 1'b0;
-      cfg_out_tdata <= 64'd0;
-    end else if (state == RESPOND && output_free) begin
-      cfg_out_tvalid <= 1'b1;
-      cfg_out_tlast <= response_last;
-      cfg_out_tdata <= (response_index == 3'd0) ? header_beat : data_beat;
-    end else if (cfg_out_tready) begin
-      cfg_out_tvalid <= 1'b0;
+    end else if (output_load) begin
+      cfg_out_tvalid <= skid_full | response_take;
+      cfg_out_tlast <= skid_full ? skid_last : response_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (output_load) begin
+      cfg_out_tdata <= skid_full ? skid_data : response_beat;
     end
   end
 

@@ -30,23 +30,43 @@ module sncp_ingest (
 
   localparam [9:0] LAST_BEAT = 10'd1023;
 
-  wire transfer = status_tvalid & status_tready;
+  // Input register
+  // The pins go straight to flip-flops because the port budget leaves no
+  // room for the beat counter in front of them.
+  reg         in_valid;
+  reg         in_last;
+  reg [127:0] in_data;
 
-  // Frame position of the next beat
+  always @(posedge clk) begin
+    in_last <= status_tlast;
+    in_data <= status_tdata;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= status_tvalid & status_tready;
+    end
+  end
+
+  // Frame position of the beat in the input register
   reg [9:0] beat;
   reg       dropping;
   reg       drop_counted;
 
-  wire write_beat = transfer & ~dropping;
   wire at_last_beat = (beat == LAST_BEAT);
+  wire write_beat = in_valid & ~dropping;
+  wire early_event = write_beat & in_last & ~at_last_beat;
+  wire extra_event = in_valid & dropping & drop_counted;
 
   always @(posedge clk) begin
     if (rst) begin
       beat <= 10'd0;
       dropping <= 1'b1;
       drop_counted <= 1'b0;
-    end else if (transfer) begin
-      if (status_tlast) begin
+    end else if (in_valid) begin
+      if (in_last) begin
         beat <= 10'd0;
         dropping <= 1'b0;
       end else if (!dropping && at_last_beat) begin
@@ -55,30 +75,6 @@ module sncp_ingest (
       end else if (!dropping) begin
         beat <= beat + 10'd1;
       end
-    end
-  end
-
-  // Input register
-  reg         in_valid;
-  reg [9:0]   in_word;
-  reg [127:0] in_data;
-  reg         early_event;
-  reg         extra_event;
-
-  always @(posedge clk) begin
-    in_word <= beat;
-    in_data <= status_tdata;
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-      early_event <= 1'b0;
-      extra_event <= 1'b0;
-    end else begin
-      in_valid <= write_beat;
-      early_event <= write_beat & status_tlast & ~at_last_beat;
-      extra_event <= transfer & dropping & drop_counted;
     end
   end
 
@@ -91,11 +87,11 @@ module sncp_ingest (
   wire skid_busy = (skid_count != 2'd0);
   wire write_taken = ing_valid & ing_ready;
   wire skid_pop = write_taken & skid_busy;
-  wire skid_push = in_valid & (skid_busy | ~ing_ready);
+  wire skid_push = write_beat & (skid_busy | ~ing_ready);
   wire skid_tail = skid_head ^ skid_count[0];
 
-  assign ing_valid = skid_busy | in_valid;
-  assign ing_word = skid_busy ? skid_word[skid_head] : in_word;
+  assign ing_valid = skid_busy | write_beat;
+  assign ing_word = skid_busy ? skid_word[skid_head] : beat;
   assign ing_data = skid_busy ? skid_data[skid_head] : in_data;
 
   reg [1:0] skid_count_next;
@@ -121,35 +117,38 @@ module sncp_ingest (
     end
   end
 
+  // Load the tail entry with every written beat, whether or not it stays,
+  // so that the late ing_ready does not reach the wide entry enables.
   always @(posedge clk) begin
-    if (skid_push) begin
-      skid_word[skid_tail] <= in_word;
+    if (write_beat) begin
+      skid_word[skid_tail] <= beat;
       skid_data[skid_tail] <= in_data;
     end
   end
 
-  assign empty = ~in_valid & ~skid_busy;
+  assign empty = ~write_beat & ~skid_busy;
 
-  // Room for one more beat behind the input register
-  wire room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~write_beat);
+  // Room for the beats that may still arrive
+  // A beat can already sit in the input register unseen, so a new one is
+  // taken only while the skid will be empty.
+  wire room = (skid_count_next == 2'd0);
 
   // Hold-back against the running pass
-  // Compare every candidate word ahead of the pins, so that only the tlast
-  // and tvalid pins pass through the selection to the tready flip-flop.
-  wire read_first = (words_read != 11'd0);
-  wire read_same = ({1'b0, beat} < words_read);
-  wire read_next = ({1'b0, beat} + 11'd1 < words_read);
+  // The next beat taken can be up to two words past the input register, or
+  // word 0 or 1 after a tlast, and each of these must already be read.
+  wire read_two = (words_read > 11'd1);
+  wire read_ahead = ({1'b0, beat} + 11'd2 < words_read);
+  wire read_last = (words_read == 11'd1024);
 
   reg next_read;
 
   always @(*) begin
-    next_read = dropping | read_same;
-    if (transfer && status_tlast) begin
-      next_read = read_first;
-    end else if (transfer && !dropping && !at_last_beat) begin
-      next_read = read_next;
-    end else if (transfer && !dropping) begin
-      next_read = 1'b1;
+    if (dropping || beat == LAST_BEAT) begin
+      next_read = read_two;
+    end else if (beat == LAST_BEAT - 10'd1) begin
+      next_read = read_two & read_last;
+    end else begin
+      next_read = read_two & read_ahead;
     end
   end
 
@@ -169,14 +168,14 @@ module sncp_ingest (
     end
   end
 
-  wire pulse_window = frame_pulse | pulse_delay1 | pulse_delay2;
+  wire pulse_window = pulse_delay1 | pulse_delay2;
   wire held_back = pulse_window | (pass_active & ~next_read);
 
   always @(posedge clk) begin
     if (rst) begin
       status_tready <= 1'b0;
     end else begin
-      status_tready <= room & ~hold & ~held_back;
+      status_tready <= room & ~hold & ~held_back & ~frame_pulse;
     end
   end
 
@@ -199,12 +198,25 @@ module sncp_ingest (
   assign pass_hold = drain_pending & skid_busy;
 
   // Frame error counters
+  reg early_seen;
+  reg extra_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      early_seen <= 1'b0;
+      extra_seen <= 1'b0;
+    end else begin
+      early_seen <= early_event;
+      extra_seen <= extra_event;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       early_count <= 16'd0;
     end else if (early_clear) begin
-      early_count <= {15'd0, early_event};
-    end else if (early_event && early_count != 16'hffff) begin
+      early_count <= {15'd0, early_seen};
+    end else if (early_seen && early_count != 16'hffff) begin
       early_count <= early_count + 16'd1;
     end
   end
@@ -213,8 +225,8 @@ module sncp_ingest (
     if (rst) begin
       extra_count <= 16'd0;
     end else if (extra_clear) begin
-      extra_count <= {15'd0, extra_event};
-    end else if (extra_event && extra_count != 16'hffff) begin
+      extra_count <= {15'd0, extra_seen};
+    end else if (extra_seen && extra_count != 16'hffff) begin
       extra_count <= extra_count + 16'd1;
     end
   end
