@@ -666,7 +666,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - status beat and a TABLE_WRITE of the same status word
      - order free. The written word lasts until the next beat for that word is written.
    * - pulse and a config table access
-     - the access goes first, and the pass waits (at most 16 cycles). The hold-back of rule 1 still starts at S.
+     - the access goes first, and the pass waits. The hold-back of rule 1 still starts at S.
    * - config table access during a pass
      - waits until the pass has ended, then sees the state that the pass wrote
    * - two EXT_COMMAND packets to one group between passes
