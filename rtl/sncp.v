@@ -127,6 +127,7 @@ module sncp #(
     .status_tlast  (status_tlast),
     .status_tready (status_tready),
     .frame_pulse   (frame_pulse),
+    .pass_enable   (selector_pass_enable),
     .pass_active   (pass_active),
     .words_read    (words_read),
     .hold          (bist_running | bist_start),

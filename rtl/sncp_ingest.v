@@ -10,6 +10,7 @@ module sncp_ingest (
   output reg          status_tready,
 
   input  wire         frame_pulse,
+  input  wire         pass_enable,
   input  wire         pass_active,
   input  wire [10:0]  words_read,
   input  wire         hold,
@@ -155,6 +156,9 @@ module sncp_ingest (
   // Frame pulse window
   // The pass engine reacts to its own copy of the pulse up to two cycles
   // later, so hold ingest over that window before trusting words_read.
+  // With passes disabled a pulse starts nothing and holds nothing back.
+  wire pass_pulse = frame_pulse & pass_enable;
+
   reg pulse_delay1;
   reg pulse_delay2;
 
@@ -163,7 +167,7 @@ module sncp_ingest (
       pulse_delay1 <= 1'b0;
       pulse_delay2 <= 1'b0;
     end else begin
-      pulse_delay1 <= frame_pulse;
+      pulse_delay1 <= pass_pulse;
       pulse_delay2 <= pulse_delay1;
     end
   end
@@ -175,7 +179,7 @@ module sncp_ingest (
     if (rst) begin
       status_tready <= 1'b0;
     end else begin
-      status_tready <= room & ~hold & ~held_back & ~frame_pulse;
+      status_tready <= room & ~hold & ~held_back & ~pass_pulse;
     end
   end
 
@@ -188,7 +192,7 @@ module sncp_ingest (
   always @(posedge clk) begin
     if (rst) begin
       drain_pending <= 1'b0;
-    end else if (frame_pulse) begin
+    end else if (pass_pulse) begin
       drain_pending <= 1'b1;
     end else if (skid_count_next == 2'd0) begin
       drain_pending <= 1'b0;
