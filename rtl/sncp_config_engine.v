@@ -112,7 +112,8 @@ module sncp_config_engine (
   reg [15:0] tag;
   reg [23:0] operand;
   reg [2:0]  beats_left;
-  reg [1:0]  beat_index;
+  reg [3:0]  beat_select;
+  reg [3:0]  slot_select;
 
   wire [1:0] slot = operand[1:0];
   wire [1:0] operand_table = operand[13:12];
@@ -233,10 +234,11 @@ module sncp_config_engine (
       tag <= in_data[47:32];
       operand <= in_data[23:0];
       beats_left <= in_length[2:0];
-      beat_index <= 2'd0;
+      beat_select <= 4'b0001;
+      slot_select <= 4'b0001 << in_data[1:0];
     end else if (state == BODY && in_valid) begin
       beats_left <= beats_left - 3'd1;
-      beat_index <= beat_index + 2'd1;
+      beat_select <= {beat_select[2:0], 1'b0};
     end
   end
 
@@ -331,8 +333,34 @@ module sncp_config_engine (
 
   integer i;
 
+  // Slot edits, one cycle ahead of the modify step
+  reg [3:0] edit_value;
+  reg [3:0] edit_command;
+  reg [3:0] edit_mark;
+
+  wire enter_modify = (state_next == MODIFY);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      edit_value <= 4'd0;
+      edit_command <= 4'd0;
+      edit_mark <= 4'd0;
+    end else begin
+      edit_value <= (enter_modify && !mark_phase && opcode == CFG_WRITE) ? slot_select : 4'd0;
+      edit_command <= (enter_modify && !mark_phase && opcode == EXT_COMMAND) ? slot_select : 4'd0;
+      if (enter_modify && mark_phase) begin
+        edit_mark <= (opcode == TABLE_WRITE) ? 4'b1111 : slot_select;
+      end else begin
+        edit_mark <= 4'd0;
+      end
+    end
+  end
+
+  wire body_beat = (state == BODY) & in_valid;
+  wire capture = (state == WAIT) & ce_rvalid;
+
   always @(posedge data_clk) begin
-    if (state == BODY && in_valid && beat_index == 2'd0) begin
+    if (body_beat && beat_select[0]) begin
       value <= in_data;
     end else if (state == EXECUTE && opcode == REG_READ) begin
       value <= {32'd0, reg_rdata};
@@ -340,26 +368,22 @@ module sncp_config_engine (
   end
 
   always @(posedge data_clk) begin
-    for (i = 0; i < 4; i = i + 1) begin
-      if (state == BODY && in_valid && beat_index == i[1:0]) begin
-        word[64*i +: 64] <= in_data;
-      end
-    end
-    if (state == WAIT && ce_rvalid) begin
+    if (capture) begin
       word <= ce_rdata;
     end
-    if (state == MODIFY) begin
-      for (i = 0; i < 4; i = i + 1) begin
-        if (!mark_phase && opcode == CFG_WRITE && slot == i[1:0]) begin
-          word[64*i +: 64] <= value;
-        end
-        if (!mark_phase && opcode == EXT_COMMAND && slot == i[1:0]) begin
-          word[64*i+30 +: 3] <= operand[18:16];
-          word[64*i+33] <= ~word[64*i+33];
-        end
-        if (mark_phase && (opcode == TABLE_WRITE || slot == i[1:0])) begin
-          word[32*i+7] <= 1'b1;
-        end
+    for (i = 0; i < 4; i = i + 1) begin
+      if (body_beat && beat_select[i]) begin
+        word[64*i +: 64] <= in_data;
+      end
+      if (edit_value[i]) begin
+        word[64*i +: 64] <= value;
+      end
+      if (edit_command[i]) begin
+        word[64*i+30 +: 3] <= operand[18:16];
+        word[64*i+33] <= ~word[64*i+33];
+      end
+      if (edit_mark[i]) begin
+        word[32*i+7] <= 1'b1;
       end
     end
   end
