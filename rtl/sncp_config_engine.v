@@ -113,6 +113,8 @@ module sncp_config_engine (
   reg [23:0] operand;
   reg [2:0]  beats_left;
   reg [3:0]  beat_select;
+  reg [63:0] value;
+  reg [255:0] word;
   reg [3:0]  slot_select;
 
   wire [1:0] slot = operand[1:0];
@@ -325,9 +327,6 @@ module sncp_config_engine (
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
-
-  reg [63:0]  value;
-  reg [255:0] word;
 
   assign ce_wdata = word;
 
