@@ -31,7 +31,19 @@
     "files": ["model/sncp_model.sv", "tb/sncp_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mapping",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=ingest",
+      "+test=config",
+      "+test=commands",
+      "+test=timers",
+      "+test=bist",
+      "+test=bist_fault +sram_fault_256x128",
+      "+test=bist_fault +sram_fault_256x256"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sncp_model.sv",

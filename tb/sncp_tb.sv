@@ -76,6 +76,7 @@ module sncp_tb;
   longint pulse_queue[$];
   longint pulse_driven_edge = -1;
 
+  bit monitors_on = 1'b0;
   string test_name = "workload";
   sncp_model model;
   int lanes = 6;
@@ -581,7 +582,14 @@ module sncp_tb;
     automatic longint at_edge = edge_count;
     automatic bit paused;
 
-    if (model != null) begin
+    // Judge nothing until the first reset has acted, because gate-level runs start from random values
+    if (!monitors_on) begin
+      status_tvalid = 1'b0;
+      cfg_in_tvalid = 1'b0;
+      frame_pulse = 1'b0;
+      eg_ready = '1;
+      cfg_out_tready = 1'b1;
+    end else begin
       // Record the first transfers after a reset
       if (core_rst_n && at_edge > reset_rise_edge) begin
         if (first_ingest_after_reset < 0 && status_tvalid && ingest_ready_seen) begin
@@ -876,6 +884,9 @@ module sncp_tb;
     core_rst_n = 1'b1;
     reset_rise_edge = edge_count + 1;
     wait_edges(4);
+    ingest_ready_seen = status_tready;
+    config_ready_seen = cfg_in_tready;
+    monitors_on = 1'b1;
 
     // Flush both parsers with a lone tlast beat
     ingest_queue.push_back({1'b1, 128'd0});
@@ -1621,6 +1632,7 @@ module sncp_tb;
     reg_write(REG_CONTROL, 32'd0, 1'b0);
     wait_edges(10);
     reg_write(REG_BIST_CONTROL, 32'd1, 1'b0);
+    note($sformatf("BIST start during the pass answered with result %0d", read_result[int'(next_tag - 16'd1)]));
     reg_check(REG_BIST_STATUS);
     wait_pass_checked();
     check_counters();
@@ -1656,8 +1668,15 @@ module sncp_tb;
     automatic int watchdog_us = 400;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    foreach (ready_mode[p]) ready_mode[p] = 0;
-    for (int p = 0; p < PORTS; p++) for (int c = 0; c < 256; c++) connection_written[p][c] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = 0;
+      ready_run[p] = 0;
+      ready_high_seen[p] = 1'b0;
+      pass_pointer[p] = 0;
+      for (int c = 0; c < 256; c++) connection_written[p][c] = 1'b0;
+    end
+    foreach (first_seen[g]) first_seen[g] = -1;
+    foreach (fab_history[i]) fab_history[i] = '0;
     model = new(6);
     fork
       begin
