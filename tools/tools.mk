@@ -1,0 +1,22 @@
+# Tool commands
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+POPPY := poppy
+
+SYNTH_THREADS := 4
+EQCHECK_THREADS := 4
+EQCHECK_BUDGET_S := 1800
+
+# Synthesis reads its settings from the environment
+synth_command = $(GATESYN) tools/synth.tcl
+
+# Layout stage: $(call layout_command,SCRIPT,LOG)
+layout_command = $(LAYPNR) -threads $(PLACE_THREADS) -no_init -no_splash -exit -log $(2) $(1)
+
+# Equivalence of a netlist against the RTL: $(call eqcheck_command,NETLIST,FOLDER)
+eqcheck_command = tclsh tools/eqcheck.tcl $(1) $(2)
+
+# Tool versions for the run records
+tool_versions = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; $(POPPY) --version
