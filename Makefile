@@ -1,0 +1,94 @@
+# sncp implementation flow
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.DELETE_ON_ERROR:
+.PHONY: all libs synth floorplan place ci-flow eqcheck picture layout-script versions clean-flow FORCE
+
+export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE SDC_HELPER_DIR
+export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
+export SYNTH_THREADS SYNTH_EFFORT DONT_USE EQCHECK_THREADS EQCHECK_BUDGET_S
+export DIE_ASPECT CORE_MARGIN_SITES CORE_MARGIN_ROWS UTILIZATION_LIMIT REPAIR_GROWTH PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
+export TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED
+
+all: place
+
+# CI steps, when the checkout has them
+-include ci.mk
+
+SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+LAYOUT_COMMON = flow/load.tcl $(SDC_INPUTS)
+
+# Run-time libraries
+libs: $(BUILD)/libs/done
+$(BUILD)/libs/inputs.sha: FORCE
+	@STAMP_SETTINGS='$(LIB_SETS) $(CORNER) $(MACRO_NAMES)' scripts/content_stamp.sh $@ scripts/kit_libs.tcl scripts/macro_libs.tcl
+$(BUILD)/libs/done: $(BUILD)/libs/inputs.sha
+	tclsh scripts/kit_libs.tcl $(LIB_DIR) $(CORNER) $(LIB_SETS)
+	tclsh scripts/macro_libs.tcl $(LIB_DIR) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+	cp $< $@
+
+# Synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
+	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS)' scripts/content_stamp.sh $@ \
+	  $(BUILD)/libs/done $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	@echo "synth: $(words $(RTL_FILES)) source files, LANES=$(LANES)"
+	SYNTH_DIR=$(BUILD)/synth scripts/run_stage.sh synth $(synth_command)
+	@test -s $@
+
+# Layout stages: each reads the one before and saves its own database
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: $(2) FORCE
+	@STAMP_SETTINGS='$(LIB_SETS) $(DONT_USE) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	STAGE=$(1) scripts/run_stage.sh $(1) $$(call layout_command,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+	@test -s $$@
+endef
+
+# Arguments: stage, the file that must exist before it, what its stamp hashes
+# of the stage before, its settings and its other scripts
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/$(DESIGN).v,\
+  $(DIE_ASPECT) $(CORE_MARGIN_SITES) $(CORE_MARGIN_ROWS) $(UTILIZATION_LIMIT) $(REPAIR_GROWTH) $(PIN_CHANNEL) \
+  $(BUS_CHANNEL_MIN) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb,$(BUILD)/floorplan/inputs.sha,,))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb,$(BUILD)/scan_swap/inputs.sha,\
+  $(BUMP_PITCH) $(BUMP_PAD) $(M9_PAIR_OFFSET),scripts/power_sources.tcl))
+$(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb,$(BUILD)/pdn/inputs.sha,$(PLACE_DENSITY) $(PLACE_SEED),))
+$(eval $(call layout_stage,place,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,,))
+
+floorplan: $(BUILD)/pdn/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+# CI: through global placement, then the flow's own checks
+ci-flow: $(BUILD)/global_place/$(DESIGN).odb
+	STAGE=global_place $(call layout_command,scripts/flow_checks.tcl,$(BUILD)/global_place/checks.log)
+
+# Equivalence of the last netlist against the RTL
+EQ_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+eqcheck: $(EQ_NETLIST)
+	$(call eqcheck_command,$(EQ_NETLIST),$(BUILD)/eqcheck)
+
+# Layout picture of the placed design
+picture: $(BUILD)/place/$(DESIGN).png
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# Any layout script in the flow's environment, as make layout-script SCRIPT=FILE
+layout-script:
+	$(call layout_command,$(SCRIPT),$(BUILD)/layout-script.log)
+
+versions:
+	@$(tool_versions)
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/eqcheck
+
+FORCE:

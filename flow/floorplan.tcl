@@ -1,0 +1,257 @@
+# Floorplan of sncp
+
+set input_netlist $env(BUILD)/synth/$env(DESIGN).v
+source flow/load.tcl
+set out_dir $env(BUILD)/floorplan
+file mkdir $out_dir
+set db [ord::get_db]
+foreach lib [$db getLibs] {
+    if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} {
+        set site $found
+        break
+    }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Cell area with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    set name [$master getName]
+    if {[regsub {^DFFHQN} $name SDFH twin_name]} {
+        set master [$db findMaster $twin_name]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "floorplan: %.1f um2 of scan cells (%d flops), %.1f um2 of macros" $cell_area $flop_count $macro_area]
+
+# Die step that keeps the aspect exact on whole sites and rows
+set aspect $env(DIE_ASPECT)
+for {set step_rows 1} {$step_rows <= 100} {incr step_rows} {
+    set step_sites [expr {$aspect * $step_rows * $row_height / $site_width}]
+    if {abs($step_sites - round($step_sites)) < 1e-6} {
+        set step_sites [expr {int(round($step_sites))}]
+        break
+    }
+}
+set margin_x [expr {$env(CORE_MARGIN_SITES) * $site_width}]
+set margin_y [expr {$env(CORE_MARGIN_ROWS) * $row_height}]
+
+# Smallest die whose starting utilization stays within the limit. Taps are
+# estimated from the checkerboard pitch and the row pieces beside the macros.
+set tap_master [$db findMaster $env(TAP_CELL)]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set tap_distance $env(TAP_DISTANCE)
+set growth $env(REPAIR_GROWTH)
+set macro_height 0.0
+foreach master_name $env(MACRO_NAMES) {
+    set macro_height [expr {max($macro_height, [[$db findMaster $master_name] getHeight] / double($dbu))}]
+}
+set limit $env(UTILIZATION_LIMIT)
+set steps [expr {int(sqrt(($cell_area + $macro_area) / $limit / $aspect) / ($step_rows * $row_height))}]
+while 1 {
+    set die_width [expr {$steps * $step_sites * $site_width}]
+    set die_height [expr {$steps * $step_rows * $row_height}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+    set rows [expr {int(round($core_height / $row_height))}]
+    set taps [expr {$rows * (ceil($core_width / (2.0 * $tap_distance)) + 8)}]
+    set start_area [expr {$cell_area * (1 + $growth) + $taps * $tap_area + $macro_area}]
+    if {$start_area / ($core_width * $core_height) <= $limit
+            && $core_height - 2 * $macro_height >= $env(BUS_CHANNEL_MIN)} {
+        break
+    }
+    incr steps
+}
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
+    $die_width $die_height $core_width $core_height $rows]
+initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
+
+# Macros by bank and table
+set banks [dict create]
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![regexp -nocase {bank\D{0,3}([0-3])} $name -> bank]} {
+        error "floorplan: no bank index in macro $name"
+    }
+    if {$master_name eq "fakeram7_256x256"} {
+        set table config
+    } elseif {[regexp -nocase {status} $name]} {
+        set table status
+    } elseif {[regexp -nocase {state} $name]} {
+        set table state
+    } else {
+        error "floorplan: no table for macro $name ($master_name)"
+    }
+    if {[dict exists $banks $bank $table]} {
+        error "floorplan: two $table macros in bank $bank"
+    }
+    dict set banks $bank $table $inst
+}
+foreach bank {0 1 2 3} {
+    foreach table {config status state} {
+        if {![dict exists $banks $bank $table]} {
+            error "floorplan: bank $bank has no $table macro"
+        }
+    }
+}
+
+# Bank placement: banks 0 and 2 west, 1 and 3 east, 0 and 1 south. Pin edges
+# face the centre, config innermost, with a channel in front of each pin edge.
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set channel $env(PIN_CHANNEL)
+proc snap {value origin pitch direction} {
+    set count [expr {($value - $origin) / $pitch}]
+    set count [expr {$direction eq "up" ? ceil($count - 1e-9) : floor($count + 1e-9)}]
+    return [expr {$origin + $count * $pitch}]
+}
+set south_y $core_y0
+set north_y [snap [expr {$core_y1 - $macro_height}] $core_y0 $row_height down]
+set report [open $out_dir/floorplan.rpt w]
+foreach bank {0 1 2 3} {
+    set y [expr {$bank < 2 ? $south_y : $north_y}]
+    if {$bank % 2 == 0} {
+        # West bank, mirrored so that the pins face east
+        set x $core_x0
+        foreach table {state status config} {
+            set inst [dict get $banks $bank $table]
+            set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+            puts $report [format "bank %d %-6s %-34s MY x %8.3f y %8.3f pin edge %8.3f" \
+                $bank $table [$inst getName] $x $y [expr {$x + $width}]]
+            set x [snap [expr {$x + $width + $channel}] $core_x0 $site_width up]
+        }
+    } else {
+        # East bank, upright with the pins on its west edge
+        set x $core_x1
+        foreach table {state status config} {
+            set inst [dict get $banks $bank $table]
+            set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+            set x [snap [expr {$x - $width}] $core_x0 $site_width down]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+            puts $report [format "bank %d %-6s %-34s R0 x %8.3f y %8.3f pin edge %8.3f" \
+                $bank $table [$inst getName] $x $y $x]
+            set x [expr {$x - $channel}]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Rows around the macros and taps. A row piece that the tapper leaves without
+# a tap gets one at its left end, since short pieces beside macros can be skipped.
+tapcell -distance $tap_distance -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
+    -halo_width_x 1.0 -halo_width_y 1.0
+set tapped [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        lassign [$inst getLocation] x y
+        dict lappend tapped $y $x
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set found 0
+    if {[dict exists $tapped $y]} {
+        foreach x [dict get $tapped $y] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set found 1
+                break
+            }
+        }
+    }
+    if {!$found} {
+        set tap [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_$added"]
+        $tap setOrient [$row getOrient]
+        $tap setLocation [$box xMin] $y
+        $tap setPlacementStatus LOCKED
+        incr added
+    }
+}
+puts "floorplan: $added taps added in short rows"
+
+# Pins by edge: bus in west, bus out east, egress north in port order
+set west {}
+set east {}
+set north {}
+set south {}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {[string match fab_in_data* $name]} {
+        lappend west $name
+    } elseif {[string match fab_out_data* $name]} {
+        lappend east $name
+    } elseif {![string match eg_* $name]} {
+        lappend south $name
+    }
+}
+for {set port 0} {$port < 16} {incr port} {
+    lappend north "eg_valid\[$port\]"
+    for {set bit [expr {32 * $port}]} {$bit < 32 * $port + 32} {incr bit} {
+        lappend north "eg_data\[$bit\]"
+    }
+    lappend north "eg_ready\[$port\]"
+}
+if {[llength $west] != 512 || [llength $east] != 512 || [llength [get_ports $north]] != 544} {
+    error "floorplan: unexpected bus or egress port count"
+}
+
+# Bus pins stay in a band around the bus channel, so that the bus crosses
+# the macros on M6 only near the channel.
+set band_low [expr {$core_y0 + $macro_height - 30.0}]
+set band_high [expr {$north_y + 30.0}]
+set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names $north -region top:* -group -order
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+
+# Starting utilization with the taps as placed
+set tap_total 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set tap_total [expr {$tap_total + $tap_area}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+set start [expr {($cell_area + $tap_total + $macro_area) / $core_area}]
+set projected [expr {($cell_area * (1 + $growth) + $tap_total + $macro_area) / $core_area}]
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um, bus channel %.3f um" \
+    $die_width $die_height $core_width $core_height [expr {$north_y - $core_y0 - $macro_height}]]
+puts $report [format "scan cells %.1f um2, taps %.1f um2, macros %.1f um2" $cell_area $tap_total $macro_area]
+puts $report [format "utilization %.2f%% from the netlist, %.2f%% with repair growth" \
+    [expr {100 * $start}] [expr {100 * $projected}]]
+close $report
+puts [format "floorplan: utilization %.2f%%, %.2f%% with repair growth" [expr {100 * $start}] [expr {100 * $projected}]]
+if {$projected > $limit} {
+    error "floorplan: utilization over the limit of $limit"
+}
+
+# Results
+write_db $out_dir/$env(DESIGN).odb
+write_def $out_dir/$env(DESIGN).def
+puts "floorplan: wrote $out_dir/$env(DESIGN).odb"

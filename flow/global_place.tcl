@@ -1,0 +1,21 @@
+# Global placement
+
+set input_db $env(BUILD)/pdn/$env(DESIGN).odb
+source flow/load.tcl
+set out_dir $env(BUILD)/global_place
+file mkdir $out_dir
+
+# Timing-driven placement with ideal clocks
+global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+
+# Timing at this stage
+estimate_parasitics -placement
+report_wns
+report_tns
+report_checks -path_delay max -format end -group_path_count 10 > $out_dir/endpoints.rpt
+
+# Results
+write_db $out_dir/$env(DESIGN).odb
+write_def $out_dir/$env(DESIGN).def
+write_verilog $out_dir/$env(DESIGN).v
+puts "global_place: wrote $out_dir/$env(DESIGN).odb"

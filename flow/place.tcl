@@ -1,0 +1,76 @@
+# Repair and detailed placement
+
+set input_db $env(BUILD)/global_place/$env(DESIGN).odb
+source flow/load.tcl
+set out_dir $env(BUILD)/place
+file mkdir $out_dir
+
+# Slew, load and fan-out repair. The scan enable is held by case analysis
+# in the functional SDC, and still needs its buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
+# Timing at the slow corner with the SDC's derates and uncertainty
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out_dir/worst_paths.rpt
+report_checks -path_delay max -format end -group_path_count 200 > $out_dir/endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.rpt
+
+# Worst paths with their logic depth, one endpoint each
+set paths [open $out_dir/worst_paths.tsv w]
+puts $paths "slack_ps\tdepth\tstartpoint\tendpoint"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+    set depth 0
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            incr depth
+        }
+    }
+    puts $paths [format "%.1f\t%d\t%s\t%s" [get_property $path_end slack] [expr {max($depth - 1, 0)}] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $paths
+
+# Utilization and threshold mix
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set cells 0
+set slvt 0
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set lines [list \
+    [format "utilization %.2f%% (cells, taps and macros over the core)" [expr {100 * $used / $core_area}]] \
+    [format "cells %d without taps and macros, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]] \
+    [format "setup WNS %.1f ps, TNS %.1f ps, hold worst slack %.1f ps" \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]]
+set summary [open $out_dir/summary.rpt w]
+puts $summary [join $lines \n]
+close $summary
+foreach line $lines {
+    puts "place: $line"
+}
+
+# Results
+write_db $out_dir/$env(DESIGN).odb
+write_def $out_dir/$env(DESIGN).def
+write_verilog $out_dir/$env(DESIGN).v
+puts "place: wrote $out_dir/$env(DESIGN).odb"
