@@ -6,6 +6,7 @@ set max_utilization 50.0
 set max_slvt_share 28.0
 set channel_min 8.0
 set channel_max 10.0
+set sliver_max 0.5
 set top_signal_layer M7
 set supply_layers {M8 M9}
 
@@ -178,18 +179,39 @@ result pin_channels [expr {![llength $narrow]}] \
     "[llength $narrow] pin channels between macros are outside $channel_min to $channel_max um [lrange $narrow 0 3]"
 
 # Keep-outs
-set covered {}
-foreach inst $cells {
+# Every gap around a macro, to another macro or the core edge, is either closed or at least a channel wide,
+# so that no cell lands in a sliver that the router cannot reach.
+set slivers {}
+foreach inst $macros {
     set box [$inst getBBox]
-    foreach macro $macros {
-        set macro_box [$macro getBBox]
-        if {[$box xMin] < [$macro_box xMax] && [$box xMax] > [$macro_box xMin] && [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin]} {
-            lappend covered [$inst getName]
-            break
+    set gaps [list \
+        west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        set beside [expr {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]}]
+        set above [expr {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]}]
+        set candidates {}
+        if {$beside && [$other_box xMax] <= [$box xMin]} { lappend candidates west [expr {[$box xMin] - [$other_box xMax]}] }
+        if {$beside && [$other_box xMin] >= [$box xMax]} { lappend candidates east [expr {[$other_box xMin] - [$box xMax]}] }
+        if {$above && [$other_box yMax] <= [$box yMin]} { lappend candidates south [expr {[$box yMin] - [$other_box yMax]}] }
+        if {$above && [$other_box yMin] >= [$box yMax]} { lappend candidates north [expr {[$other_box yMin] - [$box yMax]}] }
+        foreach {side gap} $candidates {
+            if {$gap < [dict get $gaps $side]} {
+                dict set gaps $side $gap
+            }
+        }
+    }
+    dict for {side gap} $gaps {
+        set gap_um [expr {double($gap) / $dbu}]
+        if {$gap_um >= $sliver_max && $gap_um < $channel_min} {
+            lappend slivers "[$inst getName] $side [format %.2f $gap_um] um"
         }
     }
 }
-result keepouts [expr {![llength $covered]}] "[llength $covered] standard cells overlap a macro [lrange $covered 0 3]"
+result keepouts [expr {![llength $slivers]}] \
+    "[llength $slivers] gaps around macros are wider than $sliver_max um and narrower than $channel_min um [lrange $slivers 0 3]"
 
 # Pin sides
 proc side_of {box} {

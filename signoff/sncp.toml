@@ -37,6 +37,9 @@ model = ["sim/fakeram_256x128.v"]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# Feed points per bump, as sources.VDD and sources.VSS on the M9 straps under
+# each bump, come from the power grid's bump list once the grid is final.
+# Until then the drop is taken over all top straps and reads low.
 
 # Scan
 [[inserted]]
