@@ -1068,9 +1068,12 @@ module sncp_tb;
       wait_response(tag);
       if (edge_count - sent > 1280) fail($sformatf("config read took %0d cycles during the stall", edge_count - sent));
       else note($sformatf("config read answered in %0d cycles during the stall", edge_count - sent));
+      reg_check(REG_STATUS);
       wait_pass_checked();
       check_counters();
     end
+    reg_write(REG_DEFERRED + 16'd5, 32'd0);
+    reg_check(REG_DEFERRED + 16'd5);
     note("releasing port 5");
     ready_mode[5] = 0;
     wait_edges(40);
@@ -1571,6 +1574,10 @@ module sncp_tb;
         continue;
       end
       frame();
+      if (n == 13) begin
+        reg_check(REG_OVERRUNS);
+        reg_write(REG_OVERRUNS, 32'd0);
+      end
       case (n)
         5: expect_leg(1, 1'b1, "H = 0 switches at once after a tick");
         7: expect_leg(0, 1'b0, "hold-off of one tick still running");
