@@ -470,7 +470,7 @@ module sncp_tb;
         int lane_cycle = -1;
         int writes = 0;
         if (pass_pointer[p] != 0) fail($sformatf("port %0d sent updates while not ready", p));
-        foreach (pass_list[p][i]) begin
+        for (int i = 0; i < pass_list[p].size(); i++) begin
           int group = pass_list[p][i];
           if (group / lanes != lane_cycle) begin
             lane_cycle = group / lanes;
