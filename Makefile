@@ -38,9 +38,13 @@ synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
 	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS)' scripts/content_stamp.sh $@ \
 	  $(BUILD)/libs/done $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl
+# The sources are copied first, so that the equivalence check reads exactly
+# the RTL that the netlist was built from.
+SYNTH_RTL = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(words $(RTL_FILES)) source files, LANES=$(LANES)"
-	SYNTH_DIR=$(BUILD)/synth scripts/run_stage.sh synth $(synth_command)
+	rm -rf $(BUILD)/synth/rtl && mkdir -p $(BUILD)/synth/rtl && cp $(RTL_FILES) $(BUILD)/synth/rtl/
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES='$(SYNTH_RTL)' scripts/run_stage.sh synth $(synth_command)
 	@test -s $@
 
 # Layout stages: each reads the one before and saves its own database
@@ -71,9 +75,10 @@ ci-flow: $(BUILD)/global_place/$(DESIGN).odb
 	STAGE=global_place $(call layout_command,scripts/flow_checks.tcl,$(BUILD)/global_place/checks.log)
 
 # Equivalence of the last netlist against the RTL
-EQ_NETLIST ?= $(BUILD)/place/$(DESIGN).v
-eqcheck: $(EQ_NETLIST)
-	$(call eqcheck_command,$(EQ_NETLIST),$(BUILD)/eqcheck)
+EQ_STAGE ?= place
+EQ_TARGET = $(if $(filter synth,$(EQ_STAGE)),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/$(EQ_STAGE)/$(DESIGN).odb)
+eqcheck: $(EQ_TARGET)
+	RTL_FILES='$(SYNTH_RTL)' $(call eqcheck_command,$(BUILD)/$(EQ_STAGE)/$(DESIGN).v,$(BUILD)/eqcheck)
 
 # Layout picture of the placed design
 picture: $(BUILD)/place/$(DESIGN).png

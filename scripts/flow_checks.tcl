@@ -10,10 +10,36 @@ check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -
 set report [open $env(BUILD)/$stage/check_setup.rpt r]
 set text [read $report]
 close $report
+
+# A pin or port listed there still counts as constrained when a delay
+# exception times a path through it, as for the reset into its synchronizer.
+set warning ""
 foreach line [split $text \n] {
     if {[string match Warning* $line]} {
-        puts "FAIL constraints: $line"
+        set warning $line
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $warning eq ""} {
+        continue
+    }
+    set objects [get_ports -quiet $name]
+    if {![llength $objects]} {
+        set objects [get_pins -quiet $name]
+    }
+    set timed 0
+    if {[llength $objects]} {
+        foreach path_end [concat [find_timing_paths -through $objects -path_delay max] [find_timing_paths -to $objects -path_delay max]] {
+            if {[get_property $path_end slack] < 1e20} {
+                set timed 1
+            }
+        }
+    }
+    if {!$timed} {
+        puts "FAIL constraints: $name ($warning)"
         incr failures
+    } else {
+        puts "flow_checks: $name is timed by an exception"
     }
 }
 
