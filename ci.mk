@@ -4,10 +4,10 @@ BUILD ?= build
 DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
 CI_JOBS := 4
-CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan ci-floorplan-turned
+CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: ci ci-bench ci-early ci-floorplan ci-floorplan-turned
+.PHONY: ci ci-bench ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 
 # Run every step, count the results and fail on any failure
 ci:
@@ -44,3 +44,10 @@ ci-floorplan-turned:
 	    echo "ci: the floorplan check passed a turned macro"; exit 1; \
 	fi
 	grep "^FAIL macro_orientation" $(BUILD)/checks/turned_macro.log
+
+# The bump feed points in the sign-off configuration match the grid just built
+ci-power-sources:
+	@mkdir -p $(BUILD)/checks
+	grep -E '^(sources\.|    \["M9")' signoff/$(DESIGN).toml > $(BUILD)/checks/sources_committed.txt
+	grep -E '^(sources\.|    \["M9")' $(BUILD)/pdn/power_sources.toml > $(BUILD)/checks/sources_built.txt
+	diff $(BUILD)/checks/sources_committed.txt $(BUILD)/checks/sources_built.txt
