@@ -33,6 +33,6 @@ if {[llength $first_stage] != 1} {
 }
 # Bound the asynchronous reset pin to the synchronizer's first stage by one core cycle, so that the
 # internal reset follows the pin within a known number of cycles.
-set_max_delay 912 -ignore_clock_latency -from $reset_pin -to $first_stage
+set_max_delay $core_period -ignore_clock_latency -from $reset_pin -to $first_stage
 # Drop the hold check on this path, because the first stage resolves the asynchronous edge.
 set_false_path -hold -from $reset_pin -to $first_stage
