@@ -13,7 +13,7 @@ module sncp_bank (
     input writeback_valid,
     input [7:0] writeback_address,
     input [127:0] writeback_data,
-    output buffer_full_next,
+    output buffer_held_next,
 
     // Config engine
     input ce_valid,
@@ -21,6 +21,7 @@ module sncp_bank (
     input [1:0] ce_table,
     input [7:0] ce_address,
     input [255:0] ce_wdata,
+    input pass_running,
 
     // Ingest
     input ing_valid,
@@ -71,11 +72,18 @@ wire state_busy = pass_read | ce_state;
 wire buffer_drain = ~state_busy & buffer_full;
 wire direct_write = ~state_busy & ~buffer_full & writeback_valid;
 wire buffer_load = writeback_valid & (state_busy | buffer_full);
-assign buffer_full_next = buffer_load | (buffer_full & state_busy);
+wire buffer_full_next = buffer_load | (buffer_full & state_busy);
+
+// Tell the pass engine whether the buffer holds a word after this edge; the config engine never meets a pass
+assign buffer_held_next = (writeback_valid & (pass_read | buffer_full)) | (buffer_full & pass_read);
 wire state_enable_func = state_busy | buffer_drain | direct_write;
 wire state_write_func = ~pass_read & (ce_state ? ce_write : (buffer_drain | direct_write));
-wire [7:0] state_address_func = pass_read ? pass_address : (ce_state ? ce_address : (buffer_full ? buffer_address : writeback_address));
-wire [127:0] state_data_func = ce_state ? ce_wdata[127:0] : (buffer_full ? buffer_data : writeback_data);
+
+// Steer address and data by pass state, not by the late config decode; the config engine never meets a pass
+wire [7:0] pass_write_address = buffer_full ? buffer_address : writeback_address;
+wire [127:0] pass_write_data = buffer_full ? buffer_data : writeback_data;
+wire [7:0] state_address_func = pass_read ? pass_address : (pass_running ? pass_write_address : ce_address);
+wire [127:0] state_data_func = pass_running ? pass_write_data : ce_wdata[127:0];
 
 always @(posedge clk) begin
     if (rst)
@@ -91,18 +99,19 @@ always @(posedge clk) begin
     end
 end
 
-// Select BIST and hold chip enables off during scan shift
-wire config_enable = ~scan_en & (bist_active ? bist_ce : config_enable_func);
+// Select BIST and hold chip enables off during scan shift and reset
+wire macros_off = scan_en | rst;
+wire config_enable = ~macros_off & (bist_active ? bist_ce : config_enable_func);
 wire config_write = bist_active ? bist_we : config_write_func;
 wire [7:0] config_address = bist_active ? bist_addr : config_address_func;
 wire [255:0] config_data = bist_active ? {256{bist_data}} : ce_wdata;
 
-wire status_enable = ~scan_en & (bist_active ? bist_ce : status_enable_func);
+wire status_enable = ~macros_off & (bist_active ? bist_ce : status_enable_func);
 wire status_write = bist_active ? bist_we : status_write_func;
 wire [7:0] status_address = bist_active ? bist_addr : status_address_func;
 wire [127:0] status_data = bist_active ? {128{bist_data}} : status_data_func;
 
-wire state_enable = ~scan_en & (bist_active ? bist_ce : state_enable_func);
+wire state_enable = ~macros_off & (bist_active ? bist_ce : state_enable_func);
 wire state_write = bist_active ? bist_we : state_write_func;
 wire [7:0] state_address = bist_active ? bist_addr : state_address_func;
 wire [127:0] state_data = bist_active ? {128{bist_data}} : state_data_func;
@@ -204,6 +213,7 @@ assign bist_mismatch[2] = bist_check & (state_word != {128{bist_expect}});
 always @(posedge clk) begin
     if (!rst && !bist_active) begin
         assert (!(pass_read && ce_valid));
+        assert (!(pass_running && ce_valid));
         assert (!(writeback_valid && !buffer_load && !direct_write));
         assert (!(buffer_load && buffer_full && !buffer_drain));
         assert (!(buffer_full && !buffer_full_next && !buffer_drain));

@@ -10,19 +10,18 @@ module sncp_crossbar #(
     // E3 results of the lanes
     input [LANES-1:0] lane_valid,
     input [LANES-1:0] lane_send,
-    input [4*LANES-1:0] lane_port,
+    input [16*LANES-1:0] lane_port,
     input [32*LANES-1:0] lane_update,
     input [32*LANES-1:0] lane_state,
     input [LANES-1:0] lane_kept_leg,
     input [LANES-1:0] lane_resend,
 
     // Egress queues
-    input [47:0] queue_count,
+    input [15:0] queue_pop,
     output reg [15:0] slot0_valid,
     output reg [511:0] slot0_data,
     output reg [15:0] slot1_valid,
     output reg [511:0] slot1_data,
-    output [15:0] write_coming,
 
     // States for the write-back
     output reg [LANES-1:0] result_valid,
@@ -37,18 +36,10 @@ integer i;
 integer j;
 integer p;
 
-// Find the room left in each queue, counting updates already accepted
+// Room left in each queue, counting the updates in the crossbar register
 reg [15:0] room_one;
 reg [15:0] room_two;
-reg [2:0] occupancy;
-
-always @* begin
-    for (p = 0; p < 16; p = p + 1) begin
-        occupancy = queue_count[3*p +: 3] + {2'b00, slot0_valid[p]} + {2'b00, slot1_valid[p]};
-        room_one[p] = occupancy <= 3'd3;
-        room_two[p] = occupancy <= 3'd2;
-    end
-end
+reg [2:0] occupancy [0:15];
 
 // Rank each request among the earlier lanes on its port
 reg [LANES-1:0] request;
@@ -63,7 +54,7 @@ always @* begin
     same_port = {LANES*LANES{1'b0}};
     for (i = 0; i < LANES; i = i + 1)
         for (j = 0; j < i; j = j + 1)
-            same_port[LANES*i + j] = request[j] & (lane_port[4*j +: 4] == lane_port[4*i +: 4]);
+            same_port[LANES*i + j] = request[j] & ((lane_port[16*j +: 16] & lane_port[16*i +: 16]) != 16'd0);
     for (i = 0; i < LANES; i = i + 1) begin
         ahead_any[i] = 1'b0;
         ahead_two[i] = 1'b0;
@@ -74,7 +65,7 @@ always @* begin
         end
     end
     for (i = 0; i < LANES; i = i + 1)
-        accept[i] = request[i] & (ahead_any[i] ? (~ahead_two[i] & room_two[lane_port[4*i +: 4]]) : room_one[lane_port[4*i +: 4]]);
+        accept[i] = request[i] & (ahead_any[i] ? (~ahead_two[i] & ((lane_port[16*i +: 16] & room_two) != 16'd0)) : ((lane_port[16*i +: 16] & room_one) != 16'd0));
 end
 
 // Pick the first two accepted updates of each port
@@ -82,17 +73,17 @@ reg [15:0] slot0_valid_next;
 reg [15:0] slot1_valid_next;
 reg [511:0] slot0_data_next;
 reg [511:0] slot1_data_next;
-reg [63:0] deferred_next;
+reg [16*LANES-1:0] deferred_next;
 
 always @* begin
     slot0_valid_next = 16'd0;
     slot1_valid_next = 16'd0;
     slot0_data_next = 512'd0;
     slot1_data_next = 512'd0;
-    deferred_next = 64'd0;
+    deferred_next = {16*LANES{1'b0}};
     for (i = 0; i < LANES; i = i + 1) begin
         for (p = 0; p < 16; p = p + 1) begin
-            if ({28'd0, lane_port[4*i +: 4]} == p) begin
+            if (lane_port[16*i + p]) begin
                 if (accept[i] && !ahead_any[i]) begin
                     slot0_valid_next[p] = 1'b1;
                     slot0_data_next[32*p +: 32] = slot0_data_next[32*p +: 32] | lane_update[32*i +: 32];
@@ -101,14 +92,11 @@ always @* begin
                     slot1_valid_next[p] = 1'b1;
                     slot1_data_next[32*p +: 32] = slot1_data_next[32*p +: 32] | lane_update[32*i +: 32];
                 end
-                if (request[i] && !accept[i])
-                    deferred_next[4*p +: 4] = deferred_next[4*p +: 4] + 4'd1;
+                deferred_next[LANES*p + i] = request[i] & ~accept[i];
             end
         end
     end
 end
-
-assign write_coming = slot0_valid_next;
 
 always @(posedge clk) begin
     if (rst) begin
@@ -118,6 +106,40 @@ always @(posedge clk) begin
     else begin
         slot0_valid <= slot0_valid_next;
         slot1_valid <= slot1_valid_next;
+    end
+end
+
+// Track queue occupancy; a pop frees room from the next edge on
+// Precompute the pop so that the late accepts only pick among results.
+reg [2:0] occupancy_popped [0:15];
+
+always @* begin
+    for (p = 0; p < 16; p = p + 1)
+        occupancy_popped[p] = occupancy[p] - {2'b00, queue_pop[p]};
+end
+
+always @(posedge clk) begin
+    for (p = 0; p < 16; p = p + 1) begin
+        if (rst) begin
+            occupancy[p] <= 3'd0;
+            room_one[p] <= 1'b1;
+            room_two[p] <= 1'b1;
+        end
+        else if (slot1_valid_next[p]) begin
+            occupancy[p] <= occupancy_popped[p] + 3'd2;
+            room_one[p] <= occupancy_popped[p] <= 3'd1;
+            room_two[p] <= occupancy_popped[p] == 3'd0;
+        end
+        else if (slot0_valid_next[p]) begin
+            occupancy[p] <= occupancy_popped[p] + 3'd1;
+            room_one[p] <= occupancy_popped[p] <= 3'd2;
+            room_two[p] <= occupancy_popped[p] <= 3'd1;
+        end
+        else begin
+            occupancy[p] <= occupancy_popped[p];
+            room_one[p] <= occupancy_popped[p] <= 3'd3;
+            room_two[p] <= occupancy_popped[p] <= 3'd2;
+        end
     end
 end
 
@@ -150,19 +172,25 @@ always @(posedge data_clk) begin
     result_state <= result_state_next;
 end
 
-// Count deferred updates one cycle later, saturating
-reg [63:0] deferred_step;
+// Count deferred updates two cycles later, saturating
+reg [16*LANES-1:0] deferred_step;
+reg [3:0] deferred_total [0:15];
+reg [3:0] deferred_now [0:15];
 reg [15:0] deferred_count [0:15];
 reg [16:0] deferred_sum [0:15];
 
 always @* begin
-    for (p = 0; p < 16; p = p + 1)
-        deferred_sum[p] = {1'b0, deferred_count[p]} + {13'd0, deferred_step[4*p +: 4]};
+    for (p = 0; p < 16; p = p + 1) begin
+        deferred_total[p] = 4'd0;
+        for (i = 0; i < LANES; i = i + 1)
+            deferred_total[p] = deferred_total[p] + {3'd0, deferred_step[LANES*p + i]};
+        deferred_sum[p] = {1'b0, deferred_count[p]} + {13'd0, deferred_now[p]};
+    end
 end
 
 always @(posedge clk) begin
     if (rst)
-        deferred_step <= 64'd0;
+        deferred_step <= {16*LANES{1'b0}};
     else
         deferred_step <= deferred_next;
 end
@@ -170,9 +198,18 @@ end
 always @(posedge clk) begin
     for (p = 0; p < 16; p = p + 1) begin
         if (rst)
+            deferred_now[p] <= 4'd0;
+        else
+            deferred_now[p] <= deferred_total[p];
+    end
+end
+
+always @(posedge clk) begin
+    for (p = 0; p < 16; p = p + 1) begin
+        if (rst)
             deferred_count[p] <= 16'd0;
         else if (clear_deferred[p])
-            deferred_count[p] <= {12'd0, deferred_step[4*p +: 4]};
+            deferred_count[p] <= {12'd0, deferred_now[p]};
         else if (deferred_sum[p][16])
             deferred_count[p] <= 16'hffff;
         else

@@ -10,8 +10,6 @@ module sncp_egress_queue (
     input [31:0] write0_data,
     input write1_valid,
     input [31:0] write1_data,
-    input write_coming,
-    output [2:0] count,
 
     // Egress port
     output eg_valid,
@@ -25,7 +23,6 @@ reg [31:0] entry [0:3];
 
 assign eg_valid = filled[0];
 assign eg_data = entry[0];
-assign count = filled[3] ? 3'd4 : (filled[2] ? 3'd3 : (filled[1] ? 3'd2 : {2'b00, filled[0]}));
 
 // Place new updates behind the kept entries, with and without a pop
 reg [3:0] stay_filled;
@@ -66,16 +63,9 @@ always @(posedge clk) begin
         filled <= filled_next;
 end
 
-// Clock the storage only while it holds or expects an update
-reg storage_on;
+// Clock the storage only while it holds an entry or the crossbar register holds one for it
+wire storage_on = filled[0] | write0_valid;
 wire storage_clk;
-
-always @(posedge clk) begin
-    if (rst)
-        storage_on <= 1'b0;
-    else
-        storage_on <= (filled_next != 4'd0) | write_coming;
-end
 
 sncp_clock_gate u_storage_gate (
     .clk(clk),

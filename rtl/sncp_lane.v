@@ -17,7 +17,7 @@ module sncp_lane (
     // E3 result
     output reg out_valid,
     output reg out_send,
-    output reg [3:0] out_port,
+    output reg [15:0] out_port,
     output reg [31:0] out_update,
     output reg [31:0] out_state,
     output reg out_kept_leg,
@@ -384,7 +384,7 @@ end
 
 always @(posedge data_clk) begin
     out_send <= send;
-    out_port <= port;
+    out_port <= 16'd1 << port;
     out_update <= {2'b00, e2_group, new_leg, source, connection};
     out_kept_leg <= e2_provisioned & e2_leg;
     out_resend <= resend;

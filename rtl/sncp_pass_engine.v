@@ -45,7 +45,7 @@ module sncp_pass_engine #(
     output reg [3:0] writeback_valid,
     output reg [31:0] writeback_address,
     output reg [511:0] writeback_data,
-    input [3:0] buffer_full_next,
+    input [3:0] buffer_held_next,
 
     // Counters
     input clear_overruns,
@@ -243,6 +243,18 @@ always @(posedge pipe_clk) begin
                 hold[j] <= position_data[position(ph + 1, j)];
 end
 
+// Find the slots that can start a word split over two lane cycles
+function spill_slot;
+    input integer slot;
+    integer phase;
+    begin
+        spill_slot = 1'b0;
+        for (phase = 0; phase < PHASES; phase = phase + 1)
+            if (position(phase, LANES - 1) % 4 != 3 && slot <= position(phase, LANES - 1) % 4)
+                spill_slot = 1'b1;
+    end
+endfunction
+
 // Assemble whole state words; the head of a word that ends in the next cycle waits in the partial register
 reg [31:0] partial [0:2];
 reg [12:0] result_number [0:LANES-1];
@@ -256,7 +268,7 @@ always @* begin
     writeback_valid = 4'd0;
     writeback_address = 32'd0;
     for (i = 0; i < 16; i = i + 1)
-        writeback_data[32 * i +: 32] = partial[(i % 4 < 3) ? i % 4 : 0];
+        writeback_data[32 * i +: 32] = spill_slot(i % 4) ? partial[(i % 4 < 3) ? i % 4 : 0] : 32'd0;
     for (ph = 0; ph < PHASES; ph = ph + 1) begin
         if (stage_phase[7] == ph[3:0]) begin
             for (i = 0; i < LANES; i = i + 1) begin
@@ -281,7 +293,7 @@ end
 // End the pass at the last state write, write buffers included
 wire [13:0] result_end = {1'b0, stage_base[7]} + {1'b0, LANE_STEP};
 wire delivering_last = stage_valid[7] & (result_end >= GROUPS);
-assign pass_end = running & (delivered | delivering_last) & (buffer_full_next == 4'd0);
+assign pass_end = running & (delivered | delivering_last) & (buffer_held_next == 4'd0);
 
 always @(posedge clk) begin
     if (rst || pass_end)

@@ -86,7 +86,7 @@ wire [32*LANES-1:0] result_state;
 wire [3:0] writeback_valid;
 wire [31:0] writeback_address;
 wire [511:0] writeback_data;
-wire [3:0] buffer_full_next;
+wire [3:0] buffer_held_next;
 wire [15:0] overruns;
 wire [15:0] pass_cycles;
 wire [12:0] marked;
@@ -134,7 +134,7 @@ sncp_pass_engine #(
     .writeback_valid(writeback_valid),
     .writeback_address(writeback_address),
     .writeback_data(writeback_data),
-    .buffer_full_next(buffer_full_next),
+    .buffer_held_next(buffer_held_next),
     .clear_overruns(stat_clear && stat_addr == 5'd0),
     .clear_pass_count(stat_clear && stat_addr == 5'd3),
     .overruns(overruns),
@@ -169,12 +169,13 @@ generate
             .writeback_valid(writeback_valid[n]),
             .writeback_address(writeback_address[8*n +: 8]),
             .writeback_data(writeback_data[128*n +: 128]),
-            .buffer_full_next(buffer_full_next[n]),
+            .buffer_held_next(buffer_held_next[n]),
             .ce_valid(ce_valid && ce_word[1:0] == n && ce_table != 2'd3),
             .ce_write(ce_write),
             .ce_table(ce_table),
             .ce_address(ce_word[9:2]),
             .ce_wdata(ce_wdata),
+            .pass_running(pipe_clock_on),
             .ing_valid(ing_valid && ing_word[1:0] == n),
             .ing_address(ing_word[9:2]),
             .ing_data(ing_data),
@@ -233,7 +234,7 @@ end
 // Lanes
 wire [LANES-1:0] lane_valid;
 wire [LANES-1:0] lane_send;
-wire [4*LANES-1:0] lane_port;
+wire [16*LANES-1:0] lane_port;
 wire [32*LANES-1:0] lane_update;
 wire [32*LANES-1:0] lane_state;
 wire [LANES-1:0] lane_kept_leg;
@@ -263,7 +264,7 @@ generate
             .in_state(lane_in_state[32*n +: 32]),
             .out_valid(lane_valid[n]),
             .out_send(lane_send[n]),
-            .out_port(lane_port[4*n +: 4]),
+            .out_port(lane_port[16*n +: 16]),
             .out_update(lane_update[32*n +: 32]),
             .out_state(lane_state[32*n +: 32]),
             .out_kept_leg(lane_kept_leg[n]),
@@ -274,12 +275,11 @@ endgenerate
 
 // Crossbar
 wire crossbar_clk;
-wire [47:0] queue_count;
+wire [15:0] queue_pop;
 wire [15:0] slot0_valid;
 wire [511:0] slot0_data;
 wire [15:0] slot1_valid;
 wire [511:0] slot1_data;
-wire [15:0] write_coming;
 wire [15:0] clear_deferred;
 
 sncp_clock_gate u_crossbar_gate (
@@ -308,12 +308,11 @@ sncp_crossbar #(
     .lane_state(lane_state),
     .lane_kept_leg(lane_kept_leg),
     .lane_resend(lane_resend),
-    .queue_count(queue_count),
+    .queue_pop(queue_pop),
     .slot0_valid(slot0_valid),
     .slot0_data(slot0_data),
     .slot1_valid(slot1_valid),
     .slot1_data(slot1_data),
-    .write_coming(write_coming),
     .result_valid(result_valid),
     .result_state(result_state),
     .clear_deferred(clear_deferred),
@@ -321,6 +320,8 @@ sncp_crossbar #(
 );
 
 // Egress queues
+assign queue_pop = eg_valid & eg_ready;
+
 generate
     for (n = 0; n < 16; n = n + 1) begin : g_queue
         sncp_egress_queue u_queue (
@@ -331,8 +332,6 @@ generate
             .write0_data(slot0_data[32*n +: 32]),
             .write1_valid(slot1_valid[n]),
             .write1_data(slot1_data[32*n +: 32]),
-            .write_coming(write_coming[n]),
-            .count(queue_count[3*n +: 3]),
             .eg_valid(eg_valid[n]),
             .eg_data(eg_data[32*n +: 32]),
             .eg_ready(eg_ready[n])

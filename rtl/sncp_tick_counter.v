@@ -17,8 +17,8 @@ wire [24:0] frames_seen = {1'b0, frame_count} + 25'd1;
 wire tick = frame_pulse & (frames_seen >= {1'b0, tick_period});
 
 // Count ticks since the last pass start, saturating
-wire [8:0] ticks_sum = {1'b0, ticks_since_start} + {8'd0, tick};
-wire [7:0] ticks_total = ticks_sum[8] ? 8'hff : ticks_sum[7:0];
+wire [7:0] ticks_plus_one = (ticks_since_start == 8'hff) ? 8'hff : ticks_since_start + 8'd1;
+wire [7:0] ticks_total = tick ? ticks_plus_one : ticks_since_start;
 
 always @(posedge clk) begin
     if (rst) begin
