@@ -138,6 +138,7 @@ foreach bank {0 1 2 3} {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
             puts $report [format "bank %d %-6s %-34s MY x %8.3f y %8.3f pin edge %8.3f" \
                 $bank $table [$inst getName] $x $y [expr {$x + $width}]]
+            dict set channels $bank $table [list [expr {$x + $width}] $y [expr {$x + $width + $channel}] [expr {$y + $macro_height}]]
             set x [snap [expr {$x + $width + $channel}] $core_x0 $site_width up]
         }
     } else {
@@ -150,6 +151,7 @@ foreach bank {0 1 2 3} {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
             puts $report [format "bank %d %-6s %-34s R0 x %8.3f y %8.3f pin edge %8.3f" \
                 $bank $table [$inst getName] $x $y $x]
+            dict set channels $bank $table [list [expr {$x - $channel}] $y $x [expr {$y + $macro_height}]]
             set x [expr {$x - $channel}]
         }
     }
@@ -158,6 +160,52 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
+}
+
+# Placement guides from the data flow: each macro's capture registers in the
+# channel in front of its pins, bus stage 1 in the west and stage 2 in the
+# east part of the bus channel.
+proc guide {name box members} {
+    global block dbu
+    if {![llength $members]} {
+        error "floorplan: no cells found for the guide $name"
+    }
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: guide %s, %d cells in %.1f %.1f %.1f %.1f" $name [llength $members] {*}$box]
+}
+set bus_west [expr {[lindex [dict get $channels 0 config] 2]}]
+set bus_east [expr {[lindex [dict get $channels 1 config] 0]}]
+set bus_low [expr {$south_y + $macro_height}]
+set bus_high $north_y
+set members [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {bus_pipeline\.stage([12])} $name -> stage]} {
+        dict lappend members bus_stage$stage $inst
+        continue
+    }
+    if {![regexp {^(.*bank\D{0,3}([0-3])\D.*?\.)(config|status|state)_word\\?\[} $name -> prefix bank table]} {
+        continue
+    }
+    dict lappend members capture_${bank}_$table $inst
+}
+foreach bank {0 1 2 3} {
+    foreach table {config status state} {
+        set members_of [expr {[dict exists $members capture_${bank}_$table] ? [dict get $members capture_${bank}_$table] : {}}]
+        guide capture_${bank}_$table [dict get $channels $bank $table] $members_of
+    }
+}
+foreach stage {1 2} {
+    set box [expr {$stage == 1 ? [list $core_x0 $bus_low $bus_west $bus_high] : [list $bus_east $bus_low $core_x1 $bus_high]}]
+    set members_of [expr {[dict exists $members bus_stage$stage] ? [dict get $members bus_stage$stage] : {}}]
+    guide bus_stage$stage $box $members_of
 }
 
 # Rows around the macros and taps. A row piece that the tapper leaves without
@@ -226,8 +274,24 @@ set band_low [expr {$core_y0 + $macro_height - 30.0}]
 set band_high [expr {$north_y + 30.0}]
 set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names $north -region top:* -group -order
 set_io_pin_constraint -pin_names $south -region bottom:*
+
+# Egress pins evenly over the north edge of the centre column, in port order,
+# so that the crossbar's wires fan out freely. They are fixed before the
+# other pins are placed.
+set track_pitch 0.048
+set track_offset 0.012
+set span_west [lindex [dict get $channels 2 config] 2]
+set span_east [lindex [dict get $channels 3 config] 0]
+set spacing [expr {($span_east - $span_west) / [llength $north]}]
+set index 0
+foreach pin_name $north {
+    set x [expr {$span_west + ($index + 0.5) * $spacing}]
+    set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $pin_name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    incr index
+}
+puts [format "floorplan: egress pins from %.3f to %.3f um, %.3f um apart" $span_west $span_east $spacing]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 
 # Starting utilization with the taps as placed

@@ -11,8 +11,9 @@ if {$scan_enable eq "NULL"} {
     error "scan_swap: scan_en drives no net"
 }
 
-# Replace each DFFHQN by the SDFH of the same drive and Vt. The scan input
-# loops back to the flop's own output until the chains are stitched.
+# Replace each DFFHQN by the SDFH of the same drive and Vt, in the same
+# placement guide. The scan input loops back to the flop's own output until
+# the chains are stitched.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -24,6 +25,7 @@ foreach inst [$block getInsts] {
         error "scan_swap: no scan twin $twin_name"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets [dict create]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -33,6 +35,9 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     foreach pin {CLK D QN} {
         if {[dict exists $nets $pin]} {
             [$scan_flop findITerm $pin] connect [dict get $nets $pin]
