@@ -304,7 +304,11 @@ package sncp_model_pkg;
             wtr_count = 0;
           end
         end
-        COMMAND_LO: held = HELD_LO;
+        // A WTR count never outlives its WTR, so LO clears it like FS and MS do
+        COMMAND_LO: begin
+          held = HELD_LO;
+          wtr_count = 0;
+        end
         COMMAND_FS: begin
           if (current_rank <= held_rank(HELD_FS)) begin
             held = HELD_FS;

@@ -115,9 +115,7 @@ module sncp_tb;
     edge_time <= $realtime;
   end
 
-  // ---------------------------------------------------------------------------
   // Fabric bus
-  // ---------------------------------------------------------------------------
 
   bit [511:0] fab_history[8];
   longint fab_edges = 0;
@@ -151,9 +149,7 @@ module sncp_tb;
     fab_in_data = random_bus_word();
   end
 
-  // ---------------------------------------------------------------------------
   // Status ingest
-  // ---------------------------------------------------------------------------
 
   bit [128:0] ingest_queue[$];
   bit ingest_presenting = 1'b0;
@@ -187,9 +183,7 @@ module sncp_tb;
     status_tlast = ingest_current[128];
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Config requests and responses
-  // ---------------------------------------------------------------------------
 
   // Queued beats: {guard, last, data}; guard on a first beat holds it back before a pulse
   bit [65:0] config_queue[$];
@@ -315,8 +309,17 @@ module sncp_tb;
     response_seen[tag] = 1'b1;
   endfunction
 
+  bit response_waiting = 1'b0;
+  bit [64:0] response_waiting_beat;
+
   function automatic void watch_config_out(longint at_edge);
+    bit near_reset = !core_rst_n || reset_request > 0 || (at_edge >= reset_fall_edge - 1 && at_edge <= reset_rise_edge + 6);
+    if (response_waiting && !near_reset && (cfg_out_tvalid !== 1'b1 || {cfg_out_tlast, cfg_out_tdata} !== response_waiting_beat)) begin
+      fail($sformatf("cfg_out dropped or changed beat %h while waiting for ready", response_waiting_beat));
+    end
     cfg_out_tready = (cfg_out_ready_percent >= 100) || ($urandom_range(99) < cfg_out_ready_percent);
+    response_waiting = cfg_out_tvalid === 1'b1 && !cfg_out_tready;
+    response_waiting_beat = {cfg_out_tlast, cfg_out_tdata};
     if (cfg_out_tvalid === 1'b1 && $isunknown({cfg_out_tdata, cfg_out_tlast})) begin
       fail("cfg_out_tdata is unknown while valid");
     end
@@ -330,9 +333,7 @@ module sncp_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Egress ports and the connection memories behind them
-  // ---------------------------------------------------------------------------
 
   // Ready patterns: 0 high, 1 low, 2 random
   int ready_mode[PORTS];
@@ -394,6 +395,21 @@ module sncp_tb;
     fail($sformatf("port %0d sent %h, which is not a pending update of this pass in group order", port, data));
   endfunction
 
+  // A valid that meets no ready must stay, with its data, until the transfer
+  bit egress_waiting[PORTS];
+  bit [31:0] egress_waiting_data[PORTS];
+
+  function automatic void check_egress_stable(longint at_edge);
+    bit near_reset = !core_rst_n || reset_request > 0 || (at_edge >= reset_fall_edge - 1 && at_edge <= reset_rise_edge + 6);
+    for (int p = 0; p < PORTS; p++) begin
+      if (egress_waiting[p] && !near_reset && (eg_valid[p] !== 1'b1 || eg_data[32 * p +: 32] !== egress_waiting_data[p])) begin
+        fail($sformatf("port %0d dropped or changed %h while waiting for ready", p, egress_waiting_data[p]));
+      end
+      egress_waiting[p] = eg_valid[p] === 1'b1 && !eg_ready[p];
+      egress_waiting_data[p] = eg_data[32 * p +: 32];
+    end
+  endfunction
+
   function automatic void watch_egress(longint at_edge);
     for (int p = 0; p < PORTS; p++) begin
       case (ready_mode[p])
@@ -404,6 +420,7 @@ module sncp_tb;
       ready_run[p] = eg_ready[p] ? ready_run[p] + 1 : 0;
       if (eg_ready[p]) ready_high_seen[p] = 1'b1;
     end
+    check_egress_stable(at_edge);
     if (eg_valid == '0) return;
     for (int p = 0; p < PORTS; p++) begin
       if (eg_valid[p] === 1'b1) begin
@@ -418,9 +435,7 @@ module sncp_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Frame pulses and passes
-  // ---------------------------------------------------------------------------
 
   function automatic void start_pass(longint start_edge);
     int unknown = 0;
@@ -508,9 +523,7 @@ module sncp_tb;
                    pass_number, pass_sends - pass_deferred, pass_deferred, model.marked, latency_max, latency_groups));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core reset
-  // ---------------------------------------------------------------------------
 
   int reset_request = 0;
   int reset_remaining = 0;
@@ -574,9 +587,7 @@ module sncp_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Cycle loop
-  // ---------------------------------------------------------------------------
 
   always @(negedge core_clk) begin
     automatic longint at_edge = edge_count;
@@ -630,9 +641,7 @@ module sncp_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Test helpers
-  // ---------------------------------------------------------------------------
 
   task automatic wait_edges(int count);
     repeat (count) @(posedge core_clk);
@@ -910,9 +919,7 @@ module sncp_tb;
     foreach (status_plan[g]) status_plan[g] = value;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------------
 
   // Status words by leg defect
   localparam bit [31:0] WORKING_SSF = 32'h0000_0001;
@@ -1442,6 +1449,12 @@ module sncp_tb;
     c = config_t'(config_plan[9]);
     c.source_w = c.source_w ^ 9'h155;
     set_config(9, 64'(c));
+    c = config_t'(config_plan[8]);
+    c.command = COMMAND_FS;
+    c.command_toggle = 1'b1;
+    set_config(8, 64'(c));
+    external_command(10, COMMAND_FS);
+    external_command(10, COMMAND_FS);
     for (int g = 256; g < 1024; g++) status_plan[g] = 32'd1 << ((g - 256) % 32);
     for (int w = 64; w < 256; w++) table_write(TABLE_STATUS, w, {128'd0, status_plan[4 * w + 3], status_plan[4 * w + 2],
                                                                  status_plan[4 * w + 1], status_plan[4 * w]});
@@ -1451,6 +1464,8 @@ module sncp_tb;
     expect_leg(2, 1'b1, "MS");
     expect_leg(4, 1'b1, "SD-W");
     expect_leg(6, 1'b0, "SF-P");
+    expect_leg(8, 1'b1, "FS written with its toggle by CFG_WRITE");
+    expect_leg(10, 1'b0, "two commands between passes");
 
     note("commands against higher requests");
     external_command(0, COMMAND_FS);
@@ -1490,8 +1505,16 @@ module sncp_tb;
     expect_leg(0, 1'b1, "SF-W after LO clear");
     expect_leg(5, 1'b0, "FS cleared");
 
-    note("refresh with half the table unused");
-    reg_write(REG_CONTROL, 32'h3);
+    note("refresh written twice during a pass, with half the table unused");
+    begin
+      longint pulse_edge = edge_count + 16;
+      pulse_at(pulse_edge);
+      wait_edges(100);
+      reg_write(REG_CONTROL, 32'h3, 1'b0);
+      reg_write(REG_CONTROL, 32'h3, 1'b0);
+      wait_pass_checked();
+      if (model.pass_refresh) fail("bench: the pass that was running took the refresh");
+    end
     frame();
     if (pass_sends != GROUPS / 2) fail($sformatf("refresh sends %0d updates, expected %0d", pass_sends, GROUPS / 2));
     check_counters();
@@ -1523,6 +1546,9 @@ module sncp_tb;
     c = config_t'(config_plan[5]);
     c.holdoff = 8'd2;
     config_plan[5] = 64'(c);
+    c = config_t'(config_plan[6]);
+    c.wtr = 13'd3;
+    config_plan[6] = 64'(c);
     reg_write(REG_TICK_PERIOD, 32'd4);
     load_config();
     load_state(32'd0);
@@ -1539,6 +1565,7 @@ module sncp_tb;
           set_status(3, WORKING_SSF);
           set_status(4, WORKING_SSF);
           set_status(5, WORKING_SSD);
+          set_status(6, WORKING_SSF);
         end
         3: set_status(0, WORKING_SSF);
         5: begin
@@ -1546,11 +1573,13 @@ module sncp_tb;
           set_status(2, CLEAR);
           set_status(3, CLEAR);
           set_status(4, CLEAR);
+          set_status(6, CLEAR);
         end
         6: begin
           external_command(4, COMMAND_CLEAR);
           set_status(5, WORKING_SSF);
         end
+        7: external_command(6, COMMAND_LO);
         default: ;
       endcase
       wait_config_idle();
@@ -1580,7 +1609,11 @@ module sncp_tb;
       end
       case (n)
         5: expect_leg(1, 1'b1, "H = 0 switches at once after a tick");
-        7: expect_leg(0, 1'b0, "hold-off of one tick still running");
+        7: begin
+          expect_leg(0, 1'b0, "hold-off of one tick still running");
+          expect_leg(6, 1'b0, "LO during WTR");
+          table_read(TABLE_STATE, 1);
+        end
         8: begin
           expect_leg(0, 1'b1, "hold-off of one tick expired");
           expect_leg(4, 1'b0, "clear ends WTR");
@@ -1603,7 +1636,14 @@ module sncp_tb;
     ingest_queue.push_back({1'b1, 128'd0});
     table_read(TABLE_CONFIG, 0);
     reg_check(REG_ID);
+    reg_write(REG_CONTROL, 32'd1);
+    reg_write(REG_BIST_CONTROL, 32'd1);
     wait_config_idle();
+    pulse_at(edge_count + 16);
+    reg_check(REG_OVERRUNS);
+    reg_check(REG_CONTROL);
+    reg_check(REG_PASS_COUNT);
+    reg_write(REG_CONTROL, 32'd0);
     do begin
       wait_edges(300);
       reg_read(REG_BIST_STATUS, value);
@@ -1622,6 +1662,19 @@ module sncp_tb;
     end
     wait_ingest_idle();
     reg_check(REG_BIST_STATUS);
+  endtask
+
+  // A reset stops BIST and clears its status
+  task automatic bist_reset();
+    reg_write(REG_BIST_CONTROL, 32'd1);
+    wait_edges(500);
+    reg_check(REG_BIST_STATUS);
+    core_reset();
+    send_beats('{{1'b1, 64'd0}});
+    reg_check(REG_BIST_STATUS);
+    reg_check(REG_STATUS);
+    ingest_queue.push_back({1'b1, 128'd0});
+    wait_ingest_idle();
   endtask
 
   task automatic run_bist();
@@ -1646,6 +1699,8 @@ module sncp_tb;
 
     note("BIST with passes disabled and the engine idle");
     bist_run();
+    note("core reset during BIST");
+    bist_reset();
   endtask
 
   task automatic run_bist_fault();
@@ -1680,6 +1735,7 @@ module sncp_tb;
       ready_run[p] = 0;
       ready_high_seen[p] = 1'b0;
       pass_pointer[p] = 0;
+      egress_waiting[p] = 1'b0;
       for (int c = 0; c < 256; c++) connection_written[p][c] = 1'b0;
     end
     foreach (first_seen[g]) first_seen[g] = -1;
