@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the slow corner
+(SS, 0.63 V, 100 C) with the functional constraints. Slacks are from the
+placed database with ideal clocks, 5% OCV derates and 30 ps of setup
+uncertainty. Area is the die, with the utilization of cells, taps and macros
+over the core. The records beside this file explain the runs that decided
+something.
+
+=== ===================================== ====== ======== ======== ========= ========== ======= ==================
+Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Overflow   DRC     Area
+=== ===================================== ====== ======== ======== ========= ========== ======= ==================
+1   First run on the full RTL             placed +75.0    0        -7.3      not routed not run 62,829 um2, 50.85%
+2   Repair growth 12% (placement_area)    placed +49.1    0        -7.3      not routed not run 64,497 um2, 49.61%
+3   RTL e8a585e, no guides                placed +30.1    0        -7.3      not routed not run 64,497 um2, 49.61%
+4   Data-flow guides (data_flow_guides)   placed +10.0    0        -7.3      not routed not run 64,497 um2, 49.64%
+5   Egress pins spread (data_flow_guides) placed +23.5    0        -7.3      not routed not run 64,497 um2, 49.64%
+=== ===================================== ====== ======== ======== ========= ========== ======= ==================
+
+Runs 1 and 2 used RTL that was still being written, so their slacks do not
+compare with the later runs. ``equivalence_source.rst`` records the check of
+the placed netlist against the RTL.
