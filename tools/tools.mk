@@ -8,6 +8,7 @@ POPPY := poppy
 SYNTH_THREADS := 4
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET_S := 1800
+export SYNTH_THREADS EQCHECK_THREADS EQCHECK_BUDGET_S
 
 # Synthesis reads its settings from the environment
 synth_command = $(GATESYN) tools/synth.tcl
