@@ -34,7 +34,7 @@ release_SEQ := 220123
 # Cells that neither synthesis nor repair may choose: flops without a scan
 # twin, scan flops (swapped in later), latches, weak cells and RVT.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* \
-                  SDF* DHL* DLL* ICG*_L *_ASAP7_75t_R
+            SDF* DHL* DLL* ICG*_L *_ASAP7_75t_R
 
 # Synthesis
 SYNTH_EFFORT ?= medium
@@ -51,6 +51,8 @@ PIN_CHANNEL := 9.0
 BUS_CHANNEL_MIN := 20.0
 TAP_CELL := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
+# Signals stay on M2 to M7. M1 holds the cell pins and rails, and M8 and M9
+# carry power only.
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
