@@ -21,3 +21,8 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
 the placed netlist against the RTL.
+
+A trial global route of run 5 with the router's default layer adjustments
+finished in 9 s with no overflow, and setup WNS stayed at +23.5 ps with
+global-route parasitics. That step is not part of the flow yet, so the table
+leaves overflow and DRC open.
