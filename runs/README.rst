@@ -23,6 +23,6 @@ compare with the later runs. ``equivalence_source.rst`` records the check of
 the placed netlist against the RTL.
 
 A trial global route of run 5 with the router's default layer adjustments
-finished in 9 s with no overflow, and setup WNS stayed at +23.5 ps with
-global-route parasitics. That step is not part of the flow yet, so the table
-leaves overflow and DRC open.
+finished in 9 s with no overflow. With global-route parasitics setup WNS
+fell from +23.5 to +3.2 ps, still with ideal clocks. That step is not part
+of the flow yet, so the table leaves overflow and DRC open.
