@@ -22,7 +22,7 @@ all: place
 -include ci.mk
 
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
-LAYOUT_COMMON = flow/load.tcl $(SDC_INPUTS)
+LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(SDC_INPUTS)
 
 # Run-time libraries
 libs: $(BUILD)/libs/done
