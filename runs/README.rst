@@ -26,3 +26,6 @@ A trial global route of run 5 with the router's default layer adjustments
 finished in 9 s with no overflow. With global-route parasitics setup WNS
 fell from +23.5 to +3.2 ps, still with ideal clocks. That step is not part
 of the flow yet, so the table leaves overflow and DRC open.
+
+The early sign-off run on the global placement DEF of run 5 passed its lock,
+tap, exception, constraint and SDC checks in 12 minutes on 4 cores.

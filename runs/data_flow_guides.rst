@@ -38,6 +38,23 @@ gave the centre back its room::
     41.4      10     u_config_engine.ce_table[0]$_DFFE_PP_/QN  ...g_bank[0].u_bank.u_status.u_ram/wd_in[5]
     50.8      20     ...g_lane[2].u_lane.e2_signal[0]$_DFF_P_/QN  ...g_lane[2].u_lane.out_update[14]$_DFF_P_/D
 
+In the last run every capture register lies within 9 um of its macro's pin
+edge, against the plan's budget of 20 um, and the centre column holds the
+units in the planned order from south to north:
+
+========================= ====== ======================
+Unit                      Cells  Centroid (x, y) in um
+========================= ====== ======================
+Ingest                    459    154.6, 44.2
+Config engine             617    164.1, 73.7
+Pass engine               626    150.1, 118.1
+Lanes                     2,508  150.6, 112.8
+Crossbar                  1,767  161.8, 162.7
+Egress queues             2,128  156.2, 187.9
+Bus stage 1               512    88.3, 103.4
+Bus stage 2               512    230.2, 103.3
+========================= ====== ======================
+
 The picture ``placed_guides.png`` shows the last run, drawn by
 ``make picture`` from the placed DEF with the supply nets hidden.
 
