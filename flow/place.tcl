@@ -40,6 +40,30 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
 }
 close $paths
 
+# Distance of each macro's capture registers from its pin edge
+set distances [open $out_dir/capture_distance.rpt w]
+set farthest [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*u_bank\.)(config|status|state)_word} [$inst getName] -> prefix table]} {
+        continue
+    }
+    set macro [$block findInst "${prefix}u_${table}.u_ram"]
+    if {$macro eq "NULL"} {
+        continue
+    }
+    set box [$macro getBBox]
+    set pin_x [expr {[$macro getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set distance [expr {abs([lindex [$inst getLocation] 0] - $pin_x) / double($dbu)}]
+    set key [$macro getName]
+    if {![dict exists $farthest $key] || $distance > [dict get $farthest $key]} {
+        dict set farthest $key $distance
+    }
+}
+dict for {macro distance} $farthest {
+    puts $distances [format "%-45s %6.2f um" $macro $distance]
+}
+close $distances
+
 # Utilization and threshold mix
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
