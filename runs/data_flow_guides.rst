@@ -39,8 +39,10 @@ gave the centre back its room::
     50.8      20     ...g_lane[2].u_lane.e2_signal[0]$_DFF_P_/QN  ...g_lane[2].u_lane.out_update[14]$_DFF_P_/D
 
 In the last run every capture register lies within 9 um of its macro's pin
-edge, against the plan's budget of 20 um, and the centre column holds the
-units in the planned order from south to north:
+edge (``capture_distance.rpt`` of the placement stage), against the plan's
+budget of 20 um. The centre column holds the units in the planned order from
+south to north. The centroids below come from a one-off query of the placed
+database, which is not part of the flow:
 
 ========================= ====== ======================
 Unit                      Cells  Centroid (x, y) in um
