@@ -18,7 +18,7 @@ foreach lib [concat $env(CELL_LIBS) $env(MACRO_LIBS)] {
     lappend libs [file normalize $lib]
 }
 
-# Reference from the RTL, without the scan outputs that layout will drive
+# Write the reference without the scan outputs, which layout will drive
 puts "eqcheck: writing the reference"
 set lib_args {}
 foreach lib $libs {
@@ -27,7 +27,7 @@ foreach lib $libs {
 exec gatesyn ref --top $design {*}$lib_args --remove-port scan_out -G LANES=$env(LANES) \
     --findings $folder/in/findings.txt -o $folder/in/ref.v {*}$env(RTL_FILES) >@ stdout 2>@ stderr
 
-# Netlist copy without the scan outputs
+# Copy the netlist without the scan outputs
 set in [open $netlist r]
 set text [read $in]
 close $in
@@ -41,10 +41,10 @@ set out [open $folder/in/net.v w]
 puts -nonewline $out $text
 close $out
 
-# Synthesis stages as hints
+# Copy the synthesis stages as hints
 file copy $env(BUILD)/synth/stages $folder/in/stages
 
-# Job file from the template
+# Fill in the job file
 set template [open tools/eqcheck_job.yaml r]
 set job [read $template]
 close $template
@@ -58,7 +58,7 @@ set out [open $folder/job.yaml w]
 puts -nonewline $out $job
 close $out
 
-# Only exit 0 is a proof; 2 (no answer) fails like a difference
+# Run the proof. Only exit 0 passes, and no answer (2) fails like a difference.
 puts "eqcheck: proving $netlist against the RTL in $folder"
 cd $folder
 set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]

@@ -3,7 +3,7 @@
 set out_dir $env(SYNTH_DIR)
 file mkdir $out_dir
 
-# Libraries and rules
+# Read the libraries and barred cells
 set_thread_count $env(SYNTH_THREADS)
 foreach lib [concat $env(CELL_LIBS) $env(MACRO_LIBS)] {
     read_liberty $lib
@@ -18,15 +18,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Design
+# Read the design and constraints
 read_rtl -top $env(DESIGN) -parameter LANES=$env(LANES) $env(RTL_FILES)
 link_design $env(DESIGN)
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FILE)
 
-# Build
+# Build the netlist
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
-# Reports
+# Write the reports and the netlist
 report_results
 report_checks -path_count 10 > $out_dir/paths.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
