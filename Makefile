@@ -18,13 +18,13 @@ export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED
 
 all: place
 
-# CI steps, when the checkout has them
+# Add the CI steps, when the checkout has them
 -include ci.mk
 
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(SDC_INPUTS)
 
-# Run-time libraries
+# Make the run-time libraries
 libs: $(BUILD)/libs/done
 $(BUILD)/libs/inputs.sha: FORCE
 	@STAMP_SETTINGS='$(LIB_SETS) $(CORNER) $(MACRO_NAMES)' scripts/content_stamp.sh $@ scripts/kit_libs.tcl scripts/macro_libs.tcl
@@ -33,7 +33,7 @@ $(BUILD)/libs/done: $(BUILD)/libs/inputs.sha
 	tclsh scripts/macro_libs.tcl $(LIB_DIR) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 	cp $< $@
 
-# Synthesis
+# Synthesize
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
 	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS)' scripts/content_stamp.sh $@ \
@@ -47,7 +47,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	SYNTH_DIR=$(BUILD)/synth RTL_FILES='$(SYNTH_RTL)' scripts/run_stage.sh synth $(synth_command)
 	@test -s $@
 
-# Layout stages: each reads the one before and saves its own database
+# Run a layout stage, which reads the one before and saves its own database
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@STAMP_SETTINGS='$(LIB_SETS) $(DONT_USE) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
@@ -70,23 +70,23 @@ $(eval $(call layout_stage,place,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/gl
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-# CI: through global placement, then the flow's own checks
+# Check the flow through global placement
 ci-flow: $(BUILD)/global_place/$(DESIGN).odb
 	STAGE=global_place $(call layout_command,scripts/flow_checks.tcl,$(BUILD)/global_place/checks.log)
 
-# Equivalence of the last netlist against the RTL
+# Prove the last netlist equal to the RTL
 EQ_STAGE ?= place
 EQ_TARGET = $(if $(filter synth,$(EQ_STAGE)),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/$(EQ_STAGE)/$(DESIGN).odb)
 eqcheck: $(EQ_TARGET)
 	RTL_FILES='$(SYNTH_RTL)' $(call eqcheck_command,$(BUILD)/$(EQ_STAGE)/$(DESIGN).v,$(BUILD)/eqcheck)
 
-# Layout picture of the placed design
+# Draw the placed design
 picture: $(BUILD)/place/$(DESIGN).png
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
-# Any layout script in the flow's environment, as make layout-script SCRIPT=FILE
+# Run any layout script in the flow's environment: make layout-script SCRIPT=FILE
 layout-script:
 	$(call layout_command,$(SCRIPT),$(BUILD)/layout-script.log)
 

@@ -14,7 +14,7 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Cell area with every flop counted as its scan twin
+# Sum the cell area, counting every flop as its scan twin
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.1f um2 of scan cells (%d flops), %.1f um2 of macros" $cell_area $flop_count $macro_area]
 
-# Die step that keeps the aspect exact on whole sites and rows
+# Find the die step that keeps the aspect exact on whole sites and rows
 set aspect $env(DIE_ASPECT)
 for {set step_rows 1} {$step_rows <= 100} {incr step_rows} {
     set step_sites [expr {$aspect * $step_rows * $row_height / $site_width}]
@@ -45,8 +45,9 @@ for {set step_rows 1} {$step_rows <= 100} {incr step_rows} {
 set margin_x [expr {$env(CORE_MARGIN_SITES) * $site_width}]
 set margin_y [expr {$env(CORE_MARGIN_ROWS) * $row_height}]
 
-# Smallest die whose starting utilization stays within the limit. Taps are
-# estimated from the checkerboard pitch and the row pieces beside the macros.
+# Find the smallest die whose starting utilization stays within the limit.
+# Taps are estimated from the checkerboard pitch and the row pieces beside
+# the macros.
 set tap_master [$db findMaster $env(TAP_CELL)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_distance $env(TAP_DISTANCE)
@@ -79,7 +80,7 @@ initialize_floorplan -site [$site getName] \
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
-# Macros by bank and table
+# Sort the macros by bank and table
 set banks [dict create]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -112,8 +113,8 @@ foreach bank {0 1 2 3} {
     }
 }
 
-# Bank placement: banks 0 and 2 west, 1 and 3 east, 0 and 1 south. Pin edges
-# face the centre, config innermost, with a channel in front of each pin edge.
+# Place the banks: 0 and 2 west, 1 and 3 east, 0 and 1 south. Pin edges face
+# the centre, config innermost, with a channel in front of each pin edge.
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$die_width - $margin_x}]
@@ -130,7 +131,7 @@ set report [open $out_dir/floorplan.rpt w]
 foreach bank {0 1 2 3} {
     set y [expr {$bank < 2 ? $south_y : $north_y}]
     if {$bank % 2 == 0} {
-        # West bank, mirrored so that the pins face east
+        # Mirror a west bank so that its pins face east
         set x $core_x0
         foreach table {state status config} {
             set inst [dict get $banks $bank $table]
@@ -142,7 +143,7 @@ foreach bank {0 1 2 3} {
             set x [snap [expr {$x + $width + $channel}] $core_x0 $site_width up]
         }
     } else {
-        # East bank, upright with the pins on its west edge
+        # Keep an east bank upright, with its pins on the west edge
         set x $core_x1
         foreach table {state status config} {
             set inst [dict get $banks $bank $table]
@@ -162,7 +163,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Placement guides from the data flow: each macro's capture registers in the
+# Guide placement by the data flow: each macro's capture registers go in the
 # channel in front of its pins, bus stage 1 in the west and stage 2 in the
 # east part of the bus channel.
 proc guide {name box members} {
@@ -208,8 +209,9 @@ foreach stage {1 2} {
     guide bus_stage$stage $box $members_of
 }
 
-# Rows around the macros and taps. A row piece that the tapper leaves without
-# a tap gets one at its left end, since short pieces beside macros can be skipped.
+# Cut the rows around the macros and insert taps. A row piece that the tapper
+# leaves without a tap gets one at its left end, since short pieces beside
+# macros can be skipped.
 tapcell -distance $tap_distance -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
     -halo_width_x 1.0 -halo_width_y 1.0
 set tapped [dict create]
@@ -242,7 +244,7 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $added taps added in short rows"
 
-# Pins by edge: bus in west, bus out east, egress north in port order
+# Sort the pins by edge: bus in west, bus out east, egress north in port order
 set west {}
 set east {}
 set north {}
@@ -268,7 +270,7 @@ if {[llength $west] != 512 || [llength $east] != 512 || [llength [get_ports $nor
     error "floorplan: unexpected bus or egress port count"
 }
 
-# Bus pins stay in a band around the bus channel, so that the bus crosses
+# Keep the bus pins in a band around the bus channel, so that the bus crosses
 # the macros on M6 only near the channel.
 set band_low [expr {$core_y0 + $macro_height - 30.0}]
 set band_high [expr {$north_y + 30.0}]
@@ -276,9 +278,9 @@ set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
 set_io_pin_constraint -pin_names $south -region bottom:*
 
-# Egress pins evenly over the north edge of the centre column, in port order,
-# so that the crossbar's wires fan out freely. They are fixed before the
-# other pins are placed.
+# Fix the egress pins in port order at an even pitch over the north edge of
+# the centre column, so that the crossbar's wires fan out freely, then place
+# the other pins.
 set track_pitch 0.048
 set track_offset 0.012
 set span_west [lindex [dict get $channels 2 config] 2]
@@ -294,7 +296,7 @@ foreach pin_name $north {
 puts [format "floorplan: egress pins from %.3f to %.3f um, %.3f um apart" $span_west $span_east $spacing]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 
-# Starting utilization with the taps as placed
+# Report the starting utilization with the taps as placed
 set tap_total 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
@@ -315,7 +317,7 @@ if {$projected > $limit} {
     error "floorplan: utilization over the limit of $limit"
 }
 
-# Results
+# Save the results
 write_db $out_dir/$env(DESIGN).odb
 write_def $out_dir/$env(DESIGN).def
 puts "floorplan: wrote $out_dir/$env(DESIGN).odb"

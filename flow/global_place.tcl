@@ -5,16 +5,16 @@ source flow/load.tcl
 set out_dir $env(BUILD)/global_place
 file mkdir $out_dir
 
-# Timing-driven placement with ideal clocks
+# Place with timing, on ideal clocks
 global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
-# Timing at this stage
+# Report timing
 estimate_parasitics -placement
 report_wns
 report_tns
 report_checks -path_delay max -format end -group_path_count 10 > $out_dir/endpoints.rpt
 
-# Results
+# Save the results
 write_db $out_dir/$env(DESIGN).odb
 write_def $out_dir/$env(DESIGN).def
 write_verilog $out_dir/$env(DESIGN).v

@@ -1,6 +1,6 @@
 # Design loading for a layout stage
 
-# Technology and libraries
+# Read the technology and libraries
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
@@ -10,7 +10,7 @@ foreach lib [concat $env(CELL_LIBS) $env(MACRO_LIBS)] {
 }
 set_dont_use $env(DONT_USE)
 
-# Design from the stage before, or the synthesized netlist
+# Read the stage before, or the synthesized netlist
 if {[info exists input_db]} {
     puts "load: $input_db"
     read_db $input_db
@@ -21,7 +21,7 @@ if {[info exists input_db]} {
 }
 read_sdc $env(SDC_FILE)
 
-# Wire values, and layers once the floorplan has tracks
+# Set wire values, and the layers once the floorplan has tracks
 source $env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -5,13 +5,13 @@ source flow/load.tcl
 set out_dir $env(BUILD)/pdn
 file mkdir $out_dir
 
-# Supply nets
+# Connect the supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps over the standard cells. M5 also crosses the macros,
+# Draw rails and straps over the standard cells. M5 also crosses the macros,
 # where the macro grid below joins it to their M4 supply pins.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
-# M9 straps in pairs, VDD west and VSS east of each bump column, so that every
+# Draw M9 straps in pairs, VDD west and VSS east of each bump column, so that every
 # bump has a strap of its own net under it. Bumps are anchored at the die's
 # lower-left corner, and offsets count from the core's.
 set core [$block getCoreArea]
@@ -34,8 +34,8 @@ set vss_offset [expr {$pitch / 2 + $pair_offset - $core_x0}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $pitch -offset $vdd_offset -nets VDD
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $pitch -offset $vss_offset -nets VSS
 
-# Vias. V6 and V8 arrays get a wider cut pitch than the default, which breaks
-# the kit's via spacing rules.
+# Connect the layers. V6 and V8 arrays get a wider cut pitch than the
+# default, which breaks the kit's via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -43,19 +43,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro supply pins
+# Reach the macros' supply pins
 define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# Build and check
+# Build and check the grid
 pdngen
 check_power_grid -net VDD -dont_require_terminals -error_file $out_dir/VDD.rpt
 check_power_grid -net VSS -dont_require_terminals -error_file $out_dir/VSS.rpt
 
-# Feed points of the bumps for the drop analysis
+# Write the bumps' feed points for the drop analysis
 source scripts/power_sources.tcl
 
-# Results
+# Save the results
 write_db $out_dir/$env(DESIGN).odb
 write_def $out_dir/$env(DESIGN).def
 puts "pdn: wrote $out_dir/$env(DESIGN).odb"

@@ -5,16 +5,16 @@ source flow/load.tcl
 set out_dir $env(BUILD)/place
 file mkdir $out_dir
 
-# Slew, load and fan-out repair. The scan enable is held by case analysis
+# Repair slew, load and fan-out. The scan enable is held by case analysis
 # in the functional SDC, and still needs its buffer tree.
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Legal placement
+# Legalize
 detailed_placement
 check_placement -verbose
 
-# Timing at the slow corner with the SDC's derates and uncertainty
+# Report timing at the slow corner with the SDC's derates and uncertainty
 estimate_parasitics -placement
 report_wns
 report_tns
@@ -24,7 +24,7 @@ report_checks -path_delay max -format end -group_path_count 200 > $out_dir/endpo
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.rpt
 
-# Worst paths with their logic depth, one endpoint each
+# List the worst paths with their logic depth, one endpoint each
 set paths [open $out_dir/worst_paths.tsv w]
 puts $paths "slack_ps\tdepth\tstartpoint\tendpoint"
 foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
@@ -40,7 +40,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
 }
 close $paths
 
-# Distance of each macro's capture registers from its pin edge
+# Measure how far each macro's capture registers sit from its pin edge
 set distances [open $out_dir/capture_distance.rpt w]
 set farthest [dict create]
 foreach inst [$block getInsts] {
@@ -64,7 +64,7 @@ dict for {macro distance} $farthest {
 }
 close $distances
 
-# Utilization and threshold mix
+# Report utilization and the threshold mix
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set cells 0
@@ -93,7 +93,7 @@ foreach line $lines {
     puts "place: $line"
 }
 
-# Results
+# Save the results
 write_db $out_dir/$env(DESIGN).odb
 write_def $out_dir/$env(DESIGN).def
 write_verilog $out_dir/$env(DESIGN).v

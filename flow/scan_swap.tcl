@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops replaced by scan flops"
 
-# Every flop must now have its scan twin
+# Check that every flop has its scan twin
 set plain 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
@@ -63,7 +63,7 @@ if {$plain > 0} {
     error "scan_swap: $plain flops without scan"
 }
 
-# Results
+# Save the results
 write_db $out_dir/$env(DESIGN).odb
 write_def $out_dir/$env(DESIGN).def
 write_verilog $out_dir/$env(DESIGN).v

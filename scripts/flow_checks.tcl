@@ -5,14 +5,14 @@ set input_db $env(BUILD)/$stage/$env(DESIGN).odb
 source flow/load.tcl
 set failures 0
 
-# Endpoints and ports without constraints
+# Find endpoints and ports without constraints
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $env(BUILD)/$stage/check_setup.rpt
 set report [open $env(BUILD)/$stage/check_setup.rpt r]
 set text [read $report]
 close $report
 
-# A pin or port listed there still counts as constrained when a delay
-# exception times a path through it, as for the reset into its synchronizer.
+# Count a listed pin or port as constrained when a delay exception times a
+# path through it, as for the reset into its synchronizer.
 set warning ""
 foreach line [split $text \n] {
     if {[string match Warning* $line]} {
@@ -43,7 +43,7 @@ foreach line [split $text \n] {
     }
 }
 
-# Constraints that match nothing, as the stage's own log shows them
+# Find constraints that match nothing, in the stage's own log
 set log_file $env(BUILD)/$stage/$stage.log
 if {![file exists $log_file]} {
     error "flow_checks: no log $log_file"
@@ -59,7 +59,7 @@ foreach line [split [read $log] \n] {
 close $log
 incr failures $sdc_warnings
 
-# Macros: placed, fixed, on the row and site grid, inside the core, apart
+# Check that the macros are placed, fixed, on the grid, inside the core and apart
 set core [$block getCoreArea]
 set rows [$block getRows]
 set site [[lindex $rows 0] getSite]
@@ -99,7 +99,7 @@ if {[llength $macros] != 12} {
     incr failures
 }
 
-# Supplies: every supply pin on its net, and each net's grid connected.
+# Check that every supply pin is on its net and each grid is connected.
 # Cells are not yet on their rows, so the grid is checked as at the floorplan.
 set open_pins 0
 foreach inst [$block getInsts] {

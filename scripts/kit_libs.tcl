@@ -10,7 +10,7 @@ set corner [lindex $argv 1]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
 
-# Releases named by the platform for each cell group
+# Take the release that the platform names for each cell group
 set release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
 foreach entry [lrange $argv 2 end] {
