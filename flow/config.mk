@@ -8,7 +8,7 @@ BUILD := build
 # Sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE ?= constraints/func.sdc
-SDC_HELPER_DIR ?= /opt/signoff
+SDC_READ_DIR ?= /opt/signoff
 
 # Libraries
 CORNER := SS

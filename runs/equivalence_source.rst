@@ -2,9 +2,9 @@ Equivalence of the placed netlist
 =================================
 
 The first equivalence check of a placed netlist against the RTL ran for ten
-minutes without an answer and was stopped. Its notes showed that simulation
-had already made paired registers differ while no port did, with 9,159
-registers of the reference still unknown. The tool's own lines are kept in
+minutes without an answer and was stopped. Its work folder showed that
+simulation had already made paired registers differ while no port did, with
+9,159 registers of the reference still unknown. The tool's own lines are kept in
 ``tools/logs/equivalence_stopped.txt``.
 
 Cause
