@@ -221,7 +221,6 @@ package sncp_model_pkg;
     int holdoff_count;
     int wtr_count;
     bit expired;
-    int previous_rank;
     bit previous_leg_working_defect;
     bit leg_new;
     bit resend;
@@ -270,7 +269,6 @@ package sncp_model_pkg;
     end
 
     // Forget a held request that the signal outranks
-    previous_rank = top_rank(old_held, old_signal);
     previous_leg_working_defect = (old_signal == SIGNAL_SFW || old_signal == SIGNAL_SDW) &&
                                   (signal_rank(old_signal) > held_rank(old_held));
     held = old_held;
@@ -427,10 +425,6 @@ package sncp_model_pkg;
       reset();
     endfunction
 
-    function int pass_lane_cycles();
-      return (GROUPS + lanes - 1) / lanes;
-    endfunction
-
     // Core reset: registers and engines restart, tables keep their words
     function void reset();
       pass_enable = 1'b0;
@@ -493,11 +487,6 @@ package sncp_model_pkg;
       pass_busy_until = at_edge + pass_window;
       pass_open = 1'b1;
       return 1'b1;
-    endfunction
-
-    function bit group_tables_known(int group);
-      int word = group / 4;
-      return config_known[word] && status_known[word] && state_known[word];
     endfunction
 
     // Evaluate every group of the pass that has just started

@@ -193,7 +193,6 @@ module sncp_tb;
   request_t pending_requests[$];
   longint pending_edges[$];
   bit [63:0] response_beats[$];
-  longint response_first_edge;
   int cfg_out_ready_percent = 100;
   longint response_latency_max = 0;
   bit [15:0] next_tag = 16'h0100;
@@ -324,7 +323,6 @@ module sncp_tb;
       fail("cfg_out_tdata is unknown while valid");
     end
     if (cfg_out_tvalid && cfg_out_tready) begin
-      if (response_beats.size() == 0) response_first_edge = at_edge + 1;
       response_beats.push_back(cfg_out_tdata);
       if (cfg_out_tlast) begin
         complete_response(at_edge + 1);
@@ -475,7 +473,7 @@ module sncp_tb;
   endfunction
 
   // Settle the accept or defer outcome of every update of the pass
-  function automatic void finish_pass(longint at_edge);
+  function automatic void finish_pass();
     int latency;
     pass_deferred = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -629,7 +627,7 @@ module sncp_tb;
       watch_egress(at_edge);
       watch_config_out(at_edge);
       if (measure_power && at_edge == power_from_edge) power_from_time = edge_time;
-      if (pass_checking && at_edge == finish_edge) finish_pass(at_edge);
+      if (pass_checking && at_edge == finish_edge) finish_pass();
 
       // Drive the inputs for the next at_edge
       paused = (at_edge >= reset_fall_edge - 1 && at_edge <= reset_fall_edge + 3);
@@ -711,8 +709,8 @@ module sncp_tb;
 
   // Read a register; the response checker compares it with the model
   task automatic reg_check(bit [15:0] address);
-    bit [31:0] value;
-    reg_read(address, value);
+    bit [31:0] ignored;
+    reg_read(address, ignored);
   endtask
 
   function automatic void table_write(bit [1:0] table_id, int word, bit [255:0] value);
@@ -885,7 +883,6 @@ module sncp_tb;
 
   task automatic start_up();
     bit [31:0] id;
-    bit [63:0] none[$];
 
     // Hold the pin low from time zero
     core_rst_n = 1'b0;
@@ -1000,7 +997,6 @@ module sncp_tb;
 
   // Peak frame: every group reselects, all ports stream, ingest and bus at full rate
   task automatic run_workload();
-    longint first_beat;
     setup_tables("uniform", SNC_N, 8'd0, 13'd0, 1'b1);
     enable_passes();
 
@@ -1054,7 +1050,6 @@ module sncp_tb;
 
   // One port held not ready for three frames, then random backpressure everywhere
   task automatic run_backpressure();
-    bit [31:0] value;
     bit [63:0] none[$];
     setup_tables("uniform", SNC_N, 8'd0, 13'd0, 1'b1);
     enable_passes();
@@ -1115,8 +1110,6 @@ module sncp_tb;
 
   // Core reset alone in mid-traffic, then recovery by refresh
   task automatic run_reset();
-    bit [31:0] value;
-    bit [63:0] data[$];
     bit [15:0] tag;
     longint pulse_edge;
     longint asked_edge;
@@ -1321,9 +1314,7 @@ module sncp_tb;
   // Config packets: tables, registers, malformed packets and resets inside packets
   task automatic run_config();
     bit [63:0] none[$];
-    bit [63:0] data[$];
     bit [64:0] beats[$];
-    bit [31:0] value;
 
     note("writing 0 over 1 in every table");
     for (int w = 4; w < 8; w++) begin
@@ -1529,7 +1520,6 @@ module sncp_tb;
   // Hold-off, WTR and DNR in ticks of four frames, with overruns on tick boundaries
   task automatic run_timers();
     config_t c;
-    int pulse_count = 0;
     plan_uniform_config("uniform", SNC_N, 8'd0, 13'd0, 1'b1);
     c = config_t'(config_plan[0]);
     c.holdoff = 8'd1;
