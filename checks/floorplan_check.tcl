@@ -34,10 +34,10 @@ proc result {name ok text} {
     global passed failed
     if {$ok} {
         incr passed
-        puts "PASS $name: $text"
+        puts "PASS $name: [string trim $text]"
     } else {
         incr failed
-        puts "FAIL $name: $text"
+        puts "FAIL $name: [string trim $text]"
     }
 }
 
@@ -307,15 +307,31 @@ foreach net [$block getNets] {
 result signal_layers [expr {![llength $high_pins] && ![llength $high_wires]}] \
     "[llength $high_pins] pins and [llength [lsort -unique $high_wires]] signal nets above $top_signal_layer"
 
-# Flow settings for routing
-set setting ""
+# Flow settings
+set settings [dict create]
 if {[file readable $flow_config]} {
-    set text [read [set channel [open $flow_config]]]
+    set channel [open $flow_config]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(\S+)} $line -> name value]} {
+            dict set settings $name $value
+        }
+    }
     close $channel
-    regexp -line {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text -> setting
 }
-result routing_setting [expr {$setting eq $top_signal_layer}] \
-    "MAX_ROUTING_LAYER in $flow_config is '$setting' (expected $top_signal_layer, with [join $supply_layers { and }] for power only)"
+proc setting {name} {
+    global settings
+    expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}
+}
+result routing_setting [expr {[setting MAX_ROUTING_LAYER] eq $top_signal_layer}] \
+    "MAX_ROUTING_LAYER in $flow_config is '[setting MAX_ROUTING_LAYER]' (expected $top_signal_layer, with [join $supply_layers { and }] for power only)"
+result aspect_setting [expr {[setting DIE_ASPECT] eq "1.5"}] \
+    "DIE_ASPECT in $flow_config is '[setting DIE_ASPECT]' (expected 1.5)"
+set limit [setting UTILIZATION_LIMIT]
+result utilization_setting [expr {[string is double -strict $limit] && 100.0 * $limit <= $max_utilization}] \
+    "UTILIZATION_LIMIT in $flow_config is '$limit' (at most [expr {$max_utilization / 100.0}])"
+set channel_setting [setting PIN_CHANNEL]
+result channel_setting [expr {[string is double -strict $channel_setting] && $channel_setting >= $channel_min && $channel_setting <= $channel_max}] \
+    "PIN_CHANNEL in $flow_config is '$channel_setting' um ($channel_min to $channel_max)"
 
 # Threshold voltage mix
 set logic 0
