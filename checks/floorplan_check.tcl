@@ -320,7 +320,10 @@ if {[file readable $flow_config]} {
 }
 proc setting {name} {
     global settings
-    expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}
+    if {[dict exists $settings $name]} {
+        return [dict get $settings $name]
+    }
+    return ""
 }
 result routing_setting [expr {[setting MAX_ROUTING_LAYER] eq $top_signal_layer}] \
     "MAX_ROUTING_LAYER in $flow_config is '[setting MAX_ROUTING_LAYER]' (expected $top_signal_layer, with [join $supply_layers { and }] for power only)"
