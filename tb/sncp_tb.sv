@@ -258,6 +258,7 @@ module sncp_tb;
     tag = int'(request.tag);
     address = request.operand[15:0];
     if (at_edge - request_edge > response_latency_max) response_latency_max = at_edge - request_edge;
+    if (at_edge - request_edge > 1280) fail($sformatf("response to tag %h took %0d cycles", request.tag, at_edge - request_edge));
 
     // Resolve state words that a reset left open
     if (request.opcode == OP_TABLE_READ && request.operand[13:12] == TABLE_STATE &&
@@ -1747,7 +1748,8 @@ module sncp_tb;
 
     if (fab_checked == 0) fail("the fabric bus was never checked");
     $display("bus checked on %0d fab cycles, latency %0d to %0d", fab_checked, fab_latency_min, fab_latency_max);
-    $display("%0d updates, %0d config responses, %0d status beats", updates_total, responses_total, ingest_transfers);
+    $display("%0d updates, %0d config responses (longest %0d cycles), %0d status beats",
+             updates_total, responses_total, response_latency_max, ingest_transfers);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
