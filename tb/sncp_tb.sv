@@ -1114,6 +1114,7 @@ module sncp_tb;
     bit [15:0] tag;
     longint pulse_edge;
     longint asked_edge;
+    int reset_offsets[2] = '{60, 690};
     setup_tables("uniform", SNC_N, 8'd0, 13'd0, 1'b1);
     enable_passes();
 
@@ -1159,6 +1160,29 @@ module sncp_tb;
     check_pass_cycles(1'b0);
     check_counters();
     check_connection_memories();
+
+    // Reset early in a mass switch and again during its last write-backs
+    foreach (reset_offsets[i]) begin
+      note($sformatf("reset %0d cycles into a mass switch with every port not ready", reset_offsets[i]));
+      foreach (ready_mode[p]) ready_mode[p] = 1;
+      plan_status((i % 2 == 0) ? CLEAR : WORKING_SSF);
+      push_status_frame();
+      wait_ingest_idle();
+      wait_config_idle();
+      pulse_edge = edge_count + 16;
+      pulse_at(pulse_edge);
+      while (edge_count < pulse_edge + reset_offsets[i]) @(posedge core_clk);
+      core_reset();
+      foreach (ready_mode[p]) ready_mode[p] = 0;
+      send_beats('{{1'b1, 64'd0}});
+      ingest_queue.push_back({1'b1, 128'd0});
+      wait_ingest_idle();
+      read_state_table();
+      enable_passes(1'b1);
+      frame();
+      check_counters();
+      check_connection_memories();
+    end
 
     note("minimum reset between passes with every egress queue full");
     foreach (ready_mode[p]) ready_mode[p] = 1;
