@@ -640,7 +640,7 @@ module sncp_tb;
     end
   end
 
-  // Test helpers
+  // Stimulus and checks for the runs
 
   task automatic wait_edges(int count);
     repeat (count) @(posedge core_clk);
@@ -831,10 +831,10 @@ module sncp_tb;
   endtask
 
   // Schedule a pulse and wait until its pass, if any, has been checked
-  task automatic frame(int lead = 16);
+  task automatic frame(int delay = 16);
     longint pulse_edge;
     wait_config_idle();
-    pulse_edge = edge_count + lead;
+    pulse_edge = edge_count + delay;
     pulse_queue.push_back(pulse_edge);
     while (edge_count <= pulse_edge + 1) @(posedge core_clk);
     while (pass_checking) @(posedge core_clk);
