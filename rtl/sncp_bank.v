@@ -210,8 +210,19 @@ assign bist_mismatch[1] = bist_check & (status_word != {128{bist_expect}});
 assign bist_mismatch[2] = bist_check & (state_word != {128{bist_expect}});
 
 // Check port use
+// Hold the checks off until a reset has been seen, because a random start
+// state is meaningless before it
+reg checks_armed;
+
+initial checks_armed = 1'b0;
+
 always @(posedge clk) begin
-    if (!rst && !bist_active) begin
+    if (rst)
+        checks_armed <= 1'b1;
+end
+
+always @(posedge clk) begin
+    if (checks_armed && !rst && !bist_active) begin
         assert (!(pass_read && ce_valid));
         assert (!(pass_running && ce_valid));
         assert (!(writeback_valid && !buffer_load && !direct_write));

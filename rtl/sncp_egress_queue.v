@@ -80,8 +80,19 @@ always @(posedge storage_clk) begin
 end
 
 // Check that the crossbar left room
+// Hold the checks off until a reset has been seen, because a random start
+// state is meaningless before it
+reg checks_armed;
+
+initial checks_armed = 1'b0;
+
 always @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+        checks_armed <= 1'b1;
+end
+
+always @(posedge clk) begin
+    if (checks_armed && !rst) begin
         assert (!(write0_valid && filled[3]));
         assert (!(write1_valid && filled[2]));
         assert (!(write1_valid && !write0_valid));

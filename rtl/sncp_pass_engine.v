@@ -359,8 +359,19 @@ end
 // Check that the read issue never pauses inside a pass
 wire [11:0] words_issued = {1'b0, words_read} + {9'd0, reads_now};
 
+// Hold the checks off until a reset has been seen, because a random start
+// state is meaningless before it
+reg checks_armed;
+
+initial checks_armed = 1'b0;
+
 always @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+        checks_armed <= 1'b1;
+end
+
+always @(posedge clk) begin
+    if (checks_armed && !rst) begin
         assert (!issuing || read_enable_next != 4'd0 || words_issued == 12'd1024);
         assert (!running || issuing || words_issued == 12'd1024);
     end
