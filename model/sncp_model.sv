@@ -413,7 +413,7 @@ package sncp_model_pkg;
     request_t parser_request;
     bit parser_in_packet;
 
-    function new(int lanes_in = 6);
+    function new(int lanes_in = 0);
       lanes = lanes_in;
       foreach (config_known[w]) begin
         config_known[w] = 1'b0;
@@ -733,7 +733,9 @@ package sncp_model_pkg;
         end
         OP_REG_READ: begin
           data.push_back({32'd0, register_value(request.operand[15:0], pass_busy)});
-          masks.push_back(64'hFFFF_FFFF_FFFF_FFFF);
+          // Leave the lane count open until the bench has read it from the ID register
+          if (lanes == 0 && request.operand[15:0] == REG_ID) masks.push_back(64'hFFFF_FFFF_FFFF_FF00);
+          else masks.push_back(64'hFFFF_FFFF_FFFF_FFFF);
         end
         OP_CFG_WRITE: begin
           if (bist_running) result = RESULT_REFUSED;

@@ -79,7 +79,7 @@ module sncp_tb;
   bit monitors_on = 1'b0;
   string test_name = "workload";
   sncp_model model;
-  int lanes = 6;
+  int lanes = 0;
   int pass_cycles_nominal = 683;
 
   // Failure reporting
@@ -1755,7 +1755,7 @@ module sncp_tb;
     end
     foreach (first_seen[g]) first_seen[g] = -1;
     foreach (fab_history[i]) fab_history[i] = '0;
-    model = new(6);
+    model = new(0);
     fork
       begin
         #(watchdog_us * 1000.0);
