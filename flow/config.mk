@@ -1,7 +1,7 @@
 # Flow settings by stage
 
 DESIGN := sncp
-LANES ?= 6
+LANES ?= 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 

@@ -1,7 +1,7 @@
 // SNC protection selector
 
 module sncp #(
-  parameter LANES = 6
+  parameter LANES = 4
 ) (
   input  wire         core_clk,
   input  wire         fab_clk,

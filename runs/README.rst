@@ -16,6 +16,7 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 3   RTL e8a585e, no guides                placed +30.1    0        -7.3      not routed not run 64,497 um2, 49.61%
 4   Data-flow guides (data_flow_guides)   placed +10.0    0        -7.3      not routed not run 64,497 um2, 49.64%
 5   Egress pins spread (data_flow_guides) placed +23.5    0        -7.3      not routed not run 64,497 um2, 49.64%
+6   LANES 4 (lanes)                       placed +39.8    0        -7.2      not routed not run 61,838 um2, 49.58%
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
