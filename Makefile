@@ -20,6 +20,8 @@ all: place
 
 # Add the CI steps, when the checkout has them
 -include ci.mk
+-include signoff.mk
+-include lanes.mk
 
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(SDC_INPUTS)
