@@ -3,7 +3,7 @@ socotra-sncp interface
 
 socotra-sncp selects the leg of every 1+1 unidirectional protection group of the switch, SNC/I, SNC/N and SNC/S alike, for 4,096 groups. In every OTU4 frame the status stream delivers the defects of both legs of every group. On the frame pulse the block evaluates all groups in one table pass and sends a selector update to the connection memories of the fabric for each group whose selected leg changed. You configure the groups, give external commands and read counters with packets on the config streams. The 512-bit fabric bus passes through the block on its own clock.
 
-The block is built with ``LANES`` evaluation lanes (6, and legal from 4 to 8). You read the value in the ID register. The units behind the ports, the floorplan and the budgets are described in *socotra-sncp specification*.
+The block is built with ``LANES`` evaluation lanes, 4 in this design and legal from 4 to 8. You read the value in the ID register. Rules below that depend on ``LANES`` are given for every legal value. The units behind the ports, the floorplan and the budgets are described in *socotra-sncp specification*.
 
 Ports
 -----
@@ -116,7 +116,7 @@ Ports
      - 16
      - in, out
      -
-     - scan chains 0 to 15
+     - scan chains 0 to 15. Chains 0 and 1 shift on ``fab_clk``, the others on ``core_clk``.
 
 All streams follow AXI4-Stream. A transfer takes place at a rising edge at which valid and ready are both high. The block holds its output data stable while its valid is high and the ready is low. Edges below are rising edges of ``core_clk``. A signal "sampled at edge E" is its value in the cycle that ends at E.
 
@@ -326,7 +326,7 @@ A pass gives each group the ticks counted since the previous pass start (t, at m
 7. External command. It acts only if ``C.command_toggle`` differs from ``T.toggle``. The current top request is the higher of the held and signal requests after step 6.
 
    * clear ends a held LO, FS, MS, MS-W or WTR (the WTR count becomes 0) and has no effect on anything else.
-   * LO is always accepted and becomes the held request.
+   * LO is always accepted and becomes the held request with the WTR count 0.
    * FS is accepted if the current top request is FS or lower, and then becomes the held request with the WTR count 0.
    * MS and MS-W are accepted if the current top request is MS, MS-W or lower, and then become the held request with the WTR count 0.
    * A rejected command is forgotten. Commands 0, 6 and 7 do nothing.
@@ -380,7 +380,7 @@ Each cycle in which ``frame_pulse`` is high is one pulse. S is the edge that sam
 
 Ticks are counted in frames. A tick occurs on a pulse when the pulses since the previous tick, this one included, reach or pass ``TICK_PERIOD`` (0 and 1 both give a tick on every pulse). The first tick after reset falls on pulse ``TICK_PERIOD``. Every pulse is counted, whether it starts a pass or not.
 
-A pulse starts a pass when ``CONTROL.pass_enable`` is 1, no pass is running or waiting, and no memory BIST runs. If the config engine holds the tables, or asks for them in the same cycle, the pass waits and starts in the cycle after the access ends. It waits at most 16 cycles. A pulse that finds a pass running or waiting is an overrun (rule 3 in `Ordering`_), and with passes disabled a pulse only counts ticks.
+A pulse starts a pass when ``CONTROL.pass_enable`` is 1, no pass is running or waiting, and no memory BIST runs. If the config engine holds the tables, or asks for them in the same cycle, the pass waits and starts in the cycle after the access ends. It waits at most 16 cycles. A pass also waits, for at most 3 cycles, while status beats transferred before its pulse are still being written to the status table. Beats wait there only when a config access or the previous pass has just blocked their writes, so a pass without either never waits for them. A pulse that finds a pass running or waiting is an overrun (rule 3 in `Ordering`_), and with passes disabled a pulse only counts ticks.
 
 An undelayed pass started by the pulse sampled at edge S has this schedule, for word k and group g in that word.
 
@@ -401,7 +401,7 @@ An undelayed pass started by the pulse sampled at edge S has this schedule, for 
    * - last state write of the pass
      - S + ``PASS_CYCLES``
 
-A pass that waited d cycles has every edge after S moved by d, and ``PASS_CYCLES`` includes the wait. The update latency of a group is the first edge at which ``eg_valid`` carries its update, less R(k). It is 7, or 8 for a group in the second part of a split word, and it must not exceed 9. A pass never stalls, so its length does not depend on egress backpressure or on the group-to-port mapping. ``PASS_CYCLES`` must not exceed 1,280. The expected values for each ``LANES`` are derived in *socotra-sncp specification*, section Pass length.
+A pass that waited d cycles has every edge after S moved by d, and ``PASS_CYCLES`` includes the wait. The ticks and the refresh of a pass are latched at its start edge. A refresh write that takes effect in the cycle in which a pass starts stays pending for the next pass. The update latency of a group is the first edge at which ``eg_valid`` carries its update, less R(k). It is 7, or 8 for a group in the second part of a split word, and it must not exceed 9. A pass never stalls, so its length does not depend on egress backpressure or on the group-to-port mapping. ``PASS_CYCLES`` must not exceed 1,280. The expected values for each ``LANES`` are derived in *socotra-sncp specification*, section Pass length.
 
 Writing 1 to ``CONTROL.refresh`` makes a refresh pending. The next pass that starts takes it and is a refresh pass, in which every group in use is marked and sent (step 9). After every pass ``MARKED`` gives the number of groups in use that were written back with ``resend`` set, which are the groups whose update was deferred.
 
@@ -503,14 +503,14 @@ Operand bits that the table does not name are ignored. A CFG_WRITE changes only 
 
 A request is refused while memory BIST runs if it accesses a table (CFG_WRITE, CFG_READ, TABLE_WRITE, TABLE_READ, EXT_COMMAND), and a BIST start is refused when it is not allowed (see `Memory BIST`_). Table 3 is a bad address. A response with a result other than 0 has no data beats, so its header carries ``tlast``. The response of a write is its acknowledgement and is sent after the write, resend marks included, is complete.
 
-The config engine serves one packet at a time and answers in request order. A table access waits for the gap between passes, so it is answered within one frame. ``cfg_in_tready`` can stay low while a response waits for ``cfg_out_tready``.
+The config engine serves one packet at a time and answers in request order. A table access waits for the gap between passes, so it is answered within one frame. ``cfg_in_tready`` falls after every beat that carries ``tlast`` and rises again when the engine can take the next packet, so it can stay low while a response waits for ``cfg_out_tready``.
 
 A packet is discarded if its marker is wrong, its opcode is 0 or above 7, its length is not the one that the table gives for its opcode and table, or its ``tlast`` is not on its last beat. A TABLE_WRITE of table 3 must carry 2 data beats and a TABLE_READ none, and both are answered with result 2. A packet with an early ``tlast`` is discarded through that beat. A packet whose last beat lacks ``tlast`` is discarded through the next ``tlast``. A discarded packet gets no response, changes nothing and adds 1 to ``PACKET_ERRORS``. After reset the parser discards every beat up to and including the first ``tlast`` without counting.
 
 Registers
 ---------
 
-Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registers ignore writes. RC registers are counters that any write clears. Counters stop at all ones. Unmapped addresses read 0 and ignore writes, and their response result is 0.
+Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registers ignore writes. RC registers are counters that any write clears. Counters stop at all ones. A clear and a counted event in the same cycle leave the count at 1. ``DEFERRED[p]`` counts a deferred update two cycles after the crossbar edge that defers it. Unmapped addresses read 0 and ignore writes, and their response result is 0.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +524,7 @@ Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registe
    * - 0x00
      - ``ID``
      - RO
-     - 0x534E43, LANES
+     - 0x534E4304 at 4 lanes
      - [31:8] 0x534E43 ("SNC"), [7:0] LANES
    * - 0x01
      - ``CONTROL``
@@ -595,7 +595,7 @@ Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registe
 Memory BIST
 -----------
 
-Memory BIST runs March C- on all 12 table macros at once at core speed: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words and one operation a cycle. A run takes about 2,600 cycles. You start it by writing 1 to ``BIST_CONTROL``. The start is accepted only if, when the write is executed, ``CONTROL.pass_enable`` is 0, ``STATUS.idle`` is 1 and the ingest skid buffer is empty. Otherwise the response carries result 1 and ``BIST_STATUS[2]`` is set. Because a start can be refused while a status beat is still being written, clear ``pass_enable``, wait for ``STATUS.idle`` and retry a refused start. An accepted start clears ``BIST_STATUS`` and sets ``running``.
+Memory BIST runs March C- on all 12 table macros at once at core speed: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words and one operation a cycle. A run takes 2,560 operations plus about 7 cycles to start and to compare the last reads. You start it by writing 1 to ``BIST_CONTROL``. The start is accepted only if, when the write is executed, ``CONTROL.pass_enable`` is 0, ``STATUS.idle`` is 1 and the ingest skid buffer is empty. Otherwise the response carries result 1 and ``BIST_STATUS[2]`` is set. Because a start can be refused while a status beat is still being written, clear ``pass_enable``, wait for ``STATUS.idle`` and retry a refused start. An accepted start clears ``BIST_STATUS`` and sets ``running``.
 
 At the end ``running`` falls and ``done`` rises. The fail flag of bank b's config macro is bit 16+3b, its status macro bit 17+3b and its state macro bit 18+3b. A set flag means that at least one read of that macro differed from the expected word.
 
@@ -614,7 +614,7 @@ Reset
 A core reset has these effects.
 
 * Passes are disabled, ``TICK_PERIOD`` is 1, every counter is 0, no refresh is pending, and ``BIST_STATUS`` is 0. A running BIST stops.
-* A pass in flight is abandoned. Each table word keeps either its value from before or one complete write, and the tables are otherwise kept.
+* A pass in flight is abandoned. Each table word keeps either its value from before or one complete write, and the tables are otherwise kept. A CFG_WRITE cut by the reset can leave its config written without the resend mark, which the refresh after the reset makes up for.
 * Updates in the egress queues are lost.
 * A config packet in flight gets no response. A response that is being sent is cut off without its ``tlast``, so drop a partial response when you reset the block.
 * Ingest drops status beats up to and including the first ``tlast``, and the config parser discards beats up to and including the first ``tlast``. Neither is counted.
@@ -647,7 +647,7 @@ These rules hold at the ports.
 2. Status frames align on ``status_tlast``. The beat after a ``tlast`` is word 0. A ``tlast`` on a beat before beat 1,023 ends the frame early. That beat is written, the later words keep their older status, and ``EARLY_TLAST`` counts the frame. Beats after beat 1,023 are dropped up to and including the next ``tlast``, and ``EXTRA_BEATS`` counts each dropped beat.
 3. Passes never overlap, and a started pass never stalls. A pulse sampled while a pass is running or waiting starts no pass and adds 1 to ``OVERRUNS``. A pulse sampled at or before the edge of the last state write is such a pulse, a pulse sampled two or more edges after it starts a pass, and the edge in between may go either way. Ticks are counted on every pulse, and a pass uses the ticks counted since the previous pass start, the tick on its own pulse included.
 4. The config engine reads and writes tables only between passes. A write or command is used by every pass that starts after its acknowledgement. A pass that starts between the end of the write and the transfer of its acknowledgement (``cfg_out_tready`` low) can use it too. A pass sees a write entirely or not at all, resend marks included.
-5. Each egress port receives the updates of a pass in group order. An update that finds no room in its queue is deferred, counted in ``DEFERRED[p]``, and sent by a later pass, because the state keeps the leg last sent. A deferred update therefore arrives after the later groups of its own pass. A port held not ready defers only its own groups. Updates that entered a queue leave it in order and are never dropped, except by reset.
+5. Each egress port receives the updates of a pass in group order. An update that finds no room in its queue is deferred, counted in ``DEFERRED[p]``, and sent by a later pass, because the state keeps the leg last sent. A deferred update therefore arrives after the later groups of its own pass. A port held not ready defers only its own groups. Updates that entered a queue leave it in order and are never dropped, except by reset. Room is decided at the crossbar edge of each lane cycle c (edge S + 8 + c of an undelayed pass). Port p then accepts the first min(2, 4 - N) of that lane cycle's updates to p, in lane order, where N is the number of updates to p accepted at earlier edges and not transferred before this edge. A transfer at the same edge frees its entry only from the next edge on.
 6. Memory BIST starts only with passes disabled and the block idle. Clearing ``pass_enable`` starts no further pass, and a pass that is running or waiting completes.
 7. A refresh marks every group in use, and a marked group is sent in every pass until its update is accepted. A deferred refresh update is therefore retried in later passes, and ``MARKED`` counts the groups still marked. Unused groups are never sent and never marked.
 

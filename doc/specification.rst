@@ -1,7 +1,7 @@
 socotra-sncp specification
 ==========================
 
-socotra-sncp is the SNC/N and SNC/S protection selector of the 4.8 Tb/s OTN switch. One flat ASAP7 block evaluates all 4,096 1+1 unidirectional protection groups once in every OTU4 frame (1,280 cycles of ``core_clk`` at 912 ps, 1.168 us) and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the 512-bit fabric bus through two pipeline stages on ``fab_clk``. The block holds about 48,000 placed cells (an estimate until synthesis) and 12 SRAM macros.
+socotra-sncp is the SNC/N and SNC/S protection selector of the 4.8 Tb/s OTN switch. One flat ASAP7 block evaluates all 4,096 1+1 unidirectional protection groups once in every OTU4 frame (1,280 cycles of ``core_clk`` at 912 ps, 1.168 us) and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the 512-bit fabric bus through two pipeline stages on ``fab_clk``. The block holds 12 SRAM macros and about 50,000 placed cells.
 
 Everything that you see at the ports and registers, including the evaluation rules and the ordering of requests, is specified in *socotra-sncp interface*. This document describes how the block is built to meet it.
 
@@ -10,7 +10,12 @@ Function
 
 The status stream writes the defects of both legs of every group into the status table, one 128-bit beat (four groups) a cycle. On each frame pulse the pass engine reads the config, status and state tables word by word and hands the groups to ``LANES`` evaluation lanes, one group a lane a cycle. Each lane applies the G.873.1 request priority with hold-off, wait-to-restore and external commands, writes the new state back and, when the selected leg changes, produces an update word. The crossbar steers the updates of a lane cycle to 16 egress queues, and each queue feeds one connection-memory bank through a valid/ready port. The config engine serves in-band packets for table access, registers, external commands and memory BIST.
 
-``LANES`` is 6 in the built design and may be set from 4 to 8. A pass takes P = ceil(4096 / LANES) lane cycles plus a fixed fill and drain, and it must fit in one frame.
+Lane count
+----------
+
+``LANES`` may be set from 4 to 8, and the sections below give the pass length and latency for each value. The built design has 4 lanes. A pass takes P = ceil(4096 / LANES) lane cycles plus a fixed fill and drain, and it must fit in one frame.
+
+The lane count sets most of the cell count, through the lanes, the aligner and the crossbar. Runs of the flow to placement on one RTL gave 49,770 placed cells at 4 lanes, 59,208 at 6 and 56,268 at 8, without taps and macros. Four lanes come nearest the planned 48,000 cells and still leave 248 cycles of the frame. Eight lanes are smaller than six because 4,096 groups divide evenly into lane cycles of 8, so the aligner and the write-back need no multiplexers for split words.
 
 Units
 -----
@@ -64,7 +69,11 @@ Each unit is one module in its own file. SRAMs, clock gates and synchronizers si
    * - config engine
      - ``sncp_config_engine``
      - 1
-     - packet parser and responder, table access, register file, external commands
+     - packet parser and responder, table access, external commands
+   * - registers
+     - ``sncp_cfg_registers``
+     - 1
+     - control and status registers, counter reads and clears, the BIST start check
    * - memory BIST
      - ``sncp_bist``
      - 1
@@ -79,6 +88,8 @@ Each unit is one module in its own file. SRAMs, clock gates and synchronizers si
      - SRAM macros, two-flop synchronizer, integrated clock gate, reset synchronizer
 
 Every output that carries a valid or a handshake leaves straight from a flip-flop, and every ready input reaches flip-flops through at most a few gates, because the port budgets leave 432 to 522 ps inside the block (see `Port budgets`_).
+
+Clock gates sit in front of the capture registers of each macro, the lanes, the crossbar, the egress queue storage, the data registers of the config engine and the BIST sequencer. A capture gate opens on a registered copy of "this macro was read at the last edge", so the capture registers keep their old word between reads instead of loading the X that a macro drives while its chip enable is low. The synthesized netlist at 4 lanes holds 35 clock gates.
 
 Pipeline
 --------
@@ -104,7 +115,9 @@ A group moves from its table read to its egress port in these edges, counted fro
    * - 7
      - queue write and state write-back, after which ``eg_valid`` rises
 
-A group in the second part of a split word passes every step from edge 2 on one edge later, so the worst group reaches its port after edge 8. The bound is 9, and no register may be added to this path, because the connection memories' update window fixes it.
+A group in the second part of a split word passes every step from edge 2 on one edge later, so the worst group reaches its port after edge 8. At 4 lanes no word is split. The bound is 9, and no register may be added to this path, because the connection memories' update window fixes it.
+
+At the crossbar edge a queue accepts at most two updates, and only while it has room for them. The exact rule is given as rule 5 in *socotra-sncp interface*, section Ordering. An update that is not accepted is deferred. Its lane writes the state back with the leg last sent and the resend mark kept, so the next pass sends it again.
 
 Tables and banks
 ----------------
@@ -140,7 +153,7 @@ Word k (group g = 4k to 4k+3) is in bank k mod 4 at address k / 4. Consecutive w
 
 The write-back of word k can meet the read of a later word in the same bank. At 6 lanes with the write-back 7 cycles after the read, 337 of the 1,024 write-backs collide, and no fixed latency from 5 to 10 cycles is free of collisions at every ``LANES`` from 4 to 8. Each state macro therefore has a write buffer of one word. Reads win, and the buffer writes in the next free cycle of the bank. A read never finds its own word waiting in the buffer within a pass. An assertion in the bank checks that the buffer never overflows and that no macro sees a read and a write in one cycle.
 
-Ingest writes lose to pass reads and to config accesses, and wait in the ingest skid buffer.
+Ingest writes lose to pass reads and to config accesses, and wait in the ingest skid buffer. The chip enables of all macros are held off while ``scan_en`` is high and while the core reset is asserted, so neither scan shift nor a reset writes a table.
 
 The kit's simulation models of both macros OR the write data into the stored word and drive X while the chip enable is low. Every simulation of the project (RTL, gate level, BIST and four-state) uses project models of the two macros instead. They overwrite on a write, return the old word on a write cycle and drive X while the chip enable is low. The plusargs ``+sram_fault_256x128`` and ``+sram_fault_256x256`` make every model of that size return bit 0 of address 0 inverted, for the BIST fail test.
 
@@ -184,7 +197,7 @@ The last word (k = 1,023) is read at S + 2 + floor(4092 / LANES). Its last group
      - 520
      - 760
 
-A config access can delay the start by up to 16 cycles, and a full write buffer at the end can add a few, so even at 4 lanes the pass stays more than 200 cycles inside the frame. The pass never stalls for egress contention, so the figure holds for every mapping of groups to ports. The measured figure (FIGURE ``pass_cycles``) comes from the peak run of the testbench and is to be measured.
+A pass can start late for two reasons. A config table access in progress at the pulse delays it by up to 16 cycles. Status beats that were accepted before the pulse but still sit in the ingest skid buffer delay it by up to 3 cycles, because the ingest holds the tables until they are written. A full write buffer at the end can add a few cycles, so even at 4 lanes the pass stays more than 200 cycles inside the frame. The pass never stalls for egress contention, so the figure holds for every mapping of groups to ports. The workload run of the testbench at 4 lanes reads 1,032 (FIGURE ``pass_cycles``), as derived.
 
 Update latency
 --------------
@@ -220,7 +233,17 @@ Group g is in lane cycle floor(g / LANES), and its word is read in lane cycle fl
      - none
      - 0
 
-The worst group takes 8 edges against the bound of 9. The testbench measures the maximum over every group of an uncontended pass (FIGURE ``update_latency_cycles``).
+The worst group takes 8 edges against the bound of 9. At 4 lanes every group takes 7. The testbench measures the maximum over every group of an uncontended pass (FIGURE ``update_latency_cycles``).
+
+Config engine
+-------------
+
+The config engine takes the tables only while the pass engine is idle. It asks for them with a request that the pass engine sees in the same cycle, and it holds a lock from the first table access to one cycle after the last. A pulse that arrives meanwhile makes the pass wait, and the pass starts in the cycle after the lock falls. A CFG_WRITE, the longest access, holds the lock for about 12 cycles, because it reads the config word, writes the changed slot, then reads and writes the state word to set the resend mark. The ingest skid uses the same request at a pulse, as described under `Pass length`_.
+
+Memory BIST
+-----------
+
+The BIST sequencer runs March C- over the 256 addresses of all 12 macros at once, one operation a cycle, with every data bit equal to 0 or 1. Its select register (``bist_active``) switches the multiplexers at every macro input to the BIST side two edges after the start is accepted, and it stays high until the last read has been compared. A read reaches the capture registers of its bank two cycles after it is issued, and the bank compares each capture register with the expected word in that cycle. A mismatch sets the macro's fail flag, which stays set until the next accepted start or a reset. The sequencer runs on its own gated clock, which is open only during a test and during reset.
 
 Clocks, resets and modes
 ------------------------
@@ -242,7 +265,9 @@ Clocks, resets and modes
      - the 1,024 bus flops
      - asynchronous to ``core_clk``, no functional path crosses
 
-``core_rst_n`` passes a two-flop synchronizer without asynchronous clear (the ASAP7 scan flops have none) and then resets the core logic synchronously. The first synchronizer stage is reached through a bounded delay instead of an input delay, because the pin is asynchronous. With ``test_mode`` high the synchronizer is bypassed so that scan controls the reset. The bus pipeline has no reset.
+``core_rst_n`` passes a two-flop synchronizer without asynchronous clear (the ASAP7 scan flops have none) and then resets the core logic synchronously. Because the pin is asynchronous, the constraints bound its path to the first synchronizer stage by one core period (912 ps) instead of giving it an input delay, and they drop the hold check on that path. With ``test_mode`` high the synchronizer is bypassed, so that scan controls the reset, and the shift constraints time the pin as a synchronous input. The bus pipeline has no reset.
+
+The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchronous sampling (1), the pass pipeline from a read to the write-back of a split word through the write buffer (9) and 4 spare cycles. The timing of the reset at the ports is given in *socotra-sncp interface*, section Reset.
 
 .. list-table::
    :header-rows: 1
@@ -265,46 +290,156 @@ Clocks, resets and modes
      - ``scan_en`` 1, ``test_mode`` 1
      - scan shift
 
-The BIST select register in the BIST unit drives the multiplexers at the macro inputs, and each mode holds it at one value so that only one side is timed. Clock gates are integrated clock-gate cells behind ``sncp_clock_gate``, with their test enable on ``scan_en``. The macros' chip enables are held off while ``scan_en`` is high, so that scan shift never writes a table.
+Each mode holds the output of the ``bist_active`` register at one value, so that only one side of the macro input multiplexers is timed. Clock gates are integrated clock-gate cells behind ``sncp_clock_gate``, with their test enable on ``scan_en``.
 
 Floorplan
 ---------
 
-The die is a rectangle of exactly 3:2 with its long side east-west, and so is the core. The core is the smallest such rectangle at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%.
+The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. Until then the floorplan script sizes it from the netlist of each run, and the figures in this section come from the placed run of commit 6730a9c at 4 lanes.
 
-The macro area is 4 x (33.25 x 84 + 2 x 16.72 x 84) = 4 x 5,601.96 = 22,408 um2. With A the sum of cell, tap and macro area, the core is
+The die grows in steps of 15 sites by 2 rows (0.81 x 0.54 um), the smallest step that keeps 3:2 on whole sites and rows. The core lies 1.08 um (20 sites, 4 rows) inside the die on every side, so its own ratio is 1.505:1. The script takes the smallest step at which the starting area A is at most 50% of the core and the bus channel is at least 20 um high, with
 
-  W = sqrt(1.5 x A / 0.5), H = W / 1.5,
+  A = 1.12 x scan cells + taps + macros.
 
-rounded up to the row and site grid while the ratio stays 3:2. The die adds a margin on each side, 1.5 times as wide on the west and east as on the north and south, so that it keeps the ratio. The first estimate takes 48,000 cells of about 9,000 um2 and 350 um2 of taps, so A = 31,758 um2, the core is 63,516 um2 and W x H = 308.7 x 205.8 um. These are estimates. The final figures come from the scan-inserted netlist and the placed database, are to be measured, and fix the outline at RTL freeze. Utilization then rises with the clock tree and repair.
+The factor 1.12 makes room for the buffers and resizing of placement and repair, measured as 11% of the scan netlist's area on the first placed run. The taps are estimated from the row count while the step is chosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - 4 lanes, commit 6730a9c
+   * - scan cells (10,572 flops counted as their scan twins)
+     - 6,710.2 um2, or 7,515.4 um2 with 12% growth
+   * - taps (8,809 placed)
+     - 256.9 um2
+   * - macros, 4 x (33.25 x 84 + 2 x 16.72 x 84)
+     - 22,407.8 um2
+   * - die
+     - 304.56 x 203.04 um (376 steps)
+   * - core
+     - 302.40 x 200.88 um, 744 rows
+   * - starting utilization with growth
+     - 49.68%
+   * - utilization after placement
+     - 49.58%
+
+One step smaller gives 50.06% by the tap estimate. Utilization rises with the clock tree and repair after the outline is fixed.
 
 The macros are arranged from the data flow.
 
-* Banks 0 and 2 stand at the west, banks 1 and 3 at the east. Banks 0 and 1 are in the south half, 2 and 3 in the north half.
-* A bank's three macros stand side by side and upright, each with its pin edge facing the centre of the die. The kit places the pins on the west edge, so the macros of the west banks are mirrored. Seen from the centre, a bank has its config macro first, then state, then status. The config macro carries the widest read bus (256 bits) and so gets the shortest run to the lanes.
-* An 8 to 10 um channel lies in front of each pin edge and holds the capture registers, BIST multiplexers and, for a state macro, the write buffer.
+* Banks 0 and 2 stand at the west, banks 1 and 3 at the east. Banks 0 and 1 sit on the south edge of the core, 2 and 3 on the north edge.
+* A bank's three macros stand side by side and upright, each with its pin edge facing the centre of the die. The kit places the pins on the west edge, so the macros of the west banks are mirrored (MY) and those of the east banks are unrotated (R0).
+* Seen from the centre, a bank has its config macro first, then status, then state. The config macro carries the widest read bus (256 bits) and so gets the shortest run to the lanes.
+* A 9 um channel lies in front of each pin edge and holds the capture registers, the BIST multiplexers and, for a state macro, the write buffer. A placement region in each channel keeps the capture registers of its macro there, and every one of them lies within 9 um of its pin edge.
+* The rows are cut 1 um around each macro.
 * The centre column holds, from south to north, ingest, the config engine and BIST, then the pass engine and the lanes, then the crossbar and the egress queues.
-* The bus runs west to east in the channel between the north and south bank rows, with stage 1 at the west end and stage 2 at the east end. It uses M4 and M6 in the channel and M6 over the macros. Table and crossbar traffic crosses it north-south on M5 and M7.
-* ``fab_in_data`` pins are on the west edge and ``fab_out_data`` pins on the east edge. The egress pins spread over the north edge in port order from west to east, with each port's valid, data and ready together. All other pins are on the south edge.
-* Signals use M1 to M7. M8 and M9 carry power only. The grid is not thinned for routing.
+* The bus runs west to east in the channel between the north and south bank rows. A placement region holds stage 1 in the west part of that channel and another holds stage 2 in the east part. The bus uses M4 and M6 in the channel and M6 over the macros. Table and crossbar traffic crosses it north-south on M5 and M7.
+* Signals are routed on M2 to M7, and M1 is left to the cell pins and rails. M8 and M9 carry power only. The grid is not thinned for routing.
 
-A bank is 33.25 + 2 x 16.72 = 66.69 um wide plus its three channels, so 90.69 to 96.69 um. With 9 um channels the two bank columns take 2 x 93.69 = 187.4 um of the estimated 308.7 um core width, which leaves a centre column of 121.3 um. Two bank rows take 2 x 84 = 168 um of the 205.8 um core height, which leaves 37.8 um for the bus channel. That channel has 787 M4 tracks (48 nm pitch) and 590 M6 tracks (64 nm pitch), so the 512 bus wires need about 37% of its horizontal tracks before the straps.
+.. list-table:: Macro positions at 4 lanes (lower-left corners, um)
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-A channel is sized by its wires rather than its cells. The 256 capture flops of a config macro (0.3645 um2 each) and the BIST multiplexers on its 266 inputs (about 0.13 um2 each) take about 128 um2, or 19% of an 8 x 84 um channel. A state channel with its write buffer takes about 133 um2. The rows in the channels are shorter than 14 um, and the stock tap insertion skips such rows beside macros, so the floorplan script places the taps in the channels itself.
+   * - bank
+     - state
+     - status
+     - config
+   * - 0
+     - 1.080, 1.080
+     - 26.838, 1.080
+     - 52.596, 1.080
+   * - 1
+     - 286.740, 1.080
+     - 260.982, 1.080
+     - 218.700, 1.080
+   * - 2
+     - 1.080, 117.720
+     - 26.838, 117.720
+     - 52.596, 117.720
+   * - 3
+     - 286.740, 117.720
+     - 260.982, 117.720
+     - 218.700, 117.720
 
-The pin edges have room to spare. The north edge carries 16 x 34 = 544 pins over 308.7 um, the west and east edges 512 pins each over 205.8 um, and the south edge 303 pins.
+A bank is 33.25 + 2 x 16.72 = 66.69 um wide, and with three channels of 9 um and the snap to the site grid it takes 93.77 um. The centre column between the channels of the two config macros is therefore 114.85 um wide (x from 94.85 to 209.70 um). The north bank row is snapped down to the row grid, which leaves a bus channel of 32.64 um (y from 85.08 to 117.72 um). That channel has 680 M4 tracks (48 nm pitch) and 510 M6 tracks (64 nm pitch), so the 512 bus wires need 43% of its horizontal tracks before the straps.
+
+A channel is sized by its wires rather than its cells. The 256 capture flops of a config macro (0.3645 um2 each) and the BIST multiplexers on its 266 inputs (about 0.13 um2 each) take about 128 um2, or 17% of a 9 x 84 um channel. A state channel with its write buffer takes about 133 um2. The rows in the channels are shorter than 14 um, and the stock tap insertion can skip such rows beside macros, so the floorplan script gives every row piece without a tap one at its left end.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - edge
+     - pins
+     - layers
+     - placement
+   * - north
+     - ``eg_valid``, ``eg_data``, ``eg_ready`` (544)
+     - M5
+     - fixed in port order from west to east over the centre column, each port's valid, 32 data bits and ready together, on average 0.211 um apart on the M5 tracks
+   * - west
+     - ``fab_in_data`` (512)
+     - M4, M6
+     - within 30 um of the bus channel (y from 55.08 to 147.72 um)
+   * - east
+     - ``fab_out_data`` (512)
+     - M4, M6
+     - within 30 um of the bus channel (y from 55.08 to 147.72 um)
+   * - south
+     - all other pins (303)
+     - M5, M7
+     - anywhere on the edge, 2 um from the corners
+
+The bus pins stay near the channel so that the bus crosses the macros on M6 only for a short way. Spreading the egress pins over the whole centre column keeps the crossbar and the queues from crowding toward one spot of the north edge.
 
 Power grid
 ----------
 
-The supply enters only at the package bumps. They form a 50 um checkerboard anchored at the lower-left corner of the die. Square (i, j) covers x from 50i to 50i+50 and y from 50j to 50j+50 um, and its bump is at the centre. The bump is VDD where i + j is even and VSS where it is odd. A bump feeds the block only if its centre lies on the die. The estimated outline has 6 x 4 such bumps, 12 for each net.
+The supply enters only at the package bumps. They form a 50 um checkerboard anchored at the lower-left corner of the die. Square (i, j) covers x from 50i to 50i+50 and y from 50j to 50j+50 um, and its bump is at the centre. The bump is VDD where i + j is even and VSS where it is odd. A bump feeds the block only if its centre lies on the die, which gives 6 columns by 4 rows of bumps at 4 lanes, 12 for each net.
 
-The grid has M1 rails, M5 and M6 straps over the standard cells, M5 straps over the macros down to their M4 supply pins, and an M8 and M9 mesh. M9 runs north-south. Each column of bump centres has a VDD and a VSS strap side by side on M9, so that every bump has a strap of its own net beneath it. The sign-off configuration lists each bump as the points of its net's M9 strap under it, never as the default feed over all straps.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - layer
+     - direction
+     - width and pitch (um)
+     - purpose
+   * - M1, M2
+     - east-west
+     - 0.018, on every row
+     - rails of the standard cells
+   * - M5
+     - north-south
+     - 0.12, pitch 5.4
+     - straps over the cells, and over the macros down to their M4 supply pins
+   * - M6
+     - east-west
+     - 0.288, pitch 5.4
+     - straps over the cells
+   * - M7
+     - north-south
+     - 0.544, pitch 10.8
+     - straps
+   * - M8
+     - east-west
+     - 1.6, pitch 10
+     - mesh
+   * - M9
+     - north-south
+     - 1.6, one VDD strap 4 um west and one VSS strap 4 um east of each bump column
+     - mesh under the bumps
+
+Every bump therefore has an M9 strap of its own net beneath it. The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um, because the default pitch breaks the kit's via spacing rules. The sign-off configuration feeds each bump at three points on the M9 strap of its net under the bump's 16 um pad (at the bump's y and 6 um to either side), never over all straps at once. These 72 points are written by the power grid stage, and CI compares them with the committed list.
 
 Power and IR drop
 -----------------
 
-Peak power is a fiber-cut mass switch: every group reselects in one pass, all 16 egress ports stream, ingest runs at one beat a cycle, and the bus carries random data, with both clocks at speed. The workload run of the testbench produces this case. Power is taken only from the pass's first table read to its last egress transfer, and ingest and the bus run at full rate throughout that window. The testbench prints its limits as FIGURE ``power_from_ns`` and FIGURE ``power_to_ns``. The selector is idle for about half of a frame, and an average over the whole frame would understate the peak.
+Peak power is a fiber-cut mass switch: every group reselects in one pass, all 16 egress ports stream, ingest runs at one beat a cycle, and the bus carries random data, with both clocks at speed. The workload run of the testbench produces this case. Power is taken only from the pass's first table read to its last egress transfer, and ingest and the bus run at full rate throughout that window. The testbench prints its limits as FIGURE ``power_from_ns`` and FIGURE ``power_to_ns``. The selector is idle for about a fifth of a frame at 4 lanes, and an average over the whole frame would understate the peak.
 
 The static drop limit is 3% of the supply at 1.25 times peak power. Static drop is linear in current, so the limit at the workload power is 3% / 1.25 = 2.4% for each rail, or 16.8 mV at the typical 0.7 V.
 
@@ -356,19 +491,29 @@ Port budgets count from the mean clock arrival. The time left inside the block i
      - 448
      - west pins to stage 1, stage 2 to the east pins
 
-All figures are in ps. Minimum external delays are 0 ps. The test ports have 40% of the period outside in every mode.
+All figures are in ps. Minimum external delays are 0 ps. The test ports have 40% of the period outside in every mode. Scan chains 0 and 1 and their ports are timed on ``fab_clk``, the others on ``core_clk``.
 
 Bank read and bus paths
 -----------------------
 
 The macro model's access of 218 ps is typical only, so it carries a 10% derate, 240 ps in all. The capture register sits within 20 um of its macro pin with no logic between, so the read stage costs about 240 ps of access, a few ps of wire and about 30 ps of setup (slow-corner scan flop of the kit), plus the 30 ps uncertainty. That leaves more than 550 ps of the 912 ps cycle. The short wire also keeps the macro output slew near the low end of its table (9 ps), and the aligner and lanes then start from a register with a whole cycle for the run of up to about 130 um to the centre column.
 
-A bus stage crosses the die from stage 1 at the west end to stage 2 at the east end, about 300 um. With about 70 ps from clock to output and 30 ps of setup for the slow-corner scan flop and 30 ps of uncertainty, 870 ps remain, or 829 ps after the derate. The buffered route may take up to about 2.8 ps a um. The placed figure is to be measured. The bus stages belong to the fabric, so this path can take no further pipeline stage.
+A bus stage crosses the die from stage 1 at the west end to stage 2 at the east end, about 300 um. With about 70 ps from clock to output and 30 ps of setup for the slow-corner scan flop and 30 ps of uncertainty, 870 ps remain, or 829 ps after the derate. The buffered route may take up to about 2.8 ps a um. The routed figure is to be measured. The bus stages belong to the fabric, so this path can take no further pipeline stage.
+
+Cells
+-----
+
+Synthesis and repair may use LVT and SLVT cells of the kit. SLVT is limited to 28% of the instances by the chip's leakage budget. The following cells are barred:
+
+* flip-flops without a scan twin, and the scan flops themselves, which are swapped in after the floorplan,
+* latches and the weakest drive strengths,
+* every RVT cell, except the RVT clock gate that ``sncp_clock_gate`` instantiates,
+* the LVT clock gates.
 
 Scan
 ----
 
-Every flip-flop is a scan flop. The 16 chains are stitched in layout after a first global placement, by location, and no chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. The core chains are the longer ones once F exceeds 14 x 512 = 7,168. F comes from synthesis and is to be measured.
+Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,572 flops, so F = 9,548 and a core chain holds 682 flops. In the placed run of commit 6730a9c the flops are swapped but the chains are not stitched yet.
 
 Targets
 -------
@@ -399,7 +544,7 @@ Targets
      - at most 1,280 cycles at the peak (FIGURE ``pass_cycles``)
      - testbench goal
    * - update latency
-     - at most 9 cycles without contention, 8 planned (FIGURE ``update_latency_cycles``)
+     - at most 9 cycles without contention (FIGURE ``update_latency_cycles``)
      - testbench goal
    * - bus latency
      - two ``fab_clk`` cycles, port to port (FIGURE ``fab_latency_cycles``)
@@ -408,5 +553,5 @@ Targets
      - 2.4% per rail in the workload window
      - sign-off IR check
    * - cells
-     - about 48,000 placed, set by ``LANES`` after the first synthesis
-     - synthesis report
+     - about 48,000 placed, set by ``LANES``
+     - synthesis and placement reports
