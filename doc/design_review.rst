@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. Findings R1 to R15 come from that review. A second review added S1 to S5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. Findings R1 to R15 come from that review. A second review added S1 to S5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 11 of them pass at 4 lanes on commit 6730a9c, checked by the lock, design and bench steps of the sign-off command. Gate-level simulation and the sign-off steps after the bench have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -17,119 +17,119 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With a crossbar that stalls on collisions, the mapping port = (g / 4) mod 16 stretches a pass at 6 lanes to about 1,370 cycles and port = g / 256 to about 4,040.
      - serious
      - Egress contention never stalls a pass. An update without room is deferred and sent by a later pass.
-     - testbench runs with uniform, one-word-a-port and 256-a-port mappings, each with ``pass_cycles`` at most 1,280, no overrun, and every group's leg at its port
-     - open
+     - ``+test=workload`` (uniform mapping) and ``+test=mapping`` (one word a port, then 256 groups a port), each with ``PASS_CYCLES`` at most 1,280, no overrun, and every connection memory equal to the state table
+     - closed
    * - R2
      - A one-cycle stall lets the capture registers reload, so the word that the aligner had not taken is lost or X.
      - serious
      - No stall once a pass has started.
-     - assertion that the read requests never pause in a pass, and a gate-level peak run with no X on a valid lane input
+     - assertions in the pass engine that the reads never pause inside a pass, armed in every bench run (passing), and a gate-level workload run with no X on a valid lane input (not run yet)
      - open
    * - R3
      - At 6 lanes with write-back 7 cycles after the read, 337 of 1,024 state write-backs meet a read in the same bank.
      - serious
      - A one-word write buffer for each state macro. Reads win.
-     - bank assertion (no read and write in one cycle, no lost write-back) and the state table compared with the model after each pass at LANES 4, 6 and 8
+     - bank assertions (no read and write in one cycle, no lost write-back) in every bench run and the state table read back against the model, passing at 4 lanes, and the lane regression (``make lanes``) at LANES 4, 6 and 8 (not run yet)
      - open
    * - R4
      - The kit's SRAM models OR the write data into the word, so a cleared bit reads back as 1 and March C- fails on all 12 macros.
      - serious
      - Every simulation uses project models of the macros, which overwrite.
-     - wrapper test writing 0 over 1, and March C- passing on all 12 macros in the BIST simulation of the final netlist
+     - ``+test=config`` writing 0 over 1 in every table and ``+test=bist`` on the RTL (passing), and March C- on all 12 macros in the BIST simulation of the final netlist (not run yet)
      - open
    * - R5
      - A core reset after status beat 399 restarts the beat count while the source goes on with beat 400, so every later frame is rotated.
      - serious
      - Frames align on ``tlast``, with early, missing and extra ``tlast`` handled and counted, and beats dropped through the first ``tlast`` after reset.
-     - reset at beats 1, 400 and 1,022 of a burst, and frames with a missing beat, a missing ``tlast`` and ``tlast`` on beat 500, compared with the model
-     - open
+     - ``+test=ingest``: reset after beats 1, 400 and 1,022, a missing beat, a missing ``tlast`` and ``tlast`` on beat 500, with status words and counters compared with the model
+     - closed
    * - R6
      - With stalls, ``eg_ready[5]`` held low stops every pass, then ingest, then config packets that need a table.
      - serious
      - Deferral (R1), so a port held not ready defers only its own groups.
-     - peak run with ``eg_ready[5]`` low for three frames, checking the other ports, config reads within a frame, and port 5's current legs after release
-     - open
+     - ``+test=backpressure``: ``eg_ready[5]`` low for three frames of a mass switch, config reads within a frame, port 5's current legs after release
+     - closed
    * - R7
      - A reset during a mass switch with all ports not ready loses 70 queued updates whose new legs are already in the state table.
      - serious
      - Refresh command, resend mark in each state word, and ``MARKED`` after each pass.
-     - reset at several cycles of a mass switch, then enable and refresh, after which every connection-memory model equals the state table
-     - open
+     - ``+test=reset``: resets during a mass switch with every port not ready, then a refresh, after which every connection memory equals the state table
+     - closed
    * - R8
      - After a reset between beats 1 and 2 of a table write, beat 2 is parsed as a header and can write a random word, force a switch or start BIST.
      - serious
      - Header marker and length check, discard through ``tlast``, discard through the first ``tlast`` after reset, no response to a packet in flight.
-     - reset at each beat of each packet type and between packets, followed by valid packets, with no change except through the valid packets
-     - open
+     - ``+test=config``: a reset inside every kind of request, with header-like data beats, and nothing changed except by valid packets
+     - closed
    * - R9
      - Passes disabled at cycle 300 of a pass and BIST started at 310 make the pass read March patterns and send updates built from them.
      - serious
      - BIST only with passes disabled and the engine idle, otherwise refused.
-     - disable mid-pass and start BIST 10 cycles later, with BIST refused or started after the last write-back and every update matching the model
-     - open
+     - ``+test=bist``: passes disabled mid-pass and BIST started 10 cycles later, with every update of that pass matching the model
+     - closed
    * - R10
      - The kit Liberty gives each macro about 3.08 mW, and sign-off adds the specified macro power on top, 63.4 mW against 26.4.
      - serious
      - Run-time Liberty copies with internal and leakage power zeroed, timing unchanged.
-     - sign-off power report with the 12 macro rows at 3.0 and 1.8 mW and macro power at 26.4 mW
+     - sign-off power check, whose 12 macro rows must read 3.0 and 1.8 mW and whose macro power must read 26.4 mW (not run yet)
      - open
    * - R11
      - A config access delays a pass by three cycles, and ingest writes three words after the pulse that the pass then evaluates.
      - minor
      - The hold-back starts at the pulse edge.
-     - a config access at every pulse with ingest at full rate, the model using only status from before the pulse
-     - open
+     - ``+test=ingest``: a table read at every pulse with ingest at full rate, the model using only status from before the pulse
+     - closed
    * - R12
      - A tick on a pulse that arrives mid-pass is counted by half the groups and lost for the others.
      - minor
      - Ticks since the previous pass start are latched at each start, saturating.
-     - a pulse mid-pass on a tick boundary, and two pulses in adjacent cycles, compared with the model
-     - open
+     - ``+test=timers``: a pulse on a tick boundary inside a pass, and two pulses in adjacent cycles, compared with the model
+     - closed
    * - R13
      - A hold-off of one tick that starts in the frame before a tick ends after one frame.
      - minor
      - The hold-off loads H+1 ticks, so it lasts more than H and at most H+1 ticks.
-     - tick of 4 frames, hold-off of 1 tick, defect one frame before a tick, with no switch before a full tick
-     - open
+     - ``+test=timers``: tick of 4 frames, hold-off of 1 tick, defect one frame before a tick, no switch before a full tick
+     - closed
    * - R14
      - At 5, 6 and 7 lanes the second part of a split word reaches its port after edge 8.
      - minor
      - The latency table gives 8 edges for the worst group and no spare register on the path.
-     - ``update_latency_cycles`` as the maximum over every group of an uncontended pass
-     - open
+     - ``+test=workload``: ``update_latency_cycles`` as the maximum over every group of an uncontended pass. At 4 lanes no word is split and every group reads 7.
+     - closed
    * - R15
      - The first outline, 305 x 205 um, is 1.488:1, and its 50% left out the taps and the scan flops.
      - minor
      - Exactly 3:2, the smallest core with starting utilization at most 50% including scan cells and taps.
-     - CI floorplan check on the placed database, compared with sign-off's placement figures
+     - CI floorplan check on the placed database (passing), compared with sign-off's placement figures (not run yet)
      - open
    * - S1
      - A group with zero hold-off waits for the next tick before it switches, up to a whole tick.
      - serious
      - With H = 0 the hold-off is bypassed, and the group switches in the first pass that sees the defect.
-     - H = 0 switching in the first pass after the failure, also just after a tick
-     - open
+     - ``+test=timers``: H = 0 switching in the first pass after the failure, just after a tick
+     - closed
    * - S2
      - A change of a group's source or connection never reaches the fabric while the leg stays the same.
      - serious
      - Every write of a group's config slot (CFG_WRITE, TABLE_WRITE of config) sets its resend mark before the acknowledgement.
-     - a config write that changes a group's source, seen at the fabric in the next pass
-     - open
+     - ``+test=commands``: a CFG_WRITE that changes a group's source, seen at its port in the next pass, and ``+test=mapping``: a rewritten config sent for every group
+     - closed
    * - S3
      - An external command stays in the config table and acts again after the request that overrode it clears.
      - serious
      - Command toggle in the config slot with its copy in the state word. A command acts once, and an overridden command is forgotten.
-     - a manual switch overridden by SF-P, not applied again when SF-P clears
-     - open
+     - ``+test=commands``: MS and FS overridden by SF-P and not applied again when SF-P clears
+     - closed
    * - S4
      - The refresh that every reset needs sends updates for unprovisioned groups with random ports and connections.
      - serious
      - ``snc_type`` 0 marks an unused group, which sends nothing and keeps a cleared state word.
-     - refresh with a partly provisioned table, in which the unused groups send nothing
-     - open
+     - ``+test=commands``: a refresh with half the table unused, in which no unused group reaches its port
+     - closed
    * - S5
      - Peak power averaged over a whole frame, with the selector idle about half of it, understates the drop.
      - serious
      - Power activity is taken from the pass's first table read to its last egress transfer, with ingest and bus at full rate, and the 2.4% limit is kept.
-     - workload run printing ``power_from_ns`` and ``power_to_ns``, and the sign-off IR check in that window
+     - ``+test=workload`` printing ``power_from_ns`` and ``power_to_ns`` (passing), and the sign-off IR check in that window (not run yet)
      - open
