@@ -1,0 +1,128 @@
+# Sign-off
+
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_JOBS := 6
+CHECKS_OUT := $(BUILD)/signoff-checks
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+SCAN_CHAINS := $(BUILD)/scan_stitch/chains.tsv
+SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
+CLOCK_CORNERS := SS TT FF
+STA_TOOL = openroad -no_init -no_splash -exit -threads 4
+
+# Each step and the key under which signoff/pending can hold it open. The
+# cases are never held open, since each must fail its check.
+SIGNOFF_STEPS := signoff-run:signoff \
+  signoff-scan-shift:scan_shift signoff-case-broken-chain: \
+  signoff-four-state:four_state signoff-case-unreset-output: \
+  signoff-bist:bist_netlist signoff-case-stuck-write: \
+  signoff-clock-tree:clock_tree \
+  signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
+  signoff-floorplan:floorplan
+
+# Modes of the clock-path slew measurement: all of them once the constraints set a limit
+CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
+
+.PHONY: signoff signoff-checks $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
+
+# Rebuild everything to GDS and views, then judge it
+signoff:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory signoff-checks
+
+# Run every step and count it as passed, open (failed and listed in signoff/pending) or failed
+signoff-checks:
+	@passed=0; open=0; failed=0; \
+	for entry in $(SIGNOFF_STEPS); do \
+	    step=$${entry%%:*}; key=$${entry#*:}; \
+	    echo "signoff: $$step start $$(date +%H:%M:%S)"; \
+	    start=$$(date +%s); \
+	    listed=no; \
+	    if [ -n "$$key" ] && [ "$$key" != signoff ] && grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $$key)"; \
+	        else passed=$$((passed + 1)); result=passed; fi; \
+	    elif [ $$listed = yes ]; then \
+	        open=$$((open + 1)); result="open (listed in signoff/pending)"; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	if [ $$open -gt 0 ]; then echo "signoff: OPEN"; else echo "signoff: PASS"; fi
+
+# Full sign-off run
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+
+# Scan shift through every chain
+signoff-scan-shift:
+	tclsh checks/scan_shift.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_OUT)/scan_shift
+
+signoff-case-broken-chain:
+	tclsh tests/cases/broken_chain.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_OUT)/cases/broken_chain.v
+	@if tclsh checks/scan_shift.tcl $(CHECKS_OUT)/cases/broken_chain.v $(SCAN_CHAINS) $(CHECKS_OUT)/broken_chain \
+	    > $(CHECKS_OUT)/broken_chain.log 2>&1; then \
+	    echo "signoff: the scan shift check passed a broken chain"; exit 1; \
+	fi
+	grep "^scan_shift: chain 5 fails" $(CHECKS_OUT)/broken_chain.log
+
+# Four-state reset
+signoff-four-state:
+	tclsh checks/four_state.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/four_state
+
+signoff-case-unreset-output:
+	tclsh tests/cases/unreset_output.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/cases/unreset_output.v
+	@if tclsh checks/four_state.tcl $(CHECKS_OUT)/cases/unreset_output.v $(CHECKS_OUT)/unreset_output \
+	    > $(CHECKS_OUT)/unreset_output.log 2>&1; then \
+	    echo "signoff: the four-state check passed an output flop without reset"; exit 1; \
+	fi
+	grep "^four_state: unknown output eg_valid\[3\]" $(CHECKS_OUT)/unreset_output.log
+
+# Memory BIST on the final netlist
+signoff-bist:
+	tclsh checks/bist_netlist.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/bist
+
+signoff-case-stuck-write:
+	tclsh tests/cases/stuck_write.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/cases/stuck_write.v
+	@if tclsh checks/bist_netlist.tcl $(CHECKS_OUT)/cases/stuck_write.v $(CHECKS_OUT)/stuck_write \
+	    > $(CHECKS_OUT)/stuck_write.log 2>&1; then \
+	    echo "signoff: the BIST check passed a macro that never writes"; exit 1; \
+	fi
+	grep "^bist netlist: run 1 fails" $(CHECKS_OUT)/stuck_write.log
+
+# Clock tree at each corner, from the final layout and its parasitics
+signoff-clock-tree: $(BUILD)/libs/corners.done
+	@mkdir -p $(CHECKS_OUT)/clock_tree
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    for mode in $(CLOCK_MODES); do \
+	        CORNER=$$corner MODE=$$mode CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(call SPEF_FILE,$$corner) \
+	        CLOCK_TABLE=$(CHECKS_OUT)/clock_tree/$${corner}_$$mode.tsv \
+	        $(STA_TOOL) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_tree/$${corner}_$$mode.log 2>&1 || failed=1; \
+	        grep "^clock tree:" $(CHECKS_OUT)/clock_tree/$${corner}_$$mode.log; \
+	    done; \
+	done; \
+	head -n 1 $(CHECKS_OUT)/clock_tree/SS_func.tsv > $(CHECKS_OUT)/clock_tree.tsv 2>/dev/null; \
+	for table in $(CHECKS_OUT)/clock_tree/*.tsv; do tail -n +2 $$table >> $(CHECKS_OUT)/clock_tree.tsv; done; \
+	echo "clock tree: table $(CHECKS_OUT)/clock_tree.tsv"; \
+	test $$failed -eq 0
+
+# IR drop maps by rail from the sign-off run
+signoff-ir-maps:
+	python3 checks/ir_maps.py $(SIGNOFF_OUT) $(CHECKS_OUT)/ir
+
+signoff-case-truncated-ir:
+	tclsh tests/cases/truncated_ir.tcl $(SIGNOFF_OUT) $(CHECKS_OUT)/cases/truncated_ir
+	@if python3 checks/ir_maps.py $(CHECKS_OUT)/cases/truncated_ir $(CHECKS_OUT)/cases/truncated_ir/maps \
+	    > $(CHECKS_OUT)/truncated_ir.log 2>&1; then \
+	    echo "signoff: the IR maps took a cut line"; exit 1; \
+	fi
+	grep "^ir maps: line .* does not parse" $(CHECKS_OUT)/truncated_ir.log
+
+# Floorplan and scan targets, on the placed layout that the utilization target names
+signoff-floorplan:
+	PLACED_DEF=$(BUILD)/place/$(DESIGN).def $(STA_TOOL) checks/floorplan_check.tcl
