@@ -3,7 +3,7 @@
 BUILD ?= build
 DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
-CI_JOBS := 4
+CI_JOBS ?= 8
 CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
@@ -25,9 +25,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Design description and testbench
+# Design description, testbench and mutants
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
 # Constraints and taps on the placed design
 ci-early:
