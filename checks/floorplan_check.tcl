@@ -180,7 +180,17 @@ result pin_channels [expr {![llength $narrow]}] \
 
 # Keep-outs
 # Every gap around a macro, to another macro or the core edge, is either closed or at least a channel wide,
-# so that no cell lands in a sliver that the router cannot reach.
+# so that no cell lands in a sliver that the router cannot reach. A gap that no row reaches is closed.
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+proc holds_row {x0 y0 x1 y1} {
+    global row_boxes
+    foreach row_box $row_boxes {
+        if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
 set slivers {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -205,13 +215,20 @@ foreach inst $macros {
     }
     dict for {side gap} $gaps {
         set gap_um [expr {double($gap) / $dbu}]
-        if {$gap_um >= $sliver_max && $gap_um < $channel_min} {
+        if {$gap_um < $sliver_max || $gap_um >= $channel_min} continue
+        switch -- $side {
+            west { set area [list [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax]] }
+            east { set area [list [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]] }
+            south { set area [list [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]] }
+            north { set area [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]] }
+        }
+        if {[holds_row {*}$area]} {
             lappend slivers "[$inst getName] $side [format %.2f $gap_um] um"
         }
     }
 }
 result keepouts [expr {![llength $slivers]}] \
-    "[llength $slivers] gaps around macros are wider than $sliver_max um and narrower than $channel_min um [lrange $slivers 0 3]"
+    "[llength $slivers] gaps around macros hold rows and are wider than $sliver_max um and narrower than $channel_min um [lrange $slivers 0 3]"
 
 # Pin sides
 proc side_of {box} {
