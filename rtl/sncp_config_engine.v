@@ -426,7 +426,7 @@ module sncp_config_engine (
       cfg_out_tlast <= 1'b0;
     end else if (output_load) begin
       cfg_out_tvalid <= skid_full | response_take;
-      cfg_out_tlast <= skid_full ? skid_last : response_last;
+      cfg_out_tlast <= skid_full ? skid_last : response_take & response_last;
     end
   end
 
