@@ -13,8 +13,9 @@ export SYNTH_THREADS EQCHECK_THREADS EQCHECK_BUDGET_S
 # Synthesis reads its settings from the environment
 synth_command = $(GATESYN) tools/synth.tcl
 
-# Layout stage: $(call layout_command,SCRIPT,LOG)
+# Layout stage: $(call layout_command,SCRIPT,LOG), and the routing stage on its own thread count
 layout_command = $(LAYPNR) -threads $(PLACE_THREADS) -no_init -no_splash -exit -log $(2) $(1)
+route_command = $(LAYPNR) -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
 # Equivalence of a netlist against the RTL: $(call eqcheck_command,NETLIST,FOLDER)
 eqcheck_command = tclsh tools/eqcheck.tcl $(1) $(2)
