@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan place ci-flow eqcheck picture layout-script versions clean-flow FORCE
+.PHONY: all libs synth floorplan place stitch cts route final gds views layout ci-flow eqcheck picture layout-script versions clean-flow FORCE
 
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
@@ -15,6 +15,9 @@ export SYNTH_EFFORT DONT_USE
 export DIE_ASPECT CORE_MARGIN_SITES CORE_MARGIN_ROWS UTILIZATION_LIMIT REPAIR_GROWTH PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
 export TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED
+export SCAN_FAB_CHAINS SCAN_PORT_BUFFER CORNER HOLD_CORNER CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS FILL_CELLS
 
 all: place
 
@@ -33,6 +36,13 @@ $(BUILD)/libs/inputs.sha: FORCE
 $(BUILD)/libs/done: $(BUILD)/libs/inputs.sha
 	tclsh scripts/kit_libs.tcl $(LIB_DIR) $(CORNER) $(LIB_SETS)
 	tclsh scripts/macro_libs.tcl $(LIB_DIR) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+	cp $< $@
+
+# Make the libraries of the other corners, for hold repair and the views
+$(BUILD)/libs/corners.sha: FORCE
+	@STAMP_SETTINGS='$(LIB_SETS) $(VIEW_CORNERS)' scripts/content_stamp.sh $@ scripts/kit_libs.tcl
+$(BUILD)/libs/corners.done: $(BUILD)/libs/corners.sha
+	$(foreach corner,$(filter-out $(CORNER),$(VIEW_CORNERS)),tclsh scripts/kit_libs.tcl $(LIB_DIR) $(corner) $(LIB_SETS) &&) true
 	cp $< $@
 
 # Synthesize
@@ -54,12 +64,13 @@ define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@STAMP_SETTINGS='$(LIB_SETS) $(DONT_USE) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
-	STAGE=$(1) scripts/run_stage.sh $(1) $$(call layout_command,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+	STAGE=$(1) scripts/run_stage.sh $(1) $$(call $(or $(6),layout_command),flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
 	@test -s $$@
 endef
 
 # Arguments: stage, the file that must exist before it, what its stamp hashes
-# of the stage before, its settings and its other scripts
+# of the stage before, its settings, its other scripts and, for a stage with
+# its own thread count, its command
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/$(DESIGN).v,\
   $(DIE_ASPECT) $(CORE_MARGIN_SITES) $(CORE_MARGIN_ROWS) $(UTILIZATION_LIMIT) $(REPAIR_GROWTH) $(PIN_CHANNEL) \
   $(BUS_CHANNEL_MIN) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),))
@@ -67,10 +78,56 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb,$(BUILD)/f
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb,$(BUILD)/scan_swap/inputs.sha,\
   $(BUMP_PITCH) $(BUMP_PAD) $(M9_PAIR_OFFSET),scripts/power_sources.tcl))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb,$(BUILD)/pdn/inputs.sha,$(PLACE_DENSITY) $(PLACE_SEED),))
-$(eval $(call layout_stage,place,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,,))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,\
+  $(SCAN_FAB_CHAINS) $(SCAN_PORT_BUFFER),))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,,))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corners.done,$(BUILD)/place/inputs.sha $(BUILD)/libs/corners.done,\
+  $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),\
+  scripts/stage_summary.tcl scripts/clock_slew.tcl))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(BUILD)/cts/inputs.sha,\
+  $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN),scripts/stage_summary.tcl))
+$(eval $(call layout_stage,detailed_route,$(BUILD)/global_route/$(DESIGN).odb,$(BUILD)/global_route/inputs.sha,\
+  $(ROUTE_THREADS),scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl,route_command))
+$(eval $(call layout_stage,final,$(BUILD)/detailed_route/$(DESIGN).odb,$(BUILD)/detailed_route/inputs.sha,\
+  $(FILL_CELLS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/clock_slew.tcl scripts/scan_chains.tcl))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
+stitch: $(BUILD)/scan_stitch/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/detailed_route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+
+# Merge the cell layouts into the final GDS
+gds: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
+	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_out=$@ -rd lyt=$(KLAYOUT_TECH) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd gds_files='$(CELL_GDS)' -rd top=$(DESIGN) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r scripts/merge_gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -3 $(BUILD)/final/gds.log
+
+# Write the hand-off views: a timing model and SPEF per corner, the
+# abstract, the netlist and the constraints of each mode
+VIEWS := $(BUILD)/views
+MODES := func bist shift
+SDC_DIR := $(dir $(SDC_FILE))
+VIEW_SDC_INPUTS := $(wildcard $(SDC_DIR)*.sdc $(SDC_DIR)*.tcl)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+$(VIEWS)/constraints/done: $(VIEW_SDC_INPUTS) scripts/view_constraints.tcl
+	tclsh scripts/view_constraints.tcl $(VIEWS)/constraints $(VIEW_SDC_INPUTS)
+	touch $@
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(VIEWS)/constraints/done $(BUILD)/libs/corners.done flow/views.tcl
+	@echo "views: $* corner"
+	SDC_FILE=$(VIEWS)/constraints/$(notdir $(SDC_FILE)) VIEW_CORNER=$* \
+	  $(call layout_command,flow/views.tcl,$(VIEWS)/views_$*.log) > $(VIEWS)/views_$*.out 2>&1 || { tail -20 $(VIEWS)/views_$*.out; exit 1; }
+	@test -s $@
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb $(SDC_INPUTS) flow/view_sdc.tcl
+	@echo "views: $* constraints"
+	SDC_FILE=$(SDC_DIR)$*.sdc $(call layout_command,flow/view_sdc.tcl,$(VIEWS)/sdc_$*.log) > $(VIEWS)/sdc_$*.out 2>&1 || { tail -20 $(VIEWS)/sdc_$*.out; exit 1; }
+	@test -s $@
+
+# Build everything up to the GDS and the views
+layout: gds views
 
 # Check the flow through global placement
 ci-flow: $(BUILD)/global_place/$(DESIGN).odb
@@ -82,10 +139,11 @@ EQ_TARGET = $(if $(filter synth,$(EQ_STAGE)),$(BUILD)/synth/$(DESIGN).v,$(BUILD)
 eqcheck: $(EQ_TARGET)
 	RTL_FILES='$(SYNTH_RTL)' $(call eqcheck_command,$(BUILD)/$(EQ_STAGE)/$(DESIGN).v,$(BUILD)/eqcheck)
 
-# Draw the placed design
-picture: $(BUILD)/place/$(DESIGN).png
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_PNG=$@ \
+# Draw the placed design, or another stage's: make picture PICTURE_STAGE=final
+PICTURE_STAGE ?= place
+picture: $(BUILD)/$(PICTURE_STAGE)/$(DESIGN).png
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*/$(DESIGN).def PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # Run any layout script in the flow's environment: make layout-script SCRIPT=FILE
@@ -96,6 +154,7 @@ versions:
 	@$(tool_versions)
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place $(BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/scan_stitch \
+	  $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BUILD)/views $(BUILD)/eqcheck
 
 FORCE:

@@ -22,8 +22,15 @@ LIB_DIR := $(BUILD)/libs
 # LVT first: it gives the flops and the clock buffers. SLVT serves the logic,
 # and RVT only the instantiated clock gate and the port driver of the SDC.
 LIB_SETS := LVT:AO,INVBUF,OA,SIMPLE,SEQ SLVT:AO,INVBUF,OA,SIMPLE RVT:INVBUF,SEQ
-CELL_LIBS = $(foreach set,$(LIB_SETS),$(foreach group,$(subst $(comma), ,$(word 2,$(subst :, ,$(set)))),\
-  $(LIB_DIR)/asap7sc7p5t_$(group)_$(word 1,$(subst :, ,$(set)))_$(CORNER)_nldm_$(release_$(group)).lib))
+corner_libs = $(foreach set,$(LIB_SETS),$(foreach group,$(subst $(comma), ,$(word 2,$(subst :, ,$(set)))),\
+  $(LIB_DIR)/asap7sc7p5t_$(group)_$(word 1,$(subst :, ,$(set)))_$(1)_nldm_$(release_$(group)).lib))
+CELL_LIBS = $(call corner_libs,$(CORNER))
+# Hold is repaired at the fast corner too, and views are written for all three
+HOLD_CORNER := FF
+VIEW_CORNERS := SS TT FF
+CELL_LIBS_SS = $(call corner_libs,SS)
+CELL_LIBS_TT = $(call corner_libs,TT)
+CELL_LIBS_FF = $(call corner_libs,FF)
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 comma := ,
 release_AO := 211120
@@ -61,7 +68,35 @@ BUMP_PITCH := 50.0
 BUMP_PAD := 16.0
 M9_PAIR_OFFSET := 4.0
 
+# Scan chains. The first chains take the fab_clk flops, the rest core_clk.
+SCAN_FAB_CHAINS := 2
+SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
+
 # Placement
 PLACE_DENSITY ?= 0.60
 PLACE_THREADS := 4
 PLACE_SEED ?= 1
+
+# Clock tree. Clock wires are estimated on M5, where the tree is routed.
+CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_WIRE_LAYER := M5
+CTS_MAX_SKEW := 30
+CTS_MAX_SLEW := 60
+SETUP_MARGIN := 5
+HOLD_MARGIN := 10
+
+# Routing
+ROUTE_THREADS := 8
+ROUTE_SIGNAL_LAYERS := M2-M7
+ROUTE_CLOCK_LAYERS := M4-M7
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+              FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Final layout. The SRAM macros have LEF abstracts only, so their cells stay
+# empty in the GDS, as in the platform's own flow.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeram.*

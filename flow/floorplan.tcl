@@ -127,9 +127,48 @@ proc snap {value origin pitch direction} {
 }
 set south_y $core_y0
 set north_y [snap [expr {$core_y1 - $macro_height}] $core_y0 $row_height down]
+# Move a bank row by whole rows until the macro pins lie on the M4 tracks,
+# since the router reaches no pin off its layer's tracks
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_ys [$m4_tracks getGridY]
+set track_origin [lindex $track_ys 0]
+set track_pitch_y [expr {[lindex $track_ys 1] - $track_origin}]
+proc pin_offset {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$mterm getBBox]
+        return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    error "floorplan: [$inst getName] has no signal pin"
+}
+proc on_tracks {inst y} {
+    global dbu track_origin track_pitch_y
+    set pin_y [expr {round($y * $dbu) + [pin_offset $inst]}]
+    return [expr {($pin_y - $track_origin) % $track_pitch_y == 0}]
+}
+proc track_row {insts y direction} {
+    global row_height
+    for {set step 0} {$step < 64} {incr step} {
+        set candidate [expr {$direction eq "up" ? $y + $step * $row_height : $y - $step * $row_height}]
+        set aligned 1
+        foreach inst $insts {
+            if {![on_tracks $inst $candidate]} {
+                set aligned 0
+            }
+        }
+        if {$aligned} {
+            return $candidate
+        }
+    }
+    error "floorplan: no row puts the macro pins on the M4 tracks"
+}
+
 set report [open $out_dir/floorplan.rpt w]
 foreach bank {0 1 2 3} {
     set y [expr {$bank < 2 ? $south_y : $north_y}]
+    set y [track_row [dict values [dict get $banks $bank]] $y [expr {$bank < 2 ? "up" : "down"}]]
     if {$bank % 2 == 0} {
         # Mirror a west bank so that its pins face east
         set x $core_x0

@@ -1,12 +1,22 @@
 # Design loading for a layout stage
 
-# Read the technology and libraries
+# Read the technology and libraries, at the slow corner unless the stage
+# names its corners
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $env(CELL_LIBS) $env(MACRO_LIBS)] {
-    read_liberty $lib
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $env(CELL_LIBS_$corner) $env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $env(CELL_LIBS) $env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 set_dont_use $env(DONT_USE)
 

@@ -1,6 +1,6 @@
 # Repair and detailed placement
 
-set input_db $env(BUILD)/global_place/$env(DESIGN).odb
+set input_db $env(BUILD)/scan_stitch/$env(DESIGN).odb
 source flow/load.tcl
 set out_dir $env(BUILD)/place
 file mkdir $out_dir

@@ -1,0 +1,13 @@
+# Hand-off constraints of one mode
+
+set input_db $env(BUILD)/final/$env(DESIGN).odb
+set ::clock_tree_built 1
+source flow/load.tcl
+set out_dir $env(BUILD)/views
+file mkdir $out_dir
+
+# Write the mode's constraints as the timer holds them, with the clocks
+# propagated and every helper resolved
+set mode [file rootname [file tail $env(SDC_FILE)]]
+write_sdc -no_timestamp $out_dir/$env(DESIGN)_$mode.sdc
+puts "view_sdc: wrote $out_dir/$env(DESIGN)_$mode.sdc"
