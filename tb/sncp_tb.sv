@@ -81,6 +81,7 @@ module sncp_tb;
   sncp_model model;
   int lanes = 0;
   int pass_cycles_nominal = 683;
+  bit state_every_pass = 1'b0;
 
   // Failure reporting
   int failures = 0;
@@ -567,8 +568,10 @@ module sncp_tb;
     end
   endfunction
 
-  // Edges are counted from the first one after the pin changes; a value seen here is sampled at the next edge
+  // Edges are counted from the first one after the pin changes; a value seen here is sampled at the next edge.
+  // In test mode the pin drives the reset directly, so the window has no synchronizer delay.
   function automatic bit in_reset_window(longint at_edge);
+    if (test_mode) return at_edge >= reset_fall_edge && (core_rst_n == 1'b0 || at_edge < reset_rise_edge);
     return at_edge >= reset_fall_edge + 4 && (core_rst_n == 1'b0 || at_edge <= reset_rise_edge + 1);
   endfunction
 
@@ -763,6 +766,7 @@ module sncp_tb;
     case (mapping)
       "word": return (group / 4) % PORTS;
       "block": return group / 256;
+      "port12": return 12;
       default: return group % PORTS;
     endcase
   endfunction
@@ -770,7 +774,7 @@ module sncp_tb;
   function automatic int map_connection(string mapping, int group);
     case (mapping)
       "word": return (group / 64) * 4 + group % 4;
-      "block": return group % 256;
+      "block", "port12": return group % 256;
       default: return group / PORTS;
     endcase
   endfunction
@@ -840,14 +844,31 @@ module sncp_tb;
     while (pass_checking) @(posedge core_clk);
   endtask
 
+  // Queue register reads; the response checker compares them with the model
+  function automatic void queue_reads(bit [15:0] addresses[$]);
+    bit [63:0] none[$];
+    foreach (addresses[i]) void'(send_request(OP_REG_READ, {16'd0, addresses[i]}, none));
+  endfunction
+
   task automatic check_counters();
-    reg_check(REG_OVERRUNS);
-    reg_check(REG_EARLY_TLAST);
-    reg_check(REG_EXTRA_BEATS);
-    reg_check(REG_PACKET_ERRORS);
-    reg_check(REG_MARKED);
-    reg_check(REG_PASS_COUNT);
-    for (int p = 0; p < PORTS; p++) reg_check(REG_DEFERRED + 16'(p));
+    bit [15:0] addresses[$] = '{REG_OVERRUNS, REG_EARLY_TLAST, REG_EXTRA_BEATS, REG_PACKET_ERRORS, REG_MARKED, REG_PASS_COUNT};
+    for (int p = 0; p < PORTS; p++) addresses.push_back(REG_DEFERRED + 16'(p));
+    queue_reads(addresses);
+    wait_config_idle();
+  endtask
+
+  // Clear every counter, after writes to unmapped neighbours of each that must change nothing
+  task automatic clear_counters();
+    bit [15:0] counters[$] = '{REG_OVERRUNS, REG_EARLY_TLAST, REG_EXTRA_BEATS, REG_PACKET_ERRORS, REG_PASS_COUNT};
+    bit [15:0] writes[$];
+    for (int p = 0; p < PORTS; p++) counters.push_back(REG_DEFERRED + 16'(p));
+    foreach (counters[i]) writes.push_back(counters[i] | 16'h0040);
+    foreach (counters[i]) writes.push_back(counters[i] ^ 16'h0020);
+    foreach (counters[i]) writes.push_back(counters[i]);
+    foreach (writes[i]) begin
+      reg_write(writes[i], 32'd0);
+      if (i == 2 * counters.size() - 1 || i == writes.size() - 1) check_counters();
+    end
   endtask
 
   // Read PASS_CYCLES and hold it to the frame and to the last update seen
@@ -884,6 +905,7 @@ module sncp_tb;
 
   task automatic start_up();
     bit [31:0] id;
+    int expected_lanes;
 
     // Hold the pin low from time zero
     core_rst_n = 1'b0;
@@ -906,6 +928,9 @@ module sncp_tb;
     else note($sformatf("ID %h: %0d lanes", id, lanes));
     model.lanes = lanes;
     pass_cycles_nominal = (GROUPS + lanes - 1) / lanes;
+    if ($value$plusargs("expect_lanes=%d", expected_lanes) && lanes != expected_lanes) begin
+      fail($sformatf("ID gives %0d lanes, the build asked for %0d", lanes, expected_lanes));
+    end
   endtask
 
   task automatic enable_passes(bit refresh = 1'b0);
@@ -984,13 +1009,18 @@ module sncp_tb;
     if (t.leg != leg) fail($sformatf("group %0d: %s, expected leg %0d, model has %0d", group, what, leg, t.leg));
   endfunction
 
+  // Compare the whole state table with the model, when the run asks for it after every pass
+  task automatic state_after_pass();
+    if (state_every_pass) read_state_table();
+  endtask
+
   // Run passes until no update is left deferred
   task automatic settle_passes(int limit, bit read_back);
     for (int n = 0; n < limit; n++) begin
       frame();
       check_pass_cycles(1'b0);
       check_counters();
-      if (read_back) read_state_table();
+      if (read_back || state_every_pass) read_state_table();
       if (pass_deferred == 0 && model.marked == 0) return;
     end
     fail($sformatf("updates are still deferred after %0d passes", limit));
@@ -998,6 +1028,7 @@ module sncp_tb;
 
   // Peak frame: every group reselects, all ports stream, ingest and bus at full rate
   task automatic run_workload();
+    int expected_cycles;
     setup_tables("uniform", SNC_N, 8'd0, 13'd0, 1'b1);
     enable_passes();
 
@@ -1018,9 +1049,13 @@ module sncp_tb;
     if (latency_groups != GROUPS) fail($sformatf("latency measured on %0d groups only", latency_groups));
     if (latency_max > 9) fail($sformatf("update latency %0d exceeds 9 cycles", latency_max));
     check_pass_cycles(1'b1);
+    if ($value$plusargs("expect_pass_cycles=%d", expected_cycles) && last_pass_cycles != expected_cycles) begin
+      fail($sformatf("PASS_CYCLES %0d of the peak pass, expected %0d", last_pass_cycles, expected_cycles));
+    end
     streaming = 1'b0;
     check_counters();
     check_connection_memories();
+    state_after_pass();
 
     $display("FIGURE pass_cycles %0d", last_pass_cycles);
     $display("FIGURE update_latency_cycles %0d", latency_max);
@@ -1074,6 +1109,7 @@ module sncp_tb;
       reg_check(REG_STATUS);
       wait_pass_checked();
       check_counters();
+      state_after_pass();
     end
     reg_write(REG_DEFERRED + 16'd5, 32'd0);
     reg_check(REG_DEFERRED + 16'd5);
@@ -1083,6 +1119,7 @@ module sncp_tb;
     frame();
     check_counters();
     check_connection_memories();
+    state_after_pass();
 
     note("random ready on every egress port and on the config responses");
     cfg_out_ready_percent = 50;
@@ -1100,6 +1137,7 @@ module sncp_tb;
       wait_pass_checked();
       check_counters();
       check_pass_cycles(1'b0);
+      state_after_pass();
     end
     cfg_out_ready_percent = 100;
     plan_status(CLEAR);
@@ -1107,6 +1145,17 @@ module sncp_tb;
     wait_ingest_idle();
     settle_passes(4, 1'b0);
     check_connection_memories();
+
+    // Seventeen passes of 4,096 deferred updates pass the 16-bit limit
+    note("every group on port 12, held not ready until DEFERRED[12] saturates");
+    ready_mode[12] = 1;
+    plan_uniform_config("port12", SNC_N, 8'd0, 13'd0, 1'b1);
+    load_config();
+    for (int n = 0; n < 17; n++) frame();
+    check_counters();
+    check_pass_cycles(1'b0);
+    ready_mode[12] = 0;
+    wait_edges(20);
   endtask
 
   // Core reset alone in mid-traffic, then recovery by refresh
@@ -1160,6 +1209,7 @@ module sncp_tb;
     check_pass_cycles(1'b0);
     check_counters();
     check_connection_memories();
+    state_after_pass();
 
     // Reset early in a mass switch and again during its last write-backs
     foreach (reset_offsets[i]) begin
@@ -1182,6 +1232,7 @@ module sncp_tb;
       frame();
       check_counters();
       check_connection_memories();
+      state_after_pass();
     end
 
     note("minimum reset between passes with every egress queue full");
@@ -1199,6 +1250,28 @@ module sncp_tb;
     check_counters();
     read_state_table();
     check_connection_memories();
+    test_mode_reset();
+  endtask
+
+  // With test_mode high the pin resets the core at once, without the synchronizer
+  task automatic test_mode_reset();
+    longint asked_edge;
+    note("reset with test_mode high");
+    test_mode = 1'b1;
+    wait_edges(2);
+    asked_edge = edge_count;
+    reset_request = RESET_CYCLES;
+    while (reset_fall_edge < asked_edge) @(posedge core_clk);
+    while (edge_count < reset_fall_edge + 1) @(posedge core_clk);
+    @(negedge core_clk);
+    if (status_tready !== 1'b0 || cfg_in_tready !== 1'b0) fail("a reset in test mode does not act at the first edge");
+    wait_reset_done(asked_edge);
+    test_mode = 1'b0;
+    send_beats('{{1'b1, 64'd0}});
+    ingest_queue.push_back({1'b1, 128'd0});
+    wait_ingest_idle();
+    wait_config_idle();
+    reg_check(REG_CONTROL);
   endtask
 
   // Status words that the ingest checks read back
@@ -1263,6 +1336,23 @@ module sncp_tb;
     wait_ingest_idle();
     spot_check_status();
 
+    // A status table access takes the macro from ingest, so the beats of that bank wait in the skid
+    // Vary the gap between reads, so that they meet beats of every position in the skid
+    note("status table reads of bank 0 between status beats, then the written words read back");
+    randomize_status();
+    push_status_frame(200);
+    for (int i = 0; i < 24; i++) begin
+      table_read(TABLE_STATUS, 900 + 4 * (i % 2));
+      wait_config_idle();
+      wait_edges(i % 3);
+    end
+    wait_ingest_idle();
+    for (int w = 0; w < 200; w++) begin
+      table_read(TABLE_STATUS, w);
+      if (config_queue.size() > 32) wait_edges(16);
+    end
+    wait_config_idle();
+
     note("a table read at every pulse, ingest at full rate");
     enable_passes();
     streaming = 1'b1;
@@ -1291,6 +1381,20 @@ module sncp_tb;
     streaming = 1'b0;
     wait_ingest_idle();
     check_counters();
+
+    // Beats that meet the pass reads wait in the skid, and the next pass evaluates them
+    note("a status frame behind the pass reads, evaluated by the next pass");
+    randomize_status();
+    begin
+      longint pulse_edge = edge_count + 16;
+      pulse_at(pulse_edge);
+    end
+    push_status_frame();
+    wait_pass_checked();
+    wait_ingest_idle();
+    frame();
+    spot_check_status();
+    clear_counters();
   endtask
 
   // Header-like data, so that a parser that loses its place acts on it
@@ -1305,9 +1409,7 @@ module sncp_tb;
   // Requests whose effects can be read back
   task automatic check_nothing_changed();
     bit [63:0] none[$];
-    reg_check(REG_CONTROL);
-    reg_check(REG_BIST_STATUS);
-    reg_check(REG_PACKET_ERRORS);
+    queue_reads('{REG_CONTROL, REG_BIST_STATUS, REG_PACKET_ERRORS});
     void'(send_request(OP_CFG_READ, 32'd20, none));
     table_read(TABLE_CONFIG, 5);
     table_read(TABLE_STATE, 5);
@@ -1395,6 +1497,7 @@ module sncp_tb;
                 {1'b0, 64'h4}, {1'b1, 64'h5}});
     wait_config_idle();
     check_nothing_changed();
+    clear_counters();
 
     note("resets inside every kind of request");
     beats = '{{1'b0, header(OP_REG_WRITE, 1, 16'h10, {16'd0, REG_CONTROL})}, {1'b1, harmful_beat(1)}};
@@ -1521,6 +1624,16 @@ module sncp_tb;
     expect_leg(0, 1'b1, "SF-W after LO clear");
     expect_leg(5, 1'b0, "FS cleared");
 
+    note("state words with unused request codes, and commands that do nothing");
+    table_write(TABLE_STATE, 8, {128'd0, 32'h0000_0047, 32'h0000_0038, 32'h0000_0030, 32'h0000_0007});
+    external_command(36, COMMAND_NONE);
+    external_command(37, 3'd6);
+    external_command(38, 3'd7);
+    frame();
+    expect_leg(35, 1'b0, "unused held code read as no request");
+    table_read(TABLE_STATE, 8);
+    table_read(TABLE_STATE, 9);
+
     note("refresh written twice during a pass, with half the table unused");
     begin
       longint pulse_edge = edge_count + 16;
@@ -1540,6 +1653,17 @@ module sncp_tb;
       if (connection_written[c.port][c.connection]) fail($sformatf("unused group %0d reached its port", g));
     end
     read_state_table();
+  endtask
+
+  // Count pulses with passes disabled, then run one pass
+  task automatic pulses_while_disabled(int count);
+    longint first_pulse;
+    reg_write(REG_CONTROL, 32'd0);
+    first_pulse = edge_count + 16;
+    for (int i = 0; i < count; i++) pulse_queue.push_back(first_pulse + 3 * i);
+    wait_edges(16 + 3 * count);
+    enable_passes();
+    frame();
   endtask
 
   // Hold-off, WTR and DNR in ticks of four frames, with overruns on tick boundaries
@@ -1564,6 +1688,20 @@ module sncp_tb;
     c = config_t'(config_plan[6]);
     c.wtr = 13'd3;
     config_plan[6] = 64'(c);
+
+    // Give a WTR and a hold-off that span several ticks to a group of every lane
+    for (int g = 8; g < 24; g++) begin
+      c = config_t'(config_plan[g]);
+      if (g < 16) c.wtr = 13'd2;
+      else c.holdoff = 8'd2;
+      config_plan[g] = 64'(c);
+    end
+    c = config_t'(config_plan[24]);
+    c.holdoff = 8'd5;
+    config_plan[24] = 64'(c);
+    c = config_t'(config_plan[25]);
+    c.holdoff = 8'd250;
+    config_plan[25] = 64'(c);
     reg_write(REG_TICK_PERIOD, 32'd4);
     load_config();
     load_state(32'd0);
@@ -1581,14 +1719,19 @@ module sncp_tb;
           set_status(4, WORKING_SSF);
           set_status(5, WORKING_SSD);
           set_status(6, WORKING_SSF);
+          for (int g = 8; g < 16; g++) set_status(g, WORKING_SSF);
         end
-        3: set_status(0, WORKING_SSF);
+        3: begin
+          set_status(0, WORKING_SSF);
+          for (int g = 16; g < 24; g++) set_status(g, WORKING_SSF);
+        end
         5: begin
           set_status(1, WORKING_SSF);
           set_status(2, CLEAR);
           set_status(3, CLEAR);
           set_status(4, CLEAR);
           set_status(6, CLEAR);
+          for (int g = 8; g < 16; g++) set_status(g, CLEAR);
         end
         6: begin
           external_command(4, COMMAND_CLEAR);
@@ -1637,7 +1780,29 @@ module sncp_tb;
       endcase
       if (n >= 2) expect_leg(3, 1'b1, "DNR");
       if (n == 13) expect_leg(2, 1'b0, "WTR expired");
+      for (int g = 8; g < 16; g++) begin
+        if (n >= 2 && n < 16) expect_leg(g, 1'b1, "WTR of two ticks");
+        if (n == 16) expect_leg(g, 1'b0, "WTR of two ticks expired");
+      end
+      for (int g = 16; g < 24; g++) begin
+        if (n >= 3 && n < 13) expect_leg(g, 1'b0, "hold-off of two ticks still running");
+        if (n == 13) expect_leg(g, 1'b1, "hold-off of two ticks expired");
+      end
     end
+
+    note("tick period of 100 frames, with pulses counted while passes are disabled");
+    reg_write(REG_TICK_PERIOD, 32'd100);
+    set_status(24, WORKING_SSF);
+    set_status(25, WORKING_SSF);
+    frame();
+    pulses_while_disabled(250);
+    table_read(TABLE_STATE, 6);
+    reg_check(REG_TICK_PERIOD);
+
+    note("260 ticks between two passes, which count as 255");
+    reg_write(REG_TICK_PERIOD, 32'd1);
+    pulses_while_disabled(260);
+    expect_leg(25, 1'b1, "hold-off of 250 ticks expired by a saturated count");
     check_counters();
     read_state_table();
   endtask
@@ -1745,6 +1910,7 @@ module sncp_tb;
     automatic int watchdog_us = 400;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    state_every_pass = $test$plusargs("state_every_pass");
     for (int p = 0; p < PORTS; p++) begin
       ready_mode[p] = 0;
       ready_run[p] = 0;
