@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all libs synth floorplan place stitch cts route final gds views layout ci-flow eqcheck picture layout-script versions clean-flow FORCE
 
-export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE SDC_READ_DIR
+export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE BIST_SDC SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export SYNTH_EFFORT DONT_USE
 export DIE_ASPECT CORE_MARGIN_SITES CORE_MARGIN_ROWS UTILIZATION_LIMIT REPAIR_GROWTH PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
@@ -26,7 +26,7 @@ all: place
 -include signoff.mk
 -include lanes.mk
 
-SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+SDC_INPUTS = $(SDC_FILE) $(BIST_SDC) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(SDC_INPUTS)
 
 # Make the run-time libraries

@@ -8,6 +8,7 @@ BUILD := build
 # Sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE ?= constraints/func.sdc
+BIST_SDC ?= constraints/bist.sdc
 SDC_READ_DIR ?= /opt/signoff
 
 # Libraries
@@ -84,7 +85,7 @@ CTS_WIRE_LAYER := M5
 CTS_MAX_SKEW := 30
 CTS_MAX_SLEW := 60
 SETUP_MARGIN := 5
-HOLD_MARGIN := 10
+HOLD_MARGIN := 20
 
 # Routing
 ROUTE_THREADS := 8

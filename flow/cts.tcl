@@ -121,8 +121,13 @@ read_sdc $env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew > $out_dir/skew_before_repair.rpt
 
-# Repair setup at the slow corner and hold at both
+# Repair setup at the slow corner, in the functional mode and then in
+# memory BIST mode, where the macro inputs come from the BIST engine, and
+# hold at both corners
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+read_sdc $env(BIST_SDC)
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+read_sdc $env(SDC_FILE)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
 # Repair hold on the scan paths too, which the functional case analysis

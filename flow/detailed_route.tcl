@@ -13,13 +13,14 @@ read_guides $env(BUILD)/global_route/$env(DESIGN).guide
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer [lindex [split $env(ROUTE_SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $env(ROUTE_SIGNAL_LAYERS) -] 1] -verbose 1
 
-# Repair hold once more on the extracted wires, since the global-route
-# estimate that the last repair used differs from them by a few ps, and
-# route the changed nets again
+# Repair slew and hold once more on the extracted wires, since the
+# global-route estimate that the last repair used differs from them by a few
+# ps, and route the changed nets again
 source scripts/extract_timing.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_design -case_ports
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

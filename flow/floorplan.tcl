@@ -165,10 +165,12 @@ proc track_row {insts y direction} {
     error "floorplan: no row puts the macro pins on the M4 tracks"
 }
 
+set south_y [track_row [concat [dict values [dict get $banks 0]] [dict values [dict get $banks 1]]] $south_y up]
+set north_y [track_row [concat [dict values [dict get $banks 2]] [dict values [dict get $banks 3]]] $north_y down]
+
 set report [open $out_dir/floorplan.rpt w]
 foreach bank {0 1 2 3} {
     set y [expr {$bank < 2 ? $south_y : $north_y}]
-    set y [track_row [dict values [dict get $banks $bank]] $y [expr {$bank < 2 ? "up" : "down"}]]
     if {$bank % 2 == 0} {
         # Mirror a west bank so that its pins face east
         set x $core_x0
@@ -346,7 +348,7 @@ set core_area [expr {$core_width * $core_height}]
 set start [expr {($cell_area + $tap_total + $macro_area) / $core_area}]
 set projected [expr {($cell_area * (1 + $growth) + $tap_total + $macro_area) / $core_area}]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um, bus channel %.3f um" \
-    $die_width $die_height $core_width $core_height [expr {$north_y - $core_y0 - $macro_height}]]
+    $die_width $die_height $core_width $core_height [expr {$north_y - $south_y - $macro_height}]]
 puts $report [format "scan cells %.1f um2, taps %.1f um2, macros %.1f um2" $cell_area $tap_total $macro_area]
 puts $report [format "utilization %.2f%% from the netlist, %.2f%% with repair growth" \
     [expr {100 * $start}] [expr {100 * $projected}]]

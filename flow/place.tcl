@@ -5,6 +5,47 @@ source flow/load.tcl
 set out_dir $env(BUILD)/place
 file mkdir $out_dir
 
+# Buffer each input port that meets logic directly, so that every port that
+# switches drives a buffer of its own
+set db [ord::get_db]
+set port_buffer [$db findMaster $env(SCAN_PORT_BUFFER)]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set direct 0
+    foreach iterm $loads {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer "input_buffer_$buffered"]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block "input_buffered_$buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    incr buffered
+}
+puts "place: $buffered input ports buffered"
+
 # Repair slew, load and fan-out. The scan enable is held by case analysis
 # in the functional SDC, and still needs its buffer tree.
 estimate_parasitics -placement
