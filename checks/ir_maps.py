@@ -3,6 +3,7 @@
 
 import csv
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -15,9 +16,9 @@ import matplotlib.pyplot as plt  # noqa: E402
 
 RAILS = ("VDD", "VSS")
 BIN_UM = 2.0
-X_NAMES = ("x_um", "x")
-Y_NAMES = ("y_um", "y")
-V_NAMES = ("voltage_v", "voltage", "v", "volts")
+X_NAMES = ("x location", "x_um", "x")
+Y_NAMES = ("y location", "y_um", "y")
+V_NAMES = ("voltage", "voltage_v", "v", "volts")
 
 
 def fail(message):
@@ -55,10 +56,21 @@ def read_rail(path):
     return np.array(points)
 
 
-def draw(rail, points, supply, out_folder, figures):
-    # Drop from the feed points: below the highest VDD voltage, above the lowest VSS voltage
+def supply_voltage(path):
+    # Take the net's own voltage from the analysis log beside the map
+    if not path.is_file():
+        fail(f"missing {path}")
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*Supply voltage\s*:\s*(\S+)\s*V", line)
+        if match:
+            return float(match.group(1))
+    fail(f"{path} gives no supply voltage")
+
+
+def draw(rail, points, rail_voltage, supply, out_folder, figures):
+    # Drop from the net's voltage: below it on VDD, above it on VSS
     voltage = points[:, 2]
-    drop = (voltage.max() - voltage) if rail == "VDD" else (voltage - voltage.min())
+    drop = (rail_voltage - voltage) if rail == "VDD" else (voltage - rail_voltage)
     drop_mv = drop * 1000.0
     x, y = points[:, 0], points[:, 1]
 
@@ -102,19 +114,21 @@ def main():
     out_folder = Path(sys.argv[2])
     out_folder.mkdir(parents=True, exist_ok=True)
 
-    # Read both rails, taking the supply from the highest VDD voltage
+    # Read both rails and the voltage of each net
     rails = {}
+    voltages = {}
     for rail in RAILS:
         path = signoff_out / "ir" / f"{rail}.voltage.csv"
         if not path.is_file():
             fail(f"missing {path}")
         print(f"ir maps: reading {path}")
         rails[rail] = read_rail(path)
-    supply = rails["VDD"][:, 2].max()
+        voltages[rail] = supply_voltage(signoff_out / "ir" / f"{rail}.log")
+    supply = voltages["VDD"] - voltages["VSS"]
 
     figures = {}
     for rail in RAILS:
-        draw(rail, rails[rail], supply, out_folder, figures)
+        draw(rail, rails[rail], voltages[rail], supply, out_folder, figures)
 
     # Print the sign-off figures beside the maps'
     report = signoff_out / "report.json"

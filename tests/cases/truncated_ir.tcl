@@ -4,7 +4,7 @@
 lassign $argv signoff_out case_out
 file mkdir $case_out/ir
 
-# Copy both rails, cutting one VSS line after its first field
+# Copy both rails and their logs, cutting one VSS line after its first field
 foreach rail {VDD VSS} {
     set source $signoff_out/ir/$rail.voltage.csv
     if {![file readable $source]} {
@@ -21,5 +21,6 @@ foreach rail {VDD VSS} {
     set channel [open $case_out/ir/$rail.voltage.csv w]
     puts $channel [join $lines "\n"]
     close $channel
+    file copy -force $signoff_out/ir/$rail.log $case_out/ir/$rail.log
 }
 puts "truncated_ir: wrote $case_out/ir with one VSS line cut"
