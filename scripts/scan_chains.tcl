@@ -29,10 +29,10 @@ proc next_link {net inversions} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend found [list SI $inst $inversions]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set output [$inst findITerm Y]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend queue [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+                    lappend queue [list [$output getNet] [expr {$inversions + [regexp {INV} $master]}]]
                 }
             }
         }
