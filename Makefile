@@ -17,7 +17,7 @@ export TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED
 export SCAN_FAB_CHAINS SCAN_PORT_BUFFER CORNER HOLD_CORNER CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
-export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS FILL_CELLS SLEW_MARGIN
+export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS FILL_CELLS
 
 all: place
 
@@ -85,9 +85,9 @@ $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corner
   $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),\
   scripts/stage_summary.tcl scripts/clock_slew.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(BUILD)/cts/inputs.sha,\
-  $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN),scripts/stage_summary.tcl))
+  $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN),scripts/stage_summary.tcl))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route/$(DESIGN).odb,$(BUILD)/global_route/inputs.sha,\
-  $(ROUTE_THREADS) $(SLEW_MARGIN),scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl,route_command))
+  $(ROUTE_THREADS),scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl,route_command))
 $(eval $(call layout_stage,final,$(BUILD)/detailed_route/$(DESIGN).odb,$(BUILD)/detailed_route/inputs.sha,\
   $(FILL_CELLS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/clock_slew.tcl scripts/scan_chains.tcl))
 

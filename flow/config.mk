@@ -87,10 +87,8 @@ CTS_MAX_SLEW := 60
 SETUP_MARGIN := 5
 HOLD_MARGIN := 20
 
-# Routing. Slew is repaired with a margin of its own after routing, because
-# sign-off's extraction read the scan enable tree up to 3% over the limit.
+# Routing
 ROUTE_THREADS := 8
-SLEW_MARGIN := 10
 ROUTE_SIGNAL_LAYERS := M2-M7
 ROUTE_CLOCK_LAYERS := M4-M7
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \

@@ -20,7 +20,7 @@ source scripts/extract_timing.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design -case_ports -slew_margin $env(SLEW_MARGIN)
+repair_design -case_ports
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

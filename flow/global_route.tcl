@@ -23,7 +23,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 # repaired in memory BIST mode too, whose case analysis times the macro
 # inputs from the BIST engine. The scan enable keeps its buffer tree.
 global_route -start_incremental
-repair_design -case_ports -slew_margin $env(SLEW_MARGIN)
+repair_design -case_ports
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 read_sdc $env(BIST_SDC)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
