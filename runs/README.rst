@@ -17,7 +17,20 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 4   Data-flow guides (data_flow_guides)   placed +10.0    0        -7.3      not routed not run 64,497 um2, 49.64%
 5   Egress pins spread (data_flow_guides) placed +23.5    0        -7.3      not routed not run 64,497 um2, 49.64%
 6   LANES 4 (lanes)                       placed +39.8    0        -7.2      not routed not run 61,838 um2, 49.58%
+7   Scan, clock tree, routing             global +77.9    0        +10.3     0          stopped 61,838 um2, 50.56%
+    (macro_tracks)                        route
+8   Macro rows on M4 tracks (routed)      routed +76.7    0        +10.1     0          0       61,838 um2, 50.75%
+9   Sign-off findings of run 8 (routed)   routed +90.3    0        +20.0     0          0       61,838 um2, 51.59%
+10  Slew margin after routing (routed)    routed +68.4    0        +20.1     0          0       61,838 um2, 51.58%
+11  Run 9 settings again (routed)         routed +90.3    0        +20.0     0          0       61,838 um2, 51.59%
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
+
+From run 7 on the slacks are taken with the clock tree built. Run 7 gives
+them with global-route parasitics, and runs 8 and 9 with the wires
+extracted from the routed layout. Hold is then the worse of SS and FF, with
+8 ps of hold uncertainty. DRC counts the router's own violations at the
+end of detailed routing. ``clock_tree.rst`` explains how the clock tree
+reaches the macro channels.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
