@@ -7,7 +7,7 @@ set out_dir $env(BUILD)/views
 file mkdir $out_dir
 
 # Write the mode's constraints as the timer holds them, with the clocks
-# propagated and every helper resolved
+# propagated and every sourced procedure resolved to plain commands
 set mode [file rootname [file tail $env(SDC_FILE)]]
 write_sdc -no_timestamp $out_dir/$env(DESIGN)_$mode.sdc
 puts "view_sdc: wrote $out_dir/$env(DESIGN)_$mode.sdc"
