@@ -23,6 +23,8 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 9   Sign-off findings of run 8 (routed)   routed +90.3    0        +20.0     0          0       61,838 um2, 51.59%
 10  Slew margin after routing (routed)    routed +68.4    0        +20.1     0          0       61,838 um2, 51.58%
 11  Run 9 settings again (routed)         routed +90.3    0        +20.0     0          0       61,838 um2, 51.59%
+12  Sign-off of run 8 (signoff_first)     routed -175.4   -51,110  -3.0      0          not run 61,838 um2, 50.75%
+13  Sign-off of run 9 (signoff_first)     routed +93.0    0        +19.3     0          0       61,838 um2, 51.59%
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -31,6 +33,11 @@ extracted from the routed layout. Hold is then the worse of SS and FF, with
 8 ps of hold uncertainty. DRC counts the router's own violations at the
 end of detailed routing. ``clock_tree.rst`` explains how the clock tree
 reaches the macro channels.
+
+Runs 12 and 13 are full sign-off runs on the layouts of runs 8 and 9. Their
+slacks are sign-off's worst over every mode and corner with extracted
+parasitics and propagated clocks, and their DRC is the count that the
+sign-off deck judges. ``signoff_first.rst`` gives their failing lines.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

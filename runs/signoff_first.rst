@@ -56,8 +56,9 @@ inputs that met logic directly, repairs setup in BIST mode too, repairs the
 Second run
 ----------
 
-The second full run read the rebuilt layout with the same command. Its
-failing lines:
+The second full run read the rebuilt layout (run 9 in the table of runs)
+with the same command. It took 73 minutes and ended ``SIGNOFF FAIL sncp (not
+signed off): 27 passed; failed: electrical, record``. Its failing lines:
 
 .. code-block:: text
 
@@ -67,14 +68,21 @@ failing lines:
         fail slew/bist/SS: 19 pins over (the same pins)
         fail slew/shift/SS: 19 pins over (the same pins)
 
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for sncp: run once with --record, and commit it
+
 The 19 pins lie on the ``scan_en`` tree, whose slowest branch still reaches
-329.4 ps at the slow corner after its repair after routing.
+329.4 ps at the slow corner after its repair after routing. No figures are
+recorded yet, because both runs judged layouts that were still being rebuilt.
+``signoff/pending`` now holds both misses with their figures, so the next run
+on this layout ends open rather than failed. The pending list was still empty
+when this run read it.
 
 ========================= ================================ ================================
 Class                     First layout                     Rebuilt layout
 ========================= ================================ ================================
-Setup, worst mode         bist/SS -175.4 ps, 511 endpoints pass in every mode and corner
-Hold, worst mode          FF -3.0 ps, 14 endpoints         pass in every mode and corner
+Setup, worst mode         bist/SS -175.4 ps, 511 endpoints +93.0 ps (func and bist, SS)
+Hold, worst mode          FF -3.0 ps, 14 endpoints         +19.3 ps (FF, every mode)
 Slew at SS                68 pins, worst 347 ps            19 pins, worst 329.4 ps
 Port buffers              19 ports without a buffer        pass
 Placement                 44 cells in a foreign region     pass
@@ -82,7 +90,9 @@ RTL equivalence           ``cfg_out_tlast`` differs        pass
 IR drop VDD               11.32 mV (1.62%)                 12.79 mV (1.83%)
 IR drop VSS               9.54 mV (1.36%)                  12.40 mV (1.77%)
 Power at the workload     55.4 mW                          56.8 mW
+Routing                   not reached                      pass, 0 router violations
 DRC                       not reached                      pass (131 of 651 windows)
+Clock skew, latency       not reached                      70.5 ps, 318.8 ps (SS)
 Mutants                   not reached                      pass (26 of 30, 20 of 20)
 Four-state check          ``cfg_out_tlast`` unknown        pass
 ========================= ================================ ================================
