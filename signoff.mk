@@ -25,8 +25,10 @@ CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/n
 
 .PHONY: signoff signoff-checks $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
 
-# Rebuild everything to GDS and views, then judge it
+# Install the plotting package of the IR maps, rebuild everything to GDS and
+# views, then judge it
 signoff:
+	python3 -m pip install --quiet matplotlib
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory signoff-checks
 
