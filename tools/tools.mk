@@ -17,8 +17,8 @@ synth_command = $(GATESYN) tools/synth.tcl
 layout_command = $(LAYPNR) -threads $(PLACE_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 route_command = $(LAYPNR) -threads $(ROUTE_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
-# Equivalence of a netlist against the RTL: $(call eqcheck_command,NETLIST,FOLDER)
-eqcheck_command = tclsh tools/eqcheck.tcl $(1) $(2)
+# Equivalence of a netlist against the RTL: $(call equivalence_command,NETLIST,FOLDER)
+equivalence_command = tclsh tools/eqcheck.tcl $(1) $(2)
 
 # Tool versions for the run records
 tool_versions = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; $(POPPY) --version
