@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan place stitch cts route final gds views layout ci-flow eqcheck picture layout-script versions clean-flow FORCE
+.PHONY: all libs synth floorplan place stitch cts route final gds views layout ci-flow equivalence picture layout-script versions clean-flow FORCE
 
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE BIST_SDC SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
@@ -136,8 +136,8 @@ ci-flow: $(BUILD)/global_place/$(DESIGN).odb
 # Prove the last netlist equal to the RTL
 EQ_STAGE ?= place
 EQ_TARGET = $(if $(filter synth,$(EQ_STAGE)),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/$(EQ_STAGE)/$(DESIGN).odb)
-eqcheck: $(EQ_TARGET)
-	RTL_FILES='$(SYNTH_RTL)' $(call eqcheck_command,$(BUILD)/$(EQ_STAGE)/$(DESIGN).v,$(BUILD)/eqcheck)
+equivalence: $(EQ_TARGET)
+	RTL_FILES='$(SYNTH_RTL)' $(call equivalence_command,$(BUILD)/$(EQ_STAGE)/$(DESIGN).v,$(BUILD)/equivalence)
 
 # Draw the placed design, or another stage's: make picture PICTURE_STAGE=final
 PICTURE_STAGE ?= place
@@ -155,6 +155,6 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/scan_stitch \
-	  $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BUILD)/views $(BUILD)/eqcheck
+	  $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence
 
 FORCE:

@@ -4,7 +4,7 @@ BUILD ?= build
 DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
 CI_JOBS ?= 8
-CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+CI_STEPS := ci-bench ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: ci ci-bench ci-early ci-floorplan ci-floorplan-turned ci-power-sources

@@ -18,7 +18,7 @@ Fix
 ---
 
 Synthesis now copies the sources it reads into ``build/synth/rtl``, and the
-check writes its reference from that copy. ``make eqcheck`` also brings the
+check writes its reference from that copy. ``make equivalence`` also brings the
 chosen stage up to date first, so a changed RTL is synthesized and placed
 again before it is compared.
 
