@@ -27,7 +27,7 @@ ci:
 
 # Design description, testbench and mutants
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
 # Constraints and taps on the placed design
 ci-early:
