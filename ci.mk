@@ -25,7 +25,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Design description, testbench and mutants
+# Design description, testbench, mutants and coverage
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
