@@ -295,7 +295,7 @@ Each mode holds the output of the ``bist_active`` register at one value, so that
 Floorplan
 ---------
 
-The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. Until then the floorplan script sizes it from the netlist of each run, and the figures in this section come from the placed run of commit 6730a9c at 4 lanes.
+The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. The RTL was frozen at commit 547be7a, and the rule gives a die of 304.56 x 203.04 um (die_area_um2 61,837.9, exactly 3:2) on that RTL, the same die as on commit 6730a9c. The floorplan script still derives the outline from the netlist, so an RTL change after the freeze shows at once as a changed die. The figures in this section come from the placed run of commit 6730a9c at 4 lanes.
 
 The die grows in steps of 15 sites by 2 rows (0.81 x 0.54 um), the smallest step that keeps 3:2 on whole sites and rows. The core lies 1.08 um (20 sites, 4 rows) inside the die on every side, so its own ratio is 1.505:1. The script takes the smallest step at which the starting area A is at most 50% of the core and the bus channel is at least 20 um high, with
 
@@ -513,7 +513,7 @@ Synthesis and repair may use LVT and SLVT cells of the kit. SLVT is limited to 2
 Scan
 ----
 
-Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,572 flops, so F = 9,548 and a core chain holds 682 flops. In the placed run of commit 6730a9c the flops are swapped but the chains are not stitched yet.
+Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,572 flops, so F = 9,548 and a core chain holds 682 flops. The two flops of the reset synchronizer stay out of the chains. In the routed layout 10,570 flops are stitched: chains 0 and 1 hold 512 each, chains 2 to 15 hold 681 or 682. An ASAP7 scan flop has only an inverting output, so each flop passes on the inverse of what it holds, and a chain of odd length (chains 2 and 9) returns the pattern inverted. The flow writes the chain list (chain, position, instance, clock, polarity) to ``build/scan_stitch/chains.tsv`` and traces it again in the final netlist, and the scan shift check reads it.
 
 Targets
 -------
