@@ -23,7 +23,9 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 # repaired in memory BIST mode too, whose case analysis times the macro
 # inputs from the BIST engine. The scan enable keeps its buffer tree.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 read_sdc $env(BIST_SDC)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
