@@ -64,7 +64,7 @@ Signals use M2 to M7 inside the block, and M1 carries only cell pins and rails. 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout into ``build/``. None of them is committed. At commit 6730a9c the flow ends at placement, so none of the views below exists yet.
+``make layout`` builds these views from a clean checkout into ``build/final/`` and ``build/views/``. None of them is committed, and the design is not signed off yet (see the README).
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,12 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 11  Run 9 settings again (routed)         routed +90.3    0        +20.0     0          0       61,838 um2, 51.59%
 12  Sign-off of run 8 (signoff_first)     routed -175.4   -51,110  -3.0      0          not run 61,838 um2, 50.75%
 13  Sign-off of run 9 (signoff_first)     routed +93.0    0        +19.3     0          0       61,838 um2, 51.59%
+14  Full sign-off, run 11 layout          routed +93.0    0        +19.3     0          0       61,838 um2, 51.59%
+    (signoff_final)
+15  Slew target 280 ps in every repair    routed +76.6    0        +19.2     0          0       61,838 um2, 51.84%
+    (scan_enable_slew)
+16  scan_en constant freed in repair      routed +39.2    0        +19.4     0          0       61,838 um2, 51.47%
+    (scan_enable_slew)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -37,7 +43,9 @@ reaches the macro channels.
 Runs 12 and 13 are full sign-off runs on the layouts of runs 8 and 9. Their
 slacks are sign-off's worst over every mode and corner with extracted
 parasitics and propagated clocks, and their DRC is the count that the
-sign-off deck judges. ``signoff_first.rst`` gives their failing lines.
+sign-off deck judges. ``signoff_first.rst`` gives their failing lines. Run 14 is the full run on a
+layout that did not change under it (``signoff_final.rst``). Runs 15 and 16
+were judged by sign-off's electrical and slack checks alone.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
