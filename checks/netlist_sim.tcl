@@ -1,4 +1,4 @@
-# Netlist simulation helpers
+# Netlist simulation procedures
 
 set kit_models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 set simulator [expr {[info exists ::env(NETLIST_SIM)] ? $::env(NETLIST_SIM) : "tools/netlist_sim.sh"}]
