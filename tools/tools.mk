@@ -10,6 +10,10 @@ EQCHECK_THREADS := 4
 EQCHECK_BUDGET_S := 1800
 export SYNTH_THREADS EQCHECK_THREADS EQCHECK_BUDGET_S
 
+# Hooks that hold the router's own options
+CTS_HOOK := tools/hooks/clock_tree.tcl
+export CTS_HOOK
+
 # Synthesis reads its settings from the environment
 synth_command = $(GATESYN) tools/synth.tcl
 
