@@ -105,3 +105,19 @@ min = 2
 [[goal]]
 figure = "bench_max_fab_latency_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: the smallest exact 3:2 die at which starting
+# utilization (cells, taps and macros before the clock tree) is at most 50%
+[[goal]]
+figure = "die_area_um2"
+max = 61838.0
+
+[[goal]]
+figure = "die_width_um"
+min = 304.55
+max = 304.57
+
+[[goal]]
+figure = "die_height_um"
+min = 203.03
+max = 203.05
