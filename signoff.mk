@@ -15,6 +15,7 @@ STA_TOOL = openroad -no_init -no_splash -exit -threads 4
 SIGNOFF_STEPS := signoff-run:signoff \
   signoff-scan-shift:scan_shift signoff-case-broken-chain: \
   signoff-four-state:four_state signoff-case-unreset-output: \
+  signoff-four-state-workload:four_state_workload signoff-case-unreset-control: \
   signoff-bist:bist_netlist signoff-case-stuck-write: \
   signoff-clock-tree:clock_tree \
   signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
@@ -83,6 +84,18 @@ signoff-case-unreset-output:
 	    echo "signoff: the four-state check passed an output flop without reset"; exit 1; \
 	fi
 	grep "^four_state: unknown output eg_valid\[3\]" $(CHECKS_OUT)/unreset_output.log
+
+# Four-state workload: lane inputs, macro enables and egress ports after reset
+signoff-four-state-workload:
+	tclsh checks/four_state_workload.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/four_state_workload
+
+signoff-case-unreset-control:
+	tclsh tests/cases/unreset_control.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/cases/unreset_control.v
+	@if tclsh checks/four_state_workload.tcl $(CHECKS_OUT)/cases/unreset_control.v $(CHECKS_OUT)/unreset_control \
+	    > $(CHECKS_OUT)/unreset_control.log 2>&1; then \
+	    echo "signoff: the four-state workload check passed a read enable flop without reset"; exit 1; \
+	fi
+	grep "^four state workload: first unknown u_selector\.g_bank\[2\]\.u_bank\.u_config\.u_ram ce_in" $(CHECKS_OUT)/unreset_control.log
 
 # Memory BIST on the final netlist
 signoff-bist:

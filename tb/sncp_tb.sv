@@ -424,7 +424,7 @@ module sncp_tb;
     if (eg_valid == '0) return;
     for (int p = 0; p < PORTS; p++) begin
       if (eg_valid[p] === 1'b1) begin
-        bit [31:0] data = eg_data[32 * p +: 32];
+        logic [31:0] data = eg_data[32 * p +: 32];
         if ($isunknown(data)) fail($sformatf("eg_data of port %0d is unknown while valid", p));
         if (pass_checking) begin
           int group = int'(data[29:18]);
