@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all libs synth floorplan place stitch cts route final gds views layout ci-flow equivalence picture layout-script versions clean-flow FORCE
 
-export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE BIST_SDC SDC_READ_DIR
+export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export SYNTH_EFFORT DONT_USE
 export DIE_ASPECT CORE_MARGIN_SITES CORE_MARGIN_ROWS UTILIZATION_LIMIT REPAIR_GROWTH PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
@@ -26,7 +26,7 @@ all: place
 -include signoff.mk
 -include lanes.mk
 
-SDC_INPUTS = $(SDC_FILE) $(BIST_SDC) $(wildcard $(dir $(SDC_FILE))*.tcl)
+SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(SDC_INPUTS)
 
 # Make the run-time libraries
@@ -83,7 +83,7 @@ $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb,$(BUI
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,,))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corners.done,$(BUILD)/place/inputs.sha $(BUILD)/libs/corners.done,\
   $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),\
-  scripts/stage_summary.tcl scripts/clock_slew.tcl))
+  scripts/stage_summary.tcl scripts/clock_slew.tcl flow/scan_order.tcl $(CTS_HOOK)))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(BUILD)/cts/inputs.sha,\
   $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN),scripts/stage_summary.tcl))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route/$(DESIGN).odb,$(BUILD)/global_route/inputs.sha,\
@@ -118,7 +118,7 @@ $(VIEWS)/constraints/done: $(VIEW_SDC_INPUTS) scripts/view_constraints.tcl
 	touch $@
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(VIEWS)/constraints/done $(BUILD)/libs/corners.done flow/views.tcl
 	@echo "views: $* corner"
-	SDC_FILE=$(VIEWS)/constraints/$(notdir $(SDC_FILE)) VIEW_CORNER=$* \
+	SDC_FILE=$(VIEWS)/constraints/func.sdc VIEW_CORNER=$* \
 	  $(call layout_command,flow/views.tcl,$(VIEWS)/views_$*.log) > $(VIEWS)/views_$*.out 2>&1 || { tail -20 $(VIEWS)/views_$*.out; exit 1; }
 	@test -s $@
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb $(SDC_INPUTS) flow/view_sdc.tcl

@@ -6,8 +6,8 @@ set fab_period 10000
 source [file join $sdc_folder clocks.tcl]
 
 # Test controls
-# Hold the scan enable high, so that every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan enable free, so that its tree to every SE pin, clock-gate
+# test enable and macro enable is timed at the shift clock.
 # Bypass the reset synchronizer, so that the tester controls the core reset.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -7,8 +7,7 @@ BUILD := build
 
 # Sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-SDC_FILE ?= constraints/func.sdc
-BIST_SDC ?= constraints/bist.sdc
+SDC_FILE ?= constraints/layout.sdc
 SDC_READ_DIR ?= /opt/signoff
 
 # Libraries
@@ -84,8 +83,11 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_MAX_SKEW := 30
 CTS_MAX_SLEW := 60
-SETUP_MARGIN := 5
-HOLD_MARGIN := 20
+# Setup is repaired to 100 ps, since a target of 5 ps left the final slack
+# to placement. Hold is repaired to 5 ps, as the last repair runs on the
+# extracted wires and its figure stays within 1 ps of sign-off's.
+SETUP_MARGIN := 100
+HOLD_MARGIN := 5
 
 # Routing
 ROUTE_THREADS := 8

@@ -8,11 +8,44 @@ file mkdir $out_dir
 set db [ord::get_db]
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
 
+# Put each clock gate whose registers all lie in one placement region into
+# that region before the tree is built. The tree builder then balances the
+# gate where it will stand, and no buffer level has to be added after it.
+set grouped 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set groups {}
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        lassign [$sink getLocation] x y
+        lappend groups [$sink getGroup]
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    set groups [lsort -unique $groups]
+    if {$sinks == 0 || [llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+        continue
+    }
+    [lindex $groups 0] addInst $inst
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr grouped
+}
+puts "cts: $grouped clock gates put into the regions of their registers"
+detailed_placement
+
 # Build the trees with bounded skew. The tree builder gives each macro a
 # leaf buffer of its own on the register tree, so the macros are clocked
 # with the registers and need no separate tree.
-clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
-    -max_skew $env(CTS_MAX_SKEW) -max_sink_slew $env(CTS_MAX_SLEW)
+source $env(CTS_HOOK)
 
 # Pull each clock buffer and gate into the placement region of its sinks,
 # from the leaves up. The legalizer keeps other cells out of the capture
@@ -85,35 +118,6 @@ while {$moved} {
 puts "cts: $pulled clock buffers pulled into the regions of their sinks"
 detailed_placement
 
-# Give each clock gate that moved into a region a buffer of its own beside
-# it, since its clock net still comes from a leaf outside
-set gate_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] getGroup] eq [$inst getGroup]} {
-        continue
-    }
-    set clock_net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $env(CTS_ROOT_BUFFER)] clkbuf_gate_$gate_buffers]
-    set buffered [odb::dbNet_create $block clknet_gate_$gate_buffers]
-    $buffered setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$inst getGroup] addInst $buffer
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $buffered
-    $clock_pin disconnect
-    $clock_pin connect $buffered
-    incr gate_buffers
-}
-puts "cts: $gate_buffers clock gates got a buffer in their region"
-detailed_placement
-
 # Time with the tree. Port budgets count from the mean arrival at the
 # registers, so the constraints are read again.
 set ::clock_tree_built 1
@@ -121,22 +125,15 @@ read_sdc $env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew > $out_dir/skew_before_repair.rpt
 
-# Repair setup at the slow corner, in the functional mode and then in
-# memory BIST mode, where the macro inputs come from the BIST engine, and
-# hold at both corners
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-read_sdc $env(BIST_SDC)
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-read_sdc $env(SDC_FILE)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+# Order the scan chains by clock arrival
+source flow/scan_order.tcl
 
-# Repair hold on the scan paths too, which the functional case analysis
-# hides. The scan enable is left free for this pass only, without its own
-# paths, which no mode times at speed.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# Repair setup at the slow corner and hold at both. The layout constraints
+# time the macro inputs from both the tables' logic and the BIST engine, and
+# leave the scan enable free, so these repairs cover every mode.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-read_sdc $env(SDC_FILE)
 
 # Legalize
 detailed_placement

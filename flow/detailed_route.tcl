@@ -20,9 +20,7 @@ source scripts/extract_timing.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -19,17 +19,10 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 -corner $env(CORNER) > $out_dir/worst_paths_before_repair.rpt
 
-# Repair what the routes cost, and route the changed nets again. Setup is
-# repaired in memory BIST mode too, whose case analysis times the macro
-# inputs from the BIST engine. The scan enable keeps its buffer tree.
+# Repair what the routes cost, and route the changed nets again
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
+repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-read_sdc $env(BIST_SDC)
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-read_sdc $env(SDC_FILE)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -46,13 +46,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $buffered input ports buffered"
 
-# Repair slew, load and fan-out. The scan enable is held by case analysis
-# in the functional SDC, which leaves its tree without slews, so free it
-# while the repair runs: sign-off judges its slew in every mode.
+# Repair slew, load and fan-out
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
+repair_design
 
 # Legalize
 detailed_placement

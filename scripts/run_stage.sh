@@ -3,7 +3,7 @@
 
 stage=$1
 shift
-folder=build/$stage
+folder=${BUILD:-build}/$stage
 mkdir -p "$folder"
 
 # Run the command with its output in the stage folder

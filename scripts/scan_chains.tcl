@@ -74,14 +74,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $traced
 lappend extra_lines "scan chains $chain_count, lengths [join $lengths { }], scan_out polarity [join $scan_out_polarity { }]"
 
-# Compare the traced chains with the list that stitching wrote
-set stitched [open $env(BUILD)/scan_stitch/chains.tsv r]
+# Compare the traced chains with the list that the clock tree stage ordered
+set stitched [open $env(BUILD)/cts/chains.tsv r]
 set expected [read $stitched]
 close $stitched
 set traced [open $out_dir/chains.tsv r]
 set found [read $traced]
 close $traced
 if {$expected ne $found} {
-    error "scan_chains: the chains in $out_dir differ from those stitched in $env(BUILD)/scan_stitch"
+    error "scan_chains: the chains in $out_dir differ from those ordered in $env(BUILD)/cts"
 }
-puts "scan_chains: $chain_count chains traced, as stitched"
+puts "scan_chains: $chain_count chains traced, as ordered"
