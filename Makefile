@@ -7,7 +7,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan place stitch cts route final gds views layout ci-flow equivalence picture layout-script versions clean-flow FORCE
+.PHONY: all libs synth floorplan place stitch cts route final gds views layout views-check views-case-truncated \
+  chain-table pin-table ci-flow equivalence picture layout-script versions clean-flow FORCE
 
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
@@ -128,6 +129,54 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb $(SDC_INPUTS) flow/view_s
 
 # Build everything up to the GDS and the views
 layout: gds views
+
+# Read every view back, the timing and netlist views in the timer and the
+# GDS in the layout viewer, with one result line each in readback.log
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(BUILD)/final/$(DESIGN).gds
+VIEW_READ_SECONDS := 900
+read_view = timeout $(VIEW_READ_SECONDS) env VIEW_FILE=$(1) openroad -no_init -no_splash -exit -threads 4 \
+  scripts/read_views.tcl > $(2) 2>&1
+read_gds = timeout $(VIEW_READ_SECONDS) klayout -b -rd gds_file=$(1) -rd top=$(DESIGN) -rd empty_cells='$(MACRO_NAMES)' \
+  -r scripts/read_views_gds.py > $(2) 2>&1
+views-check: views gds
+	@mkdir -p $(VIEWS)/readback
+	@rm -f $(VIEWS)/readback.log; failed=0; \
+	for view in $(VIEW_FILES); do \
+	    name=$$(basename $$view); log=$(VIEWS)/readback/$$name.log; \
+	    echo "views: reading $$view"; \
+	    case $$name in \
+	        *.gds) $(call read_gds,$$view,$$log) ;; \
+	        *) $(call read_view,$$view,$$log) ;; \
+	    esac; \
+	    status=$$?; \
+	    line=$$(grep "^views: $$name " $$log | tail -n 1); \
+	    if [ $$status -ne 0 ]; then \
+	        failed=$$((failed + 1)); \
+	        case "$$line" in *" FAIL "*) ;; *) line="views: $$name FAIL exit $$status without a result, see $$log" ;; esac; \
+	    elif [ -z "$$line" ]; then \
+	        failed=$$((failed + 1)); line="views: $$name FAIL no result line, see $$log"; \
+	    fi; \
+	    echo "$$line" | tee -a $(VIEWS)/readback.log; \
+	done; \
+	echo "views: $$failed of $(words $(VIEW_FILES)) views failed" | tee -a $(VIEWS)/readback.log; \
+	test $$failed -eq 0
+
+# The read-back must fail on a copy of a view that was cut short
+views-case-truncated:
+	tclsh tests/cases/truncated_view.tcl $(VIEWS)/$(DESIGN)_TT.lib $(BUILD)/checks/truncated_view/$(DESIGN)_TT.lib
+	@if $(call read_view,$(BUILD)/checks/truncated_view/$(DESIGN)_TT.lib,$(BUILD)/checks/truncated_view.log); then \
+	    echo "views: the read-back passed a truncated Liberty"; exit 1; \
+	fi
+	grep "^views: $(DESIGN)_TT.lib FAIL" $(BUILD)/checks/truncated_view.log
+
+# Write the generated tables of the documents: the scan chains from the
+# chain list of the final layout, the pins from the abstract
+chain-table:
+	python3 scripts/chain_table.py $(SCAN_CHAINS) doc/scan_chains.rst
+pin-table:
+	python3 scripts/pin_table.py $(VIEWS)/$(DESIGN).lef doc/pins.rst
 
 # Check the flow through global placement
 ci-flow: $(BUILD)/global_place/$(DESIGN).odb

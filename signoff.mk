@@ -1,7 +1,10 @@
 # Sign-off
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 8
+# Record the run's figures in runs/signoff.csv; commit the file after a run
+# that moved them. Leave it empty to compare against the committed row.
+SIGNOFF_RECORD ?= --record
 CHECKS_OUT := $(BUILD)/signoff-checks
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
@@ -19,6 +22,7 @@ SIGNOFF_STEPS := signoff-run:signoff \
   signoff-bist:bist_netlist signoff-case-stuck-write: \
   signoff-clock-tree:clock_tree \
   signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
+  views-check:views views-case-truncated: \
   signoff-floorplan:floorplan
 
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
@@ -59,7 +63,7 @@ signoff-checks:
 # Full sign-off run
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 
 # Scan shift through every chain
 signoff-scan-shift:
