@@ -21,7 +21,7 @@ set_design_rules -same_polarity
 # Read the design and constraints
 read_rtl -top $env(DESIGN) -parameter LANES=$env(LANES) $env(RTL_FILES)
 link_design $env(DESIGN)
-read_sdc -read_dir $env(SDC_READ_DIR) $env(SDC_FILE)
+read_sdc -read_dir $env(SDC_READ_DIR) $env(SYNTH_SDC)
 
 # Build the netlist
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
