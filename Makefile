@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .PHONY: all libs synth floorplan place stitch cts route final gds views layout views-check views-case-truncated \
   chain-table pin-table ci-flow equivalence picture layout-script versions clean-flow FORCE
 
-export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SDC_FILE SDC_READ_DIR
+export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SYNTH_SDC SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export SYNTH_EFFORT DONT_USE
 export DIE_ASPECT CORE_MARGIN_SITES CORE_MARGIN_ROWS UTILIZATION_LIMIT REPAIR_GROWTH PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
@@ -50,7 +50,7 @@ $(BUILD)/libs/corners.done: $(BUILD)/libs/corners.sha
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
 	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS)' scripts/content_stamp.sh $@ \
-	  $(BUILD)/libs/done $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl
+	  $(BUILD)/libs/done $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl
 # The sources are copied first, so that the equivalence check reads exactly
 # the RTL that the netlist was built from.
 SYNTH_RTL = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))

@@ -7,6 +7,9 @@ BUILD := build
 
 # Sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+# Synthesis meets the functional mode. The layout stages repair under
+# their own constraints, which also see the scan enable.
+SYNTH_SDC ?= constraints/func.sdc
 SDC_FILE ?= constraints/layout.sdc
 SDC_READ_DIR ?= /opt/signoff
 
