@@ -53,18 +53,33 @@ proc trace_chain {chain} {
         error "scan_order: chain $chain forks after [llength $members] flops"
     }
 
-    # Walk back from the scan output through its buffers to the last flop
-    set tail [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
-    while {$tail ne "NULL"} {
-        set input [[$tail getInst] findITerm A]
-        if {$input eq "NULL"} {
-            error "scan_order: scan_out\[$chain\] is driven by [[[$tail getInst] getMaster] getName]"
+    # Take the buffer that drives the scan output. Buffers between it and
+    # the last flop may also drive logic, so only this one is rewired.
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_driver [$out_net getFirstOutput]
+    if {$out_driver eq "NULL" || [llength [$out_net getITerms]] != 1} {
+        error "scan_order: scan_out\[$chain\] is not driven by a buffer of its own"
+    }
+    set tail [[$out_driver getInst] findITerm A]
+    if {$tail eq "NULL"} {
+        error "scan_order: scan_out\[$chain\] is driven by [[[$out_driver getInst] getMaster] getName]"
+    }
+
+    # Check that the buffers behind it lead back to the last flop
+    set net [$tail getNet]
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
         }
-        set driver [[$input getNet] getFirstOutput]
-        if {$driver ne "NULL" && [$driver getInst] eq [lindex $members end]} {
-            return [list $head $members $input]
+        if {[$driver getInst] eq [lindex $members end]} {
+            return [list $head $members $tail]
         }
-        set tail $driver
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || ![is_repair_buffer [$driver getInst]]} {
+            break
+        }
+        set net [$input getNet]
     }
     error "scan_order: scan_out\[$chain\] does not lead back to the last flop of its chain"
 }
