@@ -31,6 +31,17 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     (scan_enable_slew)
 16  scan_en constant freed in repair      routed +39.2    0        +19.4     0          0       61,838 um2, 51.47%
     (scan_enable_slew)
+17  BIST select and scan_en timed, hold  routed +93.9    0        +11.1     0          0       61,509 um2, 50.55%
+    margin 5 ps, chains by clock
+    arrival (untimed_paths, cell_growth)
+18  Clock gates balanced in the tree     routed +53.5    0        +5.6      0          0       61,509 um2, 50.32%
+    (clock_skew)
+19  Setup target 100 ps (clock_skew)     routed +148.1   0        +5.1      0          0       61,509 um2, 50.41%
+20  Full sign-off of 1e385aa, stopped    routed +125.6   0        +5.0      0          not run 61,838 um2, 50.16%
+    at the equivalence miss
+    (signoff_release)
+21  Full sign-off of 5a1ce86,            routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
+    SIGNOFF PASS (signoff_release)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -46,6 +57,19 @@ parasitics and propagated clocks, and their DRC is the count that the
 sign-off deck judges. ``signoff_first.rst`` gives their failing lines. Run 14 is the full run on a
 layout that did not change under it (``signoff_final.rst``). Runs 15 and 16
 were judged by sign-off's electrical and slack checks alone.
+
+Runs 20 and 21 give sign-off's worst slacks over every mode and corner, except
+run 20, which was stopped before the slack check and shows the flow's
+figures. Run 21 is the full run from a fresh clone that signs the block off.
+
+Runs 17 to 19 are trials of the flow on the frozen RTL (t1 to t3), with
+the flow's own figures on the extracted wires. Their hold column includes
+the scan enable's paths, which the flow leaves free. Sign-off's slack check
+read +103.7 ps setup and +11.2 ps hold on run 17, and +145.2 ps and
++11.6 ps on run 19. These three runs synthesized under the layout
+constraints, whose netlist came out small enough for the next smaller die
+(303.75 x 202.50 um), so they missed the frozen outline. Synthesis reads
+the functional constraints again from run 20 on.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
