@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. Findings R1 to R15 come from that review. A second review added S1 to S5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 11 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 547be7a (run 14 of the run table).
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 11 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A one-cycle stall lets the capture registers reload, so the word that the aligner had not taken is lost or X.
      - serious
      - No stall once a pass has started.
-     - assertions in the pass engine that the reads never pause inside a pass, armed in every bench run (passing), and the gate-level runs of the sign-off command, which pass every bench run on the synthesized and the final netlist from three random starts and from all ones (two-state). A four-state gate-level workload run that looks for X on a valid lane input has not run
-     - open
+     - assertions in the pass engine that the reads never pause inside a pass, armed in every bench run (passing), the gate-level runs of the sign-off command, which pass every bench run on the synthesized and the final netlist from three random starts and from all ones (two-state), and the four-state workload check of the final netlist (``checks/four_state_workload.tcl``), which fails on any unknown valid lane input, macro enable or ``eg_valid`` after reset and passes in run 21. A copy of the netlist with one read-enable register left without its reset fails it at ``ce_in`` of bank 2
+     - closed
    * - R3
      - At 6 lanes with write-back 7 cycles after the read, 337 of 1,024 state write-backs meet a read in the same bank.
      - serious
@@ -131,5 +131,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Peak power averaged over a whole frame, with the selector idle about half of it, understates the drop.
      - serious
      - Power activity is taken from the pass's first table read to its last egress transfer, with ingest and bus at full rate, and the 2.4% limit is kept.
-     - ``+test=workload`` printing ``power_from_ns`` and ``power_to_ns`` (passing), and the sign-off IR check in that window: 1.83% on VDD and 1.77% on VSS against 2.4%, estimates that rest on the macro power figures
+     - ``+test=workload`` printing ``power_from_ns`` and ``power_to_ns`` (passing), and the sign-off IR check in that window: 1.59% on VDD and 1.50% on VSS against 2.4%, estimates that rest on the macro power figures
      - closed

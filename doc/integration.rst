@@ -1,22 +1,183 @@
 socotra-sncp integration
 ========================
 
-socotra-sncp is one flat hard block that sits between the framers' status stream, the config channel of the control processor and the 16 connection-memory banks of the switch fabric. The 512-bit fabric bus passes through it from west to east. The block is 304.56 x 203.04 um at 4 lanes, an outline that is fixed at RTL freeze. The ports, packets and registers are specified in *socotra-sncp interface*, and the construction in *socotra-sncp specification*.
+socotra-sncp is one flat hard block of 304.56 x 203.04 um that sits between the framers' status stream, the config channel of the control processor and the 16 connection-memory banks of the switch fabric. The 512-bit fabric bus passes through it from west to east on the fabric clock. The ports, packets and registers are specified in *socotra-sncp interface* and the construction in *socotra-sncp specification*.
+
+The block is signed off at release 1.0. The figures below come from the sign-off run of its layout (run 21 of the run table, commit 5a1ce86), which the release builds unchanged.
+
+Placing the block
+-----------------
+
+Place the block unrotated (R0) with its lower-left corner on a corner of the package's 50 um bump checkerboard, such that the square to the upper right of that corner holds a VDD bump. The block's power grid is drawn for this position (see `Supply`_). A mirrored or rotated block would put its straps beside the bumps, because 304.56 um is not a multiple of the bump pitch.
+
+Each interface leaves the block on the edge that faces its partner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - ports
+     - pins
+     - edge
+     - layers
+   * - ``eg_valid``, ``eg_data``, ``eg_ready``
+     - 544
+     - north
+     - M5, in port order from west to east with each port's valid, data and ready together
+   * - ``fab_out_data``
+     - 512
+     - east
+     - M4 and M6, near the bus channel
+   * - ``fab_in_data``
+     - 512
+     - west
+     - M4 and M6, near the bus channel
+   * - clocks, reset, ``frame_pulse``, ``status_*``, ``cfg_in_*``, ``cfg_out_*``, test ports
+     - 303
+     - south
+     - M5 and M7
+
+The position, layer and direction of every pin, and the span of each port along its edge, are listed in *socotra-sncp pins*, which ``make pin-table`` generates from the LEF view. The LEF view itself is the exact reference. Positions count from the lower-left corner of the block.
+
+Keep-outs and halos
+-------------------
+
+The block uses M1 to M7 for its signals and M8 and M9 for its power grid. The LEF view obstructs only the shapes that are drawn, so a chip router would find free tracks over the block. Cover the whole outline with a routing blockage on M1 to M9 to avoid this, because neither the block's parasitics nor its timing views include wires of the chip over it.
+
+Give the block a placement halo of 1 um on all four sides, the same halo that the block gives its SRAM macros. The block's rows and macros stop 1.08 um inside its outline, so chip cells then stay at least 2 um from the block's cells. Note that the stock tap insertion can leave a row piece shorter than 14 um beside a macro without a tap, so check the chip rows that the halo cuts and give each piece a tap.
+
+Keep the space in front of each pin edge free of other hard blocks. The north edge carries 544 pins on M5 over about 115 um, and the chip must turn them onto its horizontal layers close to the edge.
 
 Clocks
 ------
 
-Drive ``core_clk`` at 912 ps (1.0965 GHz), so that a 1.168 us OTU4 frame is 1,280 cycles, and ``fab_clk`` at 1,000 ps from the fabric. The two clocks are asynchronous and no path crosses between them. ``frame_pulse`` comes from the framers, high for one ``core_clk`` cycle at each frame start. For scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 and 1 shift on ``fab_clk`` and chains 2 to 15 on ``core_clk``. In operation tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
+Drive ``core_clk`` at 912 ps (1.0965 GHz), so that a 1.168 us OTU4 frame is 1,280 cycles, and ``fab_clk`` at 1,000 ps from the fabric. The two clocks are asynchronous, and no path crosses between them. ``frame_pulse`` comes from the framers, high for one ``core_clk`` cycle at each frame start.
+
+The port budgets of the block count from the mean clock arrival at its registers (*socotra-sncp specification*, section Port budgets). Balance your clock tree so that the chip registers that talk to the block get their edge at the same time as the block's registers. The block's clock pin must then see its edge earlier by the insertion delay below. The figures are the clock latencies of the register clock pins in the final layout, from the clock pin through the block's tree, with the extracted parasitics and without on-chip variation derates.
+
+.. list-table:: Register clock latency (ps)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``core_clk``, 9,548 registers, min / mean / max
+     - ``fab_clk``, 1,024 registers, min / mean / max
+     - ``core_clk`` at the 12 SRAM macros, min / mean / max
+   * - SS 0.63 V 100 C
+     - 290.5 / 306.0 / 326.3
+     - 183.3 / 189.0 / 193.3
+     - 287.5 / 295.5 / 304.2
+   * - TT 0.7 V 25 C
+     - 214.0 / 225.1 / 241.1
+     - 138.4 / 142.4 / 145.5
+     - 210.7 / 218.0 / 225.1
+   * - FF 0.77 V 0 C
+     - 167.8 / 178.7 / 193.2
+     - 112.5 / 115.8 / 118.6
+     - 166.3 / 173.4 / 180.6
+
+Supply
+------
+
+The supply enters only at the VDD and VSS bumps of the package's 50 um checkerboard. Counted from the block's lower-left corner, square (i, j) covers x from 50i to 50i+50 and y from 50j to 50j+50 um with its bump at the centre, VDD where i + j is even and VSS where it is odd. Six columns and four rows of bump centres fall on the block, which takes 24 bumps, 12 for each net.
+
+The bumps land on the block's M9 straps, which the LEF view carries as part of its VDD and VSS pins. Each strap is 1.6 um wide and runs north-south under one bump column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - net
+     - strap centres (x, um)
+     - y extent (um)
+   * - VDD
+     - 21, 71, 121, 171, 221, 271, 4 um west of each bump column
+     - 2.28 to 193.88
+   * - VSS
+     - 29, 79, 129, 179, 229, 279, 4 um east of each bump column
+     - 7.28 to 198.88
+
+Both straps of a column lie under the bump's 16 um pad. Below them an M8 mesh of 1.6 um straps at a pitch of 10 um spreads the current. Do not add chip straps over the block.
+
+At the peak workload, a fiber-cut mass switch with all ports streaming, the block takes 55.9 mW, of which the 12 SRAM macros take 26.7 mW. Its static IR drop is 11.13 mV (1.59%) on VDD and 10.49 mV (1.50%) on VSS, with each bump held ideal at three points on its strap. The block's limit over this window is 2.4% (16.8 mV at 0.7 V), which the specification derives from 3% per rail at 1.25 times the peak, so the bumps and the package can take the remaining 5.7 mV on VDD and 6.3 mV on VSS, because the drops add. These figures are estimates, since the macro power is taken from the specification's figures and not from the memories' own views.
+
+Timing modes
+------------
+
+The block is timed in three modes, each with an SDC view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 36 32
+
+   * - mode
+     - clocks
+     - held constant
+     - purpose
+   * - ``func``
+     - both at speed
+     - ``scan_en`` 0, ``test_mode`` 0
+     - normal operation. The BIST select of the macro inputs is timed both ways, so this mode also covers the macro paths of memory BIST.
+   * - ``bist``
+     - both at speed
+     - ``scan_en`` 0, ``test_mode`` 0, the macro inputs on the BIST side
+     - memory BIST at speed
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - ``test_mode`` 1
+     - scan shift. ``scan_en`` is left free, so that its tree is timed at the shift clock.
+
+Timing models
+-------------
+
+The Liberty views ``sncp_SS.lib``, ``sncp_TT.lib`` and ``sncp_FF.lib`` model the block in ``func`` mode at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, one corner each. All 1,871 pins are in each model.
+
+* Each input has a setup and a hold arc to its clock, and each output a clock-to-output arc from its clock. The arcs are measured from the block's clock pin, so they include the insertion delay. The clock pins also carry the minimum and maximum clock tree paths, which give your clock tree tool the insertion delay.
+* The arcs hold the part of each port path inside the block. The rest of the period is left to the chip. A chip path meets the block's budget when its part outside stays within the external delay that *socotra-sncp specification*, section Port budgets, gives for that port, counted from a chip register that is balanced to the block as described under `Clocks`_.
+* The bus pipeline appears only as its two register stages. ``fab_in_data`` has setup and hold arcs to ``fab_clk``, and ``fab_out_data`` has clock-to-output arcs from ``fab_clk``. There is no arc from ``fab_in_data`` to ``fab_out_data``, so the model shows no latency. Count the two ``fab_clk`` cycles in the fabric's schedule.
+* ``scan_en`` and ``test_mode`` have no arcs, because ``func`` mode holds them at 0. ``scan_in`` and ``scan_out`` keep their arcs, with 40% of the period left outside as in the other modes.
+
+The model does not carry the block's timing exceptions. Add these at the chip level:
+
+1. Both clocks, at 912 ps and 1,000 ps, asynchronous to each other, with propagated latency at the block's clock pins.
+2. ``core_rst_n`` as an asynchronous input. The model gives it ordinary setup and hold arcs to ``core_clk``, because the block's bound on this path (one core period to the first stage of the reset synchronizer, no hold check) refers to an internal pin. Bound the chip's path to the pin and drop its hold check.
+3. ``scan_en`` and ``test_mode`` held at 0 for functional timing. Time scan shift with the ``shift`` SDC on the netlist and the SPEF, not with the model.
+4. The chip's uncertainty and derates for its part of each path.
+
+Hand-off views
+--------------
+
+``make layout`` builds the views from a clean checkout. The GDS is written to ``build/final/`` and the other views to ``build/views/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``sncp.gds``
+     - the routed layout merged with the standard-cell layouts. The cells ``fakeram7_256x256`` and ``fakeram_256x128`` stay empty, as the kit provides no layout for them. Replace them with the real memories' layouts before chip DRC and LVS.
+   * - ``sncp.lef``
+     - the abstract: outline, signal pins, the VDD and VSS pins with their M9 straps, and the drawn shapes on M1 to M9 as obstructions
+   * - ``sncp_SS.lib``, ``sncp_TT.lib``, ``sncp_FF.lib``
+     - the timing models, one for each corner
+   * - ``sncp.v``
+     - the scan-inserted netlist with its 16 chains, without fill and tap cells
+   * - ``sncp_SS.spef``, ``sncp_TT.spef``, ``sncp_FF.spef``
+     - the extracted parasitics of each corner. The kit has one set of extraction rules, so the three files are nearly the same, and the corners differ in their cells.
+   * - ``sncp_func.sdc``, ``sncp_bist.sdc``, ``sncp_shift.sdc``
+     - the constraints of each mode, written from the final database as plain commands. Each file stands alone and reads no other file. The port delays refer to the clock pin of one register that stands for the mean clock arrival, so these files apply to the netlist, not to the Liberty models.
+
+``make views-check`` reads each view back, the Liberty, LEF, netlist, SPEF and SDC views in the timer on the linked netlist and the GDS in the layout viewer, and writes one result line for each view to ``build/views/readback.log``. It fails if any view does not read.
 
 Reset
 -----
 
-1. Start ``core_clk`` and hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles. The pin is asynchronous and is synchronized inside, so you can drive it from any clock or none.
+1. Start ``core_clk`` and hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles. The pin is synchronized inside, so you can drive it from any clock or none.
 2. Expect transfers to complete for up to 5 edges after the fall. From edge 6 after the fall until edge 3 after the rise, ``status_tready``, ``cfg_in_tready``, ``cfg_out_tvalid`` and ``eg_valid`` are low.
 3. Release ``core_rst_n``. From edge 6 after the rise the status and config inputs take beats again. Both drop what they receive up to and including the first ``tlast``, so a stream that was cut by the reset realigns by itself.
-4. ``fab_clk`` needs no reset. The bus output is undefined for the first two ``fab_clk`` cycles and then follows the input two cycles later, also through a core reset.
 
-The status source must absorb ``status_tready`` low for a few cycles after each frame pulse (longer when a config access delays the pass) and for the whole of a memory BIST run.
+``fab_clk`` needs no reset. The bus output is undefined for the first two ``fab_clk`` cycles and then follows the input two cycles later, also through a core reset. The status source must absorb ``status_tready`` low for a few cycles after each frame pulse (longer when a config access delays the pass) and for the whole of a memory BIST run. The full port behaviour is given in *socotra-sncp interface*, section Reset.
 
 Software bring-up
 -----------------
@@ -30,59 +191,43 @@ After power-up, after memory BIST, or whenever you are unsure of the tables, bri
 5. Write 1 to ``CONTROL.refresh``.
 6. Wait until ``STATUS`` shows no refresh pending, then until ``PASS_COUNT`` has advanced once more, and read ``MARKED``. Repeat after each further pass until ``MARKED`` reads 0. The connection memories then hold the selected leg of every provisioned group.
 
-After a core reset the tables keep their words, but updates that were queued are lost while the state table already records their legs. Passes are disabled and ``TICK_PERIOD`` is back at 1, so repeat steps 3 to 6. After memory BIST the tables are undefined, so repeat every step.
+After a core reset the tables keep their words, but updates that were queued are lost while the state table already records their legs. Passes are disabled and ``TICK_PERIOD`` is back at 1, so repeat steps 3 to 6.
 
-For memory BIST, clear ``CONTROL.pass_enable``, wait for ``STATUS.idle``, write 1 to ``BIST_CONTROL`` (retry if the response reports it refused), and poll ``BIST_STATUS`` until ``done`` is set. Its fail flags name each macro that failed.
+Memory BIST
+-----------
 
-Pins
+Memory BIST runs March C- on all 12 macros at once at core speed and takes about 2,570 ``core_clk`` cycles.
+
+1. Clear ``CONTROL.pass_enable`` and wait until ``STATUS.idle`` reads 1. A pass that is running completes first.
+2. Write 1 to ``BIST_CONTROL``. If the response carries result 1, the start was refused (``BIST_STATUS[2]`` is set). Wait for ``STATUS.idle`` again and retry.
+3. Poll ``BIST_STATUS`` until ``done`` (bit 1) is set.
+4. Read the fail flags in bits 27 to 16. Bank b's config macro is bit 16+3b, its status macro bit 17+3b and its state macro bit 18+3b. A set flag names a macro that returned a wrong word.
+5. Bring the block up again from step 2 of `Software bring-up`_, because the tables are undefined after BIST.
+
+While BIST runs, ``status_tready`` is low, table packets are refused and register packets are served. Updates already queued keep draining to the egress ports.
+
+Scan
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 50
+The block has full scan with 16 chains. Chains 0 and 1 hold the 1,024 bus flops and shift on ``fab_clk``. Chains 2 to 15 hold the core flops and shift on ``core_clk``. The two flops of the reset synchronizer are not on a chain. The ports, clock, length, first and last flop and output polarity of each chain are listed in *socotra-sncp scan chains*, which ``make chain-table`` generates from the chain list of the final layout.
 
-   * - edge
-     - pins
-     - position and layer
-   * - west
-     - ``fab_in_data``
-     - y from 55.08 to 147.72 um, on M4 and M6
-   * - east
-     - ``fab_out_data``
-     - y from 55.08 to 147.72 um, on M4 and M6
-   * - north
-     - ``eg_valid``, ``eg_data``, ``eg_ready``
-     - x from 94.85 to 209.70 um on M5, in port order from west to east with each port's pins together
-   * - south
-     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``frame_pulse``, ``status_*``, ``cfg_in_*``, ``cfg_out_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - anywhere on the edge on M5 and M7, at least 2 um from the corners
+1. Hold ``test_mode`` high for the whole test. It bypasses the reset synchronizer, so ``core_rst_n`` drives the internal reset directly.
+2. Run both clocks at 100 MHz (10 ns) while you shift.
+3. Set ``scan_en`` high. The clock gates open, and the chip enables of the macros are held off, so shifting does not write a table.
+4. Shift for as many cycles as the longest chain has flops (682). Give a shorter chain its pattern late, so that all chains finish together.
+5. Expect the complement of the shifted bits on a chain whose polarity is inverted (chains 2 and 9 in release 1.0), because every scan flop passes its state on from its inverting output.
 
-Positions count from the lower-left corner of the block and are those of the placed run of commit 6730a9c. The LEF view gives every pin exactly. The bus pins stay near the middle of the west and east edges, where a 32.64 um channel carries the bus across the block.
+The scan ports have 40% of the 10 ns period outside the block. In normal operation tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
-Signals use M2 to M7 inside the block, and M1 carries only cell pins and rails. M8 and M9 carry its power grid, so do not route over the block on them. The supply enters only at the VDD and VSS bumps of the package's 50 um checkerboard, anchored at the block's lower-left corner with VDD where i + j is even. Place the block with its lower-left corner on a corner of that checkerboard, because the M9 straps and the drop figures assume this alignment. The block then takes 24 bumps, 12 for each net.
+What was checked and what was not
+---------------------------------
 
-Hand-off views
---------------
+The scan shift simulation passes through all 16 chains of both the final netlist and the hand-off netlist. All views read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The following were not checked.
 
-``make layout`` builds these views from a clean checkout into ``build/final/`` and ``build/views/``. None of them is committed, and the design is not signed off yet (see the README).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - view
-     - contents
-   * - GDS
-     - the routed layout merged with the standard-cell layouts. The kit has no layout of the two SRAM macros, so they remain placeholders for the real memories.
-   * - LEF
-     - the abstract for placement and routing in the chip
-   * - Liberty
-     - one for each corner: SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C
-   * - netlist
-     - the scan-inserted final netlist, with the 16 chains stitched
-   * - SPEF
-     - extracted parasitics of the routed layout
-   * - SDC
-     - one for each mode: ``func``, ``bist`` and ``shift``
-
-The timing of the SRAM macros rests on the kit's typical-only placeholder views, and their power on the specification's figures, so the Liberty views and every power and drop figure of the block are estimates until the real memories' views replace them.
+* No chip-level timing was run with the Liberty models. They were read back, but they were not compared with flat timing of the netlist at a chip level.
+* The SRAM macros have the kit's typical-only views, with a 10% derate in place of slow and fast corners. The timing of the macro paths, the Liberty models, and the power and drop figures above are estimates until the real memories' views replace them.
+* DRC and LVS of the block ran against the kit's abstracts of the SRAM macros, whose cells are empty in the GDS.
+* The IR analysis holds each bump ideal. The resistance of the bumps and the package is not included.
+* Scan capture is neither constrained nor simulated, and no test patterns were generated. Only shift is timed and simulated.
+* Crosstalk was not analysed, and the kit has no antenna rules.
+* The clock latencies above were measured in ``func`` mode without derates. The block's sign-off applies 5% on-chip variation.

@@ -279,7 +279,7 @@ The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchron
      - purpose
    * - ``func``
      - both at speed
-     - ``scan_en`` 0, ``test_mode`` 0, macro inputs from the functional side
+     - ``scan_en`` 0, ``test_mode`` 0
      - operation
    * - ``bist``
      - both at speed
@@ -287,10 +287,12 @@ The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchron
      - at-speed memory BIST, started by a config packet
    * - ``shift``
      - both at 10 ns (100 MHz)
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1
      - scan shift
 
-Each mode holds the output of the ``bist_active`` register at one value, so that only one side of the macro input multiplexers is timed. Clock gates are integrated clock-gate cells behind ``sncp_clock_gate``, with their test enable on ``scan_en``.
+The functional mode holds nothing on the ``bist_active`` register, so both sides of the macro input multiplexers and their select are timed at speed. The BIST mode holds it at 1. The shift mode leaves ``scan_en`` free under its 40% port budget, so its tree to every SE pin, clock-gate test enable and macro enable is timed at the shift clock. Clock gates are integrated clock-gate cells behind ``sncp_clock_gate``, with their test enable on ``scan_en``.
+
+The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. Setup is repaired to a target of 100 ps at SS, and hold to 5 ps at SS and FF, since the last hold repair runs on the extracted wires of the routed layout.
 
 Floorplan
 ---------
@@ -513,7 +515,7 @@ Synthesis and repair may use LVT and SLVT cells of the kit. SLVT is limited to 2
 Scan
 ----
 
-Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,572 flops, so F = 9,548 and a core chain holds 682 flops. The two flops of the reset synchronizer stay out of the chains. In the routed layout 10,570 flops are stitched: chains 0 and 1 hold 512 each, chains 2 to 15 hold 681 or 682. An ASAP7 scan flop has only an inverting output, so each flop passes on the inverse of what it holds, and a chain of odd length (chains 2 and 9) returns the pattern inverted. The flow writes the chain list (chain, position, instance, clock, polarity) to ``build/scan_stitch/chains.tsv`` and traces it again in the final netlist, and the scan shift check reads it.
+Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. Once the clock tree is built, each chain is stitched again with the same flops, leaf by leaf from the latest clock arrival to the earliest, so that no hop captures later than it launches and the chains need almost no hold buffers. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,572 flops, so F = 9,548 and a core chain holds 682 flops. The two flops of the reset synchronizer stay out of the chains. In the routed layout 10,570 flops are stitched: chains 0 and 1 hold 512 each, chains 2 to 15 hold 681 or 682. An ASAP7 scan flop has only an inverting output, so each flop passes on the inverse of what it holds, and a chain of odd length (chains 2 and 9) returns the pattern inverted. The clock tree stage writes the chain list (chain, position, instance, clock, polarity) to ``build/cts/chains.tsv``, the final stage traces it again in the final netlist, and the scan shift check reads it. ``doc/scan_chains.rst`` gives each chain's ports, clock, length and end flops.
 
 Targets
 -------
