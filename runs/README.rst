@@ -42,6 +42,8 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     (signoff_release)
 21  Full sign-off of 5a1ce86,            routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
     SIGNOFF PASS (signoff_release)
+22  Release run of v1.0 (6367f59),       routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
+    SIGNOFF PASS (signoff_release)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -60,7 +62,8 @@ were judged by sign-off's electrical and slack checks alone.
 
 Runs 20 and 21 give sign-off's worst slacks over every mode and corner, except
 run 20, which was stopped before the slack check and shows the flow's
-figures. Run 21 is the full run from a fresh clone that signs the block off.
+figures. Run 21 is the full run from a fresh clone that signs the block off,
+and run 22 repeats it on the release commit with the same figures.
 
 Runs 17 to 19 are trials of the flow on the frozen RTL (t1 to t3), with
 the flow's own figures on the extracted wires. Their hold column includes

@@ -128,3 +128,22 @@ by then. A start on commit 4576773 was stopped in its first minutes: its
 clone lay outside the project's tree, where the lock check had nothing to
 compare, and that commit synthesized a netlist that gave the next smaller
 die.
+
+Release run
+-----------
+
+Run 22 is ``make signoff`` from a fresh clone of the release commit 6367f59
+(tag ``v1.0``) with an empty build. It took 74 minutes, 56 of them in the
+sign-off command, and ended as run 21 did::
+
+    SIGNOFF PASS sncp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: 15 passed, 0 open, 0 failed
+    signoff: PASS
+
+Its DEF equals that of run 21, and the ``runs/signoff.csv`` that it wrote
+equals the committed file in all 18 figures. Every figure in the README was
+compared with the run's report and the own checks' output: setup, hold by
+mode and corner, skew, port skew, latency, clock-pin slew, IR per rail,
+power, cells, DRC, router violations, coverage and mutants are the same, so
+no figure of the README went unreproduced. CI passed on the release commit
+(7 passed, 0 failed, 8.8 minutes).

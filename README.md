@@ -16,7 +16,7 @@ Every figure comes from run 21 of the run table in `runs/README.rst`: `make sign
 | Hold, every mode, SS, TT and FF | slack at least 0 with 8 ps uncertainty | +5.9 ps at FF, +10.2 ps at TT, +9.6 ps at SS |
 | Slew, capacitance, fanout | Liberty's limits | no pin over in any mode |
 | Clock skew | tree built for 30 ps | `core_clk` 36.3 ps, port registers 20.8 ps, latency 303.5 ps at SS |
-| Static IR drop | 3% per rail at 1.25 times the peak, judged as 2.4% per rail over the peak window | VDD 11.13 mV (1.59%), VSS 10.49 mV (1.50%), estimates that rest on the macro power figures |
+| Static IR drop | 3% per rail at 1.25 times the peak, judged as 2.4% per rail over the peak window | VDD 11.13 mV (1.59%), VSS 10.49 mV (1.50%) over the window from 25,297.5 to 26,237.8 ns of the workload run, estimates that rest on the macro power figures |
 | Power at the workload | none set | 55.9 mW, 26.7 mW of it in the macros (estimate) |
 | SLVT share | at most 28% of instances | 0.79% at placement, 9.0% routed |
 | Starting utilization | at most 50% | 49.63% on the placed database |
@@ -31,7 +31,7 @@ The IR maps of the same layout are `runs/signoff_ir_VDD.png` and `runs/signoff_i
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. It is signed off: run 21 judged the layout that the release builds, since the release changes no input of the flow or of sign-off after commit 5a1ce86, only records, documents and a probe script that the records cite. Run 22 repeats `make signoff` on the release commit itself. `signoff/pending` is empty.
+Release 1.0 is commit 6367f59, tagged `v1.0`. It is signed off: run 22, `make signoff` from a fresh clone of that commit, ended SIGNOFF PASS with every figure of run 21, whose commit 5a1ce86 has the same flow and sign-off inputs (the release adds only records, documents and a probe script that the records cite). CI passed on the release commit. `signoff/pending` is empty.
 
 The sign-off command passed 28 checks and found nothing to judge in frozen, antenna (the kit has no antenna rules), rebuilt, levels and faults. Its record check wrote the run's figures to `runs/signoff.csv`, against which later runs are compared. The project's own checks passed 15 of 15 steps: the scan shift through all 16 chains, the four-state reset check, the four-state workload run on the final netlist, the memory BIST on all 12 macros with its planted faults, the clock tree at SS, TT and FF, the IR maps, the read-back of every hand-off view and the floorplan and scan check, each with the bad input on which it must fail. The testbench catches 26 of 30 mutants over all modules and 20 of 20 in control logic, and covers 99.9% of the RTL's lines and 100% of its branches. The design review table in `doc/design_review.rst` closes all 20 of its findings.
 
