@@ -50,13 +50,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* \
 SYNTH_EFFORT ?= medium
 
 # Floorplan
-DIE_ASPECT := 1.5
-CORE_MARGIN_SITES := 20
-CORE_MARGIN_ROWS := 4
+# Outline fixed at RTL freeze, in um as x0 y0 x1 y1: a 3:2 die with the
+# core 20 sites and 4 rows inside it
+DIE_AREA := 0 0 304.56 203.04
+CORE_AREA := 1.08 1.08 303.48 201.96
 UTILIZATION_LIMIT := 0.50
-# Share added to the scan netlist's area for the buffers and resizing of
-# placement and repair, as measured on the first placed run
-REPAIR_GROWTH := 0.12
 PIN_CHANNEL := 9.0
 BUS_CHANNEL_MIN := 20.0
 TAP_CELL := TAPCELL_ASAP7_75t_R

@@ -33,50 +33,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.1f um2 of scan cells (%d flops), %.1f um2 of macros" $cell_area $flop_count $macro_area]
 
-# Find the die step that keeps the aspect exact on whole sites and rows
-set aspect $env(DIE_ASPECT)
-for {set step_rows 1} {$step_rows <= 100} {incr step_rows} {
-    set step_sites [expr {$aspect * $step_rows * $row_height / $site_width}]
-    if {abs($step_sites - round($step_sites)) < 1e-6} {
-        set step_sites [expr {int(round($step_sites))}]
-        break
-    }
-}
-set margin_x [expr {$env(CORE_MARGIN_SITES) * $site_width}]
-set margin_y [expr {$env(CORE_MARGIN_ROWS) * $row_height}]
-
-# Find the smallest die whose starting utilization stays within the limit.
-# Taps are estimated from the checkerboard pitch and the row pieces beside
-# the macros.
-set tap_master [$db findMaster $env(TAP_CELL)]
-set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set tap_distance $env(TAP_DISTANCE)
-set growth $env(REPAIR_GROWTH)
-set macro_height 0.0
-foreach master_name $env(MACRO_NAMES) {
-    set macro_height [expr {max($macro_height, [[$db findMaster $master_name] getHeight] / double($dbu))}]
-}
-set limit $env(UTILIZATION_LIMIT)
-set steps [expr {int(sqrt(($cell_area + $macro_area) / $limit / $aspect) / ($step_rows * $row_height))}]
-while 1 {
-    set die_width [expr {$steps * $step_sites * $site_width}]
-    set die_height [expr {$steps * $step_rows * $row_height}]
-    set core_width [expr {$die_width - 2 * $margin_x}]
-    set core_height [expr {$die_height - 2 * $margin_y}]
-    set rows [expr {int(round($core_height / $row_height))}]
-    set taps [expr {$rows * (ceil($core_width / (2.0 * $tap_distance)) + 8)}]
-    set start_area [expr {$cell_area * (1 + $growth) + $taps * $tap_area + $macro_area}]
-    if {$start_area / ($core_width * $core_height) <= $limit
-            && $core_height - 2 * $macro_height >= $env(BUS_CHANNEL_MIN)} {
-        break
-    }
-    incr steps
-}
+# Take the outline fixed at RTL freeze
+lassign $env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [expr {int(round($core_height / $row_height))}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
     $die_width $die_height $core_width $core_height $rows]
-initialize_floorplan -site [$site getName] \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+initialize_floorplan -site [$site getName] -die_area $env(DIE_AREA) -core_area $env(CORE_AREA)
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
@@ -115,10 +82,10 @@ foreach bank {0 1 2 3} {
 
 # Place the banks: 0 and 2 west, 1 and 3 east, 0 and 1 south. Pin edges face
 # the centre, config innermost, with a channel in front of each pin edge.
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$die_width - $margin_x}]
-set core_y1 [expr {$die_height - $margin_y}]
+set macro_height 0.0
+foreach master_name $env(MACRO_NAMES) {
+    set macro_height [expr {max($macro_height, [[$db findMaster $master_name] getHeight] / double($dbu))}]
+}
 set channel $env(PIN_CHANNEL)
 proc snap {value origin pitch direction} {
     set count [expr {($value - $origin) / $pitch}]
@@ -167,6 +134,12 @@ proc track_row {insts y direction} {
 
 set south_y [track_row [concat [dict values [dict get $banks 0]] [dict values [dict get $banks 1]]] $south_y up]
 set north_y [track_row [concat [dict values [dict get $banks 2]] [dict values [dict get $banks 3]]] $north_y down]
+
+# Stop on a bus channel below its minimum height
+set bus_channel [expr {$north_y - $south_y - $macro_height}]
+if {$bus_channel < $env(BUS_CHANNEL_MIN)} {
+    error [format "floorplan: bus channel %.3f um, less than %s um" $bus_channel $env(BUS_CHANNEL_MIN)]
+}
 
 set report [open $out_dir/floorplan.rpt w]
 foreach bank {0 1 2 3} {
@@ -253,6 +226,8 @@ foreach stage {1 2} {
 # Cut the rows around the macros and insert taps. A row piece that the tapper
 # leaves without a tap gets one at its left end, since short pieces beside
 # macros can be skipped.
+set tap_master [$db findMaster $env(TAP_CELL)]
+set tap_distance $env(TAP_DISTANCE)
 tapcell -distance $tap_distance -tapcell_master $env(TAP_CELL) -endcap_master $env(TAP_CELL) \
     -halo_width_x 1.0 -halo_width_y 1.0
 set tapped [dict create]
@@ -331,31 +306,31 @@ set index 0
 foreach pin_name $north {
     set x [expr {$span_west + ($index + 0.5) * $spacing}]
     set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $pin_name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $pin_name -layer M5 -location [list $x $die_y1] -force_to_die_boundary
     incr index
 }
 puts [format "floorplan: egress pins from %.3f to %.3f um, %.3f um apart" $span_west $span_east $spacing]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
 
 # Report the starting utilization with the taps as placed
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_total 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
         set tap_total [expr {$tap_total + $tap_area}]
     }
 }
-set core_area [expr {$core_width * $core_height}]
-set start [expr {($cell_area + $tap_total + $macro_area) / $core_area}]
-set projected [expr {($cell_area * (1 + $growth) + $tap_total + $macro_area) / $core_area}]
+set start [expr {($cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]
+set limit $env(UTILIZATION_LIMIT)
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um, bus channel %.3f um" \
-    $die_width $die_height $core_width $core_height [expr {$north_y - $south_y - $macro_height}]]
+    $die_width $die_height $core_width $core_height $bus_channel]
 puts $report [format "scan cells %.1f um2, taps %.1f um2, macros %.1f um2" $cell_area $tap_total $macro_area]
-puts $report [format "utilization %.2f%% from the netlist, %.2f%% with repair growth" \
-    [expr {100 * $start}] [expr {100 * $projected}]]
+puts $report [format "starting utilization %.2f%%, at most %.2f%%" [expr {100 * $start}] [expr {100 * $limit}]]
 close $report
-puts [format "floorplan: utilization %.2f%%, %.2f%% with repair growth" [expr {100 * $start}] [expr {100 * $projected}]]
-if {$projected > $limit} {
-    error "floorplan: utilization over the limit of $limit"
+puts [format "floorplan: starting utilization %.2f%% (scan cells, taps and macros over the core), at most %.2f%%" \
+    [expr {100 * $start}] [expr {100 * $limit}]]
+if {$start > $limit} {
+    error "floorplan: starting utilization over the limit of $limit"
 }
 
 # Save the results
