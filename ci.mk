@@ -3,6 +3,7 @@
 BUILD ?= build
 DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
+CI_FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 CI_JOBS ?= 8
 CI_STEPS := ci-bench ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
@@ -35,12 +36,12 @@ ci-early:
 
 # Floorplan and scan targets
 ci-floorplan:
-	PLACED_DEF=$(CI_DEF) $(CHECK_TOOL) checks/floorplan_check.tcl
+	PLACED_DEF=$(CI_DEF) FLOORPLAN_DEF=$(CI_FLOORPLAN_DEF) $(CHECK_TOOL) checks/floorplan_check.tcl
 
 # The same check must fail on a copy with one macro turned
 ci-floorplan-turned:
 	tclsh tests/cases/turned_macro.tcl $(CI_DEF) $(BUILD)/checks/turned_macro.def
-	@if PLACED_DEF=$(BUILD)/checks/turned_macro.def $(CHECK_TOOL) checks/floorplan_check.tcl > $(BUILD)/checks/turned_macro.log 2>&1; then \
+	@if PLACED_DEF=$(BUILD)/checks/turned_macro.def FLOORPLAN_DEF=$(CI_FLOORPLAN_DEF) $(CHECK_TOOL) checks/floorplan_check.tcl > $(BUILD)/checks/turned_macro.log 2>&1; then \
 	    echo "ci: the floorplan check passed a turned macro"; exit 1; \
 	fi
 	grep "^FAIL macro_orientation" $(BUILD)/checks/turned_macro.log

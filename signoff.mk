@@ -8,6 +8,8 @@ SIGNOFF_RECORD ?= --record
 CHECKS_OUT := $(BUILD)/signoff-checks
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 SCAN_CHAINS := $(BUILD)/cts/chains.tsv
 SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
 CLOCK_CORNERS := SS TT FF
@@ -23,7 +25,7 @@ SIGNOFF_STEPS := signoff-run:signoff \
   signoff-clock-tree:clock_tree \
   signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
   views-check:views views-case-truncated: \
-  signoff-floorplan:floorplan
+  signoff-floorplan:floorplan signoff-case-small-die:
 
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
 CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
@@ -142,6 +144,15 @@ signoff-case-truncated-ir:
 	fi
 	grep "^ir maps: line .* does not parse" $(CHECKS_OUT)/truncated_ir.log
 
-# Floorplan and scan targets, on the placed layout that the utilization target names
+# Floorplan and scan targets, on the placed layout and on the floorplan
+# stage's DEF, which gives the starting utilization against the fixed outline
 signoff-floorplan:
-	PLACED_DEF=$(BUILD)/place/$(DESIGN).def $(STA_TOOL) checks/floorplan_check.tcl
+	PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(STA_TOOL) checks/floorplan_check.tcl
+
+signoff-case-small-die:
+	tclsh tests/cases/small_die.tcl $(FLOORPLAN_DEF) $(CHECKS_OUT)/cases/small_die.def
+	@if PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(CHECKS_OUT)/cases/small_die.def $(STA_TOOL) checks/floorplan_check.tcl \
+	    > $(CHECKS_OUT)/small_die.log 2>&1; then \
+	    echo "signoff: the floorplan check passed a die one step smaller than the outline"; exit 1; \
+	fi
+	grep "^FAIL floorplan_outline" $(CHECKS_OUT)/small_die.log

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 set def_file $::env(PLACED_DEF)
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : ""}]
 set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 set max_utilization 50.0
 set max_slvt_share 28.0
@@ -58,11 +59,130 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline
-set width [$die dx]
-set height [$die dy]
-result outline [expr {$width * 2 == $height * 3}] \
-    "die [um $width] x [um $height] um, which must be exactly 3:2 with the long side east-west"
+# Flow settings
+set settings [dict create]
+if {[file readable $flow_config]} {
+    set channel [open $flow_config]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*([^#]*)} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
+    }
+    close $channel
+}
+proc setting {name} {
+    global settings
+    if {[dict exists $settings $name]} {
+        return [dict get $settings $name]
+    }
+    return ""
+}
+
+# Fixed outline
+# DIE_AREA and CORE_AREA give x0 y0 x1 y1 in um. The bumps are anchored at the
+# die's lower-left corner, so the die must start at the origin.
+proc box_setting {name} {
+    global dbu
+    set values [setting $name]
+    if {[llength $values] != 4} {
+        return {}
+    }
+    foreach value $values {
+        if {![string is double -strict $value]} {
+            return {}
+        }
+    }
+    return [lmap value $values { expr {round($value * $dbu)} }]
+}
+set fixed_die [box_setting DIE_AREA]
+set fixed_core [box_setting CORE_AREA]
+set die_ok 0
+if {[llength $fixed_die]} {
+    lassign $fixed_die x0 y0 x1 y1
+    set die_ok [expr {$x0 == 0 && $y0 == 0 && ($x1 - $x0) * 2 == ($y1 - $y0) * 3}]
+}
+result die_setting $die_ok \
+    "DIE_AREA in $flow_config is '[setting DIE_AREA]' um, which must start at 0 0 and be exactly 3:2 with the long side east-west"
+set site_width 0
+set row_height 0
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} {
+        set site_width [$site getWidth]
+        set row_height [$site getHeight]
+        break
+    }
+}
+set core_ok 0
+if {[llength $fixed_die] && [llength $fixed_core] && $site_width && $row_height} {
+    lassign $fixed_die die_x0 die_y0 die_x1 die_y1
+    lassign $fixed_core core_x0 core_y0 core_x1 core_y1
+    set core_ok [expr {$core_x0 > $die_x0 && $core_y0 > $die_y0 && $core_x1 < $die_x1 && $core_y1 < $die_y1
+        && ($core_x0 - $die_x0) % $site_width == 0 && ($core_x1 - $core_x0) % $site_width == 0
+        && ($core_y0 - $die_y0) % $row_height == 0 && ($core_y1 - $core_y0) % $row_height == 0}]
+}
+result core_setting $core_ok \
+    "CORE_AREA in $flow_config is '[setting CORE_AREA]' um, which must lie inside DIE_AREA on whole sites and rows"
+
+proc box_text {box} {
+    if {![llength $box]} {
+        return "none"
+    }
+    lassign $box x0 y0 x1 y1
+    return "[um $x0] [um $y0] [um $x1] [um $y1]"
+}
+set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result outline [expr {[llength $fixed_die] && $placed_die eq $fixed_die && $placed_core eq $fixed_core}] \
+    "die [box_text $placed_die] and core [box_text $placed_core] um in $def_file, fixed die [box_text $fixed_die] and core [box_text $fixed_core]"
+
+# Starting utilization
+# This is read from the floorplan stage's DEF, before the scan swap and any
+# repair, so every flop is counted as its scan twin.
+set start_die {}
+set start_area 0.0
+set start_cells 0
+set unknown {}
+if {$floorplan_def ne "" && [file readable $floorplan_def]} {
+    puts "check: reading $floorplan_def"
+    set channel [open $floorplan_def]
+    set in_components 0
+    set scale 1
+    set db [ord::get_db]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            set scale [expr {double($dbu) / $units}]
+        } elseif {[regexp {^\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+            set start_die [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $scale)} }]
+        } elseif {[regexp {^COMPONENTS } $line]} {
+            set in_components 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+            regsub {^DFFHQN} $master_name SDFH master_name
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                lappend unknown $master_name
+                continue
+            }
+            set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight]}]
+            incr start_cells
+        }
+    }
+    close $channel
+}
+result floorplan_outline [expr {[llength $fixed_die] && $start_die eq $fixed_die}] \
+    "die [box_text $start_die] um in floorplan DEF '$floorplan_def', fixed die [box_text $fixed_die]"
+set start_ok 0
+set start_utilization 0.0
+if {$start_cells && ![llength $unknown] && [llength $fixed_core]} {
+    lassign $fixed_core x0 y0 x1 y1
+    set start_utilization [expr {100.0 * $start_area / (double($x1 - $x0) * ($y1 - $y0))}]
+    set start_ok [expr {$start_utilization <= $max_utilization}]
+}
+result start_utilization $start_ok \
+    [format "%.2f%% of the fixed core at the floorplan (%d cells as scan twins, taps and macros, %d unknown masters), at most %.0f%%" \
+        $start_utilization $start_cells [llength [lsort -unique $unknown]] $max_utilization]
 
 # Utilization
 set used 0.0
@@ -72,7 +192,7 @@ foreach inst [concat $cells $macros] {
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 result utilization [expr {$utilization <= $max_utilization}] \
-    [format "%.2f%% of the core (cells, taps and macros), at most %.0f%%" $utilization $max_utilization]
+    [format "%.2f%% of the core after placement (cells, taps and macros), at most %.0f%%" $utilization $max_utilization]
 
 # Macro set
 set configs 0
@@ -324,28 +444,9 @@ foreach net [$block getNets] {
 result signal_layers [expr {![llength $high_pins] && ![llength $high_wires]}] \
     "[llength $high_pins] pins and [llength [lsort -unique $high_wires]] signal nets above $top_signal_layer"
 
-# Flow settings
-set settings [dict create]
-if {[file readable $flow_config]} {
-    set channel [open $flow_config]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(\S+)} $line -> name value]} {
-            dict set settings $name $value
-        }
-    }
-    close $channel
-}
-proc setting {name} {
-    global settings
-    if {[dict exists $settings $name]} {
-        return [dict get $settings $name]
-    }
-    return ""
-}
+# Other flow settings
 result routing_setting [expr {[setting MAX_ROUTING_LAYER] eq $top_signal_layer}] \
     "MAX_ROUTING_LAYER in $flow_config is '[setting MAX_ROUTING_LAYER]' (expected $top_signal_layer, with [join $supply_layers { and }] for power only)"
-result aspect_setting [expr {[setting DIE_ASPECT] eq "1.5"}] \
-    "DIE_ASPECT in $flow_config is '[setting DIE_ASPECT]' (expected 1.5)"
 set limit [setting UTILIZATION_LIMIT]
 result utilization_setting [expr {[string is double -strict $limit] && 100.0 * $limit <= $max_utilization}] \
     "UTILIZATION_LIMIT in $flow_config is '$limit' (at most [expr {$max_utilization / 100.0}])"
