@@ -297,13 +297,13 @@ The layout flow repairs under constraints of its own (``constraints/layout.sdc``
 Floorplan
 ---------
 
-The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. The RTL was frozen at commit 547be7a, and the rule gives a die of 304.56 x 203.04 um (die_area_um2 61,837.9, exactly 3:2) on that RTL, the same die as on commit 6730a9c. The floorplan script still derives the outline from the netlist, so an RTL change after the freeze shows at once as a changed die. The figures in this section come from the placed run of commit 6730a9c at 4 lanes.
+The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. The RTL was frozen at commit 547be7a, and the rule gives a die of 304.56 x 203.04 um (die_area_um2 61,837.9, exactly 3:2) on that RTL, the same die as on commit 6730a9c. The die and the core are fixed settings of the floorplan stage (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``), and the floorplan script stops when the starting utilization on them is over 50%, with every flop counted as its scan twin and the taps as placed. The floorplan check fails when the floorplan or the placed layout has another die, or when that utilization is over 50%. The figures in this section come from the placed run of commit 6730a9c at 4 lanes.
 
-The die grows in steps of 15 sites by 2 rows (0.81 x 0.54 um), the smallest step that keeps 3:2 on whole sites and rows. The core lies 1.08 um (20 sites, 4 rows) inside the die on every side, so its own ratio is 1.505:1. The script takes the smallest step at which the starting area A is at most 50% of the core and the bus channel is at least 20 um high, with
+The die was sized in steps of 15 sites by 2 rows (0.81 x 0.54 um), the smallest step that keeps 3:2 on whole sites and rows. The core lies 1.08 um (20 sites, 4 rows) inside the die on every side, so its own ratio is 1.505:1. The outline was chosen as the smallest step at which the starting area A is at most 50% of the core and the bus channel is at least 20 um high, with
 
   A = 1.12 x scan cells + taps + macros.
 
-The factor 1.12 makes room for the buffers and resizing of placement and repair, measured as 11% of the scan netlist's area on the first placed run. The taps are estimated from the row count while the step is chosen.
+The factor 1.12 makes room for the buffers and resizing of placement and repair, measured as 11% of the scan netlist's area on the first placed run. The taps were estimated from the row count while the step was chosen.
 
 .. list-table::
    :header-rows: 1
