@@ -41,8 +41,8 @@ set out [open $folder/in/net.v w]
 puts -nonewline $out $text
 close $out
 
-# Copy the synthesis stages as hints
-file copy $env(BUILD)/synth/stages $folder/in/stages
+# Copy the hints of synthesis, which hold its stages and clock gates
+file copy $env(BUILD)/synth/hints $folder/in/hints
 
 # Fill in the job file
 set template [open tools/eqcheck_job.yaml r]

@@ -18,6 +18,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Turn register enables into clock gates of the kind that the clock gate
+# wrapper instantiates. The test enable goes to the scan enable.
+unset_dont_use $env(CLOCK_GATE_CELL)
+set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits $env(CLOCK_GATE_MIN_BITS)
+
 # Read the design and constraints
 read_rtl -top $env(DESIGN) -parameter LANES=$env(LANES) $env(RTL_FILES)
 link_design $env(DESIGN)
@@ -25,6 +30,7 @@ read_sdc -read_dir $env(SDC_READ_DIR) $env(SYNTH_SDC)
 
 # Build the netlist
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # Write the reports and the netlist
 report_results

@@ -12,7 +12,9 @@ export SYNTH_THREADS EQCHECK_THREADS EQCHECK_BUDGET_S
 
 # Hooks that hold the router's own options
 CTS_HOOK := tools/hooks/clock_tree.tcl
-export CTS_HOOK
+LOAD_HOOK := tools/hooks/estimates.tcl
+HOLD_HOOK := tools/hooks/hold_repair.tcl
+export CTS_HOOK LOAD_HOOK HOLD_HOOK
 
 # Synthesis reads its settings from the environment
 synth_command = $(GATESYN) tools/synth.tcl
