@@ -12,12 +12,12 @@ SHELL := /bin/bash
 
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SYNTH_SDC SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
-export SYNTH_EFFORT DONT_USE
+export SYNTH_EFFORT DONT_USE SIZED_FLOPS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
 export DIE_AREA CORE_AREA UTILIZATION_LIMIT PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
 export TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED
+export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED FLOP_SLEW_TARGET
 export SCAN_FAB_CHAINS SCAN_PORT_BUFFER CORNER HOLD_CORNER CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS FILL_CELLS
 
 all: place
@@ -28,7 +28,7 @@ all: place
 -include lanes.mk
 
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
-LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(SDC_INPUTS)
+LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(LOAD_HOOK) $(SDC_INPUTS)
 
 # Make the run-time libraries
 libs: $(BUILD)/libs/done
@@ -49,7 +49,7 @@ $(BUILD)/libs/corners.done: $(BUILD)/libs/corners.sha
 # Synthesize
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
-	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS)' scripts/content_stamp.sh $@ \
+	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)' scripts/content_stamp.sh $@ \
 	  $(BUILD)/libs/done $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl
 # The sources are copied first, so that the equivalence check reads exactly
 # the RTL that the netlist was built from.
@@ -63,7 +63,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 # Run a layout stage, which reads the one before and saves its own database
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
-	@STAMP_SETTINGS='$(LIB_SETS) $(DONT_USE) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
+	@STAMP_SETTINGS='$(LIB_SETS) $(DONT_USE) $(SIZED_FLOPS) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE=$(1) scripts/run_stage.sh $(1) $$(call $(or $(6),layout_command),flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
 	@test -s $$@
@@ -81,14 +81,14 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb,$(BUILD)/scan_sw
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb,$(BUILD)/pdn/inputs.sha,$(PLACE_DENSITY) $(PLACE_SEED),))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,\
   $(SCAN_FAB_CHAINS) $(SCAN_PORT_BUFFER),))
-$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,,))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,$(FLOP_SLEW_TARGET),))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corners.done,$(BUILD)/place/inputs.sha $(BUILD)/libs/corners.done,\
-  $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),\
-  scripts/stage_summary.tcl scripts/clock_slew.tcl flow/scan_order.tcl $(CTS_HOOK)))
+  $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),\
+  scripts/stage_summary.tcl scripts/clock_slew.tcl flow/scan_order.tcl $(CTS_HOOK) $(HOLD_HOOK)))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(BUILD)/cts/inputs.sha,\
-  $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN),scripts/stage_summary.tcl))
+  $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),scripts/stage_summary.tcl $(HOLD_HOOK)))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route/$(DESIGN).odb,$(BUILD)/global_route/inputs.sha,\
-  $(ROUTE_THREADS),scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl,route_command))
+  $(ROUTE_THREADS) $(HOLD_MARGIN) $(HOLD_CELLS),scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl $(HOLD_HOOK),route_command))
 $(eval $(call layout_stage,final,$(BUILD)/detailed_route/$(DESIGN).odb,$(BUILD)/detailed_route/inputs.sha,\
   $(FILL_CELLS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/clock_slew.tcl scripts/scan_chains.tcl))
 

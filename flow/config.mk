@@ -45,9 +45,22 @@ release_SEQ := 220123
 # twin, scan flops (swapped in later), latches, weak cells and RVT.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* \
             SDF* DHL* DLL* ICG*_L *_ASAP7_75t_R
+# Repair may size the rising-edge scan flops. Synthesis never picks them,
+# since they are swapped in after the floorplan, so a weak flop driving a
+# long net would otherwise take a buffer.
+SIZED_FLOPS := SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+# The kit's hold buffers fall under the weak cells, but hold repair alone may
+# place them, since each gives two to three times the delay of a BUFx2 for
+# its area.
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Synthesis
 SYNTH_EFFORT ?= medium
+# Register enables shared by at least this many bits become clock gates. An
+# x4 gate drives its group itself, where behind each x1 gate the tree builder
+# put a buffer of its own.
+CLOCK_GATE_CELL := ICGx4_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS := 4
 
 # Floorplan
 # Outline fixed at RTL freeze, in um as x0 y0 x1 y1: a 3:2 die with the
@@ -77,6 +90,9 @@ SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_L
 PLACE_DENSITY ?= 0.60
 PLACE_THREADS := 4
 PLACE_SEED ?= 1
+# Flops whose output slew at SS exceeds this, in ps, are sized up before
+# repair. Repair buffered every flop net over 250 ps in one trial.
+FLOP_SLEW_TARGET := 200
 
 # Clock tree. Clock wires are estimated on M5, where the tree is routed.
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -84,10 +100,11 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_MAX_SKEW := 30
 CTS_MAX_SLEW := 60
-# Setup is repaired to 100 ps, since a target of 5 ps left the final slack
-# to placement. Hold is repaired to 5 ps, as the last repair runs on the
-# extracted wires and its figure stays within 1 ps of sign-off's.
-SETUP_MARGIN := 100
+# Setup is repaired to 15 ps at SS. On one layout sign-off read setup 5.7 ps
+# below the flow's last figure (run 21), on another 12.7 ps above it. Hold is
+# repaired to 5 ps, as the last repair runs on the extracted wires and its
+# figure stays within 1 ps of sign-off's.
+SETUP_MARGIN := 15
 HOLD_MARGIN := 5
 
 # Routing

@@ -133,7 +133,7 @@ source flow/scan_order.tcl
 # leave the scan enable free, so these repairs cover every mode.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(HOLD_HOOK)
 
 # Legalize
 detailed_placement

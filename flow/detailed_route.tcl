@@ -21,7 +21,7 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(HOLD_HOOK)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1

@@ -23,7 +23,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source $env(HOLD_HOOK)
 detailed_placement
 global_route -end_incremental
 

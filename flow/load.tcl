@@ -19,6 +19,7 @@ if {[info exists corners]} {
     }
 }
 set_dont_use $env(DONT_USE)
+unset_dont_use $env(SIZED_FLOPS)
 
 # Read the stage before, or the synthesized netlist
 if {[info exists input_db]} {
@@ -35,6 +36,7 @@ read_sdc $env(SDC_FILE)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+source $env(LOAD_HOOK)
 if {[info exists input_db]} {
     set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 }

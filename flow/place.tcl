@@ -46,6 +46,22 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $buffered input ports buffered"
 
+# Size up the scan flops that drive long nets. Repair buffers such a net and
+# leaves its flop, and the bank capture registers and bus stages all drive
+# long runs, to the centre column or across the die.
+set sized 0
+foreach {from to} {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L} {
+    estimate_parasitics -placement
+    foreach cell [get_cells -filter "ref_name == $from" *] {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $pin slew_max] > $env(FLOP_SLEW_TARGET)} {
+            replace_cell $cell $to
+            incr sized
+        }
+    }
+}
+puts "place: $sized flop sizes raised for output slews over $env(FLOP_SLEW_TARGET) ps"
+
 # Repair slew, load and fan-out
 estimate_parasitics -placement
 repair_design

@@ -195,6 +195,30 @@ foreach net [lsort -unique $ties] {
 }
 puts "scan_stitch: $chain_count chains stitched, $removed tie cells removed"
 
+# Remove the buffers and inverters left without a load, which fed only the
+# scan inputs that the swap tied to each flop's own output
+set dead 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clk* [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr dead
+        set found 1
+    }
+}
+puts "scan_stitch: $dead buffers and inverters without a load removed"
+
 # Check every scan flop's scan input: chained, or the synchronizer's own data
 set loops 0
 foreach inst [$block getInsts] {

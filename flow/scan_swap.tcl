@@ -51,6 +51,46 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops replaced by scan flops"
 
+# Give every clock gate the scan enable as its test enable. Synthesis ties
+# the test enable of the gates that it infers low, and scan shift needs
+# every gate open.
+set test_enabled 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        error "scan_swap: the test enable of [$inst getName] is neither scan_en nor tied low"
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr test_enabled
+}
+set ties_removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ties_removed
+    }
+}
+puts "scan_swap: $test_enabled clock gates take scan_en as test enable, $ties_removed tie cells removed"
+
 # Check that every flop has its scan twin
 set plain 0
 foreach inst [$block getInsts] {
