@@ -22,3 +22,8 @@ set_false_path -setup -from [get_ports scan_en]
 
 # Reset
 source [file join $sdc_folder reset.tcl]
+
+# Time the reset pin into the first stage's scan input for hold as the shift
+# mode does, where the tester drives the bypassed reset as a synchronous
+# input. reset.tcl still cuts the hold of the data input.
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
