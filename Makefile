@@ -16,6 +16,7 @@ export SYNTH_EFFORT DONT_USE SIZED_FLOPS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
 export DIE_AREA CORE_AREA UTILIZATION_LIMIT PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
 export TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED FLOP_SLEW_TARGET
+export SPARE_MIX SPARE_TIE SPARE_GRID_GROUPS SPARE_LANE_GROUPS SPARE_CROSSBAR_GROUPS SPARE_CONFIG_GROUPS
 export SCAN_FAB_CHAINS SCAN_PORT_BUFFER CORNER HOLD_CORNER CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS FILL_CELLS
@@ -81,7 +82,9 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb,$(BUILD)/scan_sw
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb,$(BUILD)/pdn/inputs.sha,$(PLACE_DENSITY) $(PLACE_SEED),))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,\
   $(SCAN_FAB_CHAINS) $(SCAN_PORT_BUFFER),))
-$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,$(FLOP_SLEW_TARGET),))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,\
+  $(FLOP_SLEW_TARGET) $(SPARE_MIX) $(SPARE_TIE) $(SPARE_GRID_GROUPS) $(SPARE_LANE_GROUPS) $(SPARE_CROSSBAR_GROUPS) $(SPARE_CONFIG_GROUPS),\
+  flow/spares.tcl))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corners.done,$(BUILD)/place/inputs.sha $(BUILD)/libs/corners.done,\
   $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),\
   scripts/stage_summary.tcl scripts/clock_slew.tcl flow/scan_order.tcl $(CTS_HOOK) $(HOLD_HOOK)))

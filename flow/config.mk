@@ -93,6 +93,18 @@ PLACE_SEED ?= 1
 # Flops whose output slew at SS exceeds this, in ps, are sized up before
 # repair. Repair buffered every flop net over 250 ps in one trial.
 FLOP_SLEW_TARGET := 200
+# Spare cells for metal-only ECOs, in groups of the mix below with their tie
+# cells: on a grid over the free core, and at the register centres of each
+# lane, the crossbar and the config engine. ASAP7 has no multiplexer, so
+# AO22 and an inverter make one.
+SPARE_MIX := INVx1_ASAP7_75t_L:2 INVx2_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:2 \
+             NOR2x1_ASAP7_75t_L:2 AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 AOI22x1_ASAP7_75t_L:1 \
+             OAI22x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:1
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_GRID_GROUPS := 28
+SPARE_LANE_GROUPS := 1
+SPARE_CROSSBAR_GROUPS := 2
+SPARE_CONFIG_GROUPS := 1
 
 # Clock tree. Clock wires are estimated on M5, where the tree is routed.
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L

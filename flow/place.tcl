@@ -4,10 +4,13 @@ set input_db $env(BUILD)/scan_stitch/$env(DESIGN).odb
 source flow/load.tcl
 set out_dir $env(BUILD)/place
 file mkdir $out_dir
+set db [ord::get_db]
+
+# Add the spare cells
+source flow/spares.tcl
 
 # Buffer each input port that meets logic directly, so that every port that
 # switches drives a buffer of its own
-set db [ord::get_db]
 set port_buffer [$db findMaster $env(SCAN_PORT_BUFFER)]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -66,9 +69,19 @@ puts "place: $sized flop sizes raised for output slews over $env(FLOP_SLEW_TARGE
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize, then fix the spares where they stand, so that no later
+# legalization moves them, and list them for the check of the final layout
 detailed_placement
 check_placement -verbose
+set spare_list [open $out_dir/spares.tsv w]
+puts $spare_list "instance\tcell\tx\ty\torient"
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        puts $spare_list [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] \t]
+    }
+}
+close $spare_list
 
 # Report timing at the slow corner with the SDC's derates and uncertainty
 estimate_parasitics -placement

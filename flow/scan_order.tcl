@@ -8,8 +8,11 @@
 set chain_count [llength [get_ports {scan_in[*]}]]
 set order_corner $env(HOLD_CORNER)
 
+# A spare buffer has no load by design, so it must never count as one that
+# the restitch left unloaded
 proc is_repair_buffer {inst} {
-    expr {[string match BUF* [[$inst getMaster] getName]] && ![string match clk* [$inst getName]]}
+    set name [$inst getName]
+    expr {[string match BUF* [[$inst getMaster] getName]] && ![string match clk* $name] && ![string match spare_* $name]}
 }
 
 # Follow a net through buffers to the scan inputs that it feeds
