@@ -11,6 +11,7 @@ FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 SCAN_CHAINS := $(BUILD)/cts/chains.tsv
+SPARE_LIST := $(BUILD)/place/spares.tsv
 SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
 CLOCK_CORNERS := SS TT FF
 STA_TOOL = openroad -no_init -no_splash -exit -threads 4
@@ -25,7 +26,8 @@ SIGNOFF_STEPS := signoff-run:signoff \
   signoff-clock-tree:clock_tree \
   signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
   views-check:views views-case-truncated: \
-  signoff-floorplan:floorplan signoff-case-small-die:
+  signoff-floorplan:floorplan signoff-case-small-die: \
+  signoff-spares:spares signoff-case-moved-spare:
 
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
 CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
@@ -156,3 +158,15 @@ signoff-case-small-die:
 	    echo "signoff: the floorplan check passed a die one step smaller than the outline"; exit 1; \
 	fi
 	grep "^FAIL floorplan_outline" $(CHECKS_OUT)/small_die.log
+
+# Spare cells of the final layout: all there, unchanged, in place, tied and open
+signoff-spares:
+	SPARE_DEF=$(FINAL_DEF) SPARE_NETLIST=$(FINAL_NETLIST) SPARE_LIST=$(SPARE_LIST) $(STA_TOOL) checks/spare_cells.tcl
+
+signoff-case-moved-spare:
+	tclsh tests/cases/moved_spare.tcl $(FINAL_DEF) $(CHECKS_OUT)/cases/moved_spare.def
+	@if SPARE_DEF=$(CHECKS_OUT)/cases/moved_spare.def SPARE_NETLIST=$(FINAL_NETLIST) SPARE_LIST=$(SPARE_LIST) \
+	    $(STA_TOOL) checks/spare_cells.tcl > $(CHECKS_OUT)/moved_spare.log 2>&1; then \
+	    echo "signoff: the spare check passed a moved spare"; exit 1; \
+	fi
+	grep "^FAIL places" $(CHECKS_OUT)/moved_spare.log

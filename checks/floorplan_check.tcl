@@ -455,11 +455,18 @@ result channel_setting [expr {[string is double -strict $channel_setting] && $ch
     "PIN_CHANNEL in $flow_config is '$channel_setting' um ($channel_min to $channel_max)"
 
 # Threshold voltage mix
+# The LVT spare cells are left out of the count, so that they cannot dilute
+# the SLVT share of the working logic.
 set logic 0
 set slvt 0
+set spares 0
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr logic
     if {[string match *_SL [$master getName]]} {
         incr slvt
@@ -467,21 +474,25 @@ foreach inst $cells {
 }
 set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
 result slvt_share [expr {$logic > 0 && $share <= $max_slvt_share}] \
-    [format "%d of %d logic instances (%.2f%%) are SLVT, at most %.0f%%" $slvt $logic $share $max_slvt_share]
+    [format "%d of %d logic instances (%.2f%%) are SLVT, at most %.0f%%, %d spare cells left out" \
+        $slvt $logic $share $max_slvt_share $spares]
 
 # Scan flops
 set plain {}
 set scan 0
+set spare_flops 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {[string match SDF* $name]} {
+    if {[string match SDF* $name] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDF* $name]} {
         incr scan
     } elseif {[string match DFF* $name]} {
         lappend plain "[$inst getName] $name"
     }
 }
 result scan_flops [expr {$scan > 0 && ![llength $plain]}] \
-    "$scan scan flops, [llength $plain] flops left without scan [lrange $plain 0 3]"
+    "$scan scan flops and $spare_flops spare scan flops, [llength $plain] flops left without scan [lrange $plain 0 3]"
 
 puts "floorplan check: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -86,7 +86,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Every scan flop but the reset synchronizer's belongs to a chain
+# Every scan flop but the reset synchronizer's and the spares belongs to a
+# chain, and no spare does
 set off_chain {}
 foreach name [dict keys $flops] {
     if {![dict exists $chained $name]} {
@@ -94,10 +95,16 @@ foreach name [dict keys $flops] {
     }
 }
 set synchronizer [lsearch -all -inline -regexp $off_chain {\.u_sync\.stage[0-9]}]
-set unchained [lsearch -all -inline -not -regexp $off_chain {\.u_sync\.stage[0-9]}]
-puts "scan shift: [dict size $chained] flops on the chains, [llength $synchronizer] synchronizer flops left out ([join $synchronizer {, }])"
+set spares [lsearch -all -inline -glob $off_chain spare_*]
+set unchained [lsearch -all -inline -not -regexp $off_chain {\.u_sync\.stage[0-9]|^spare_}]
+puts "scan shift: [dict size $chained] flops on the chains, [llength $synchronizer] synchronizer flops left out ([join $synchronizer {, }]),\
+ [llength $spares] spare flops left out"
 if {[llength $unchained]} {
     lappend problems "[llength $unchained] scan flops on no chain, such as [lrange $unchained 0 2]"
+}
+set chained_spares [lsearch -all -inline -glob [dict keys $chained] spare_*]
+if {[llength $chained_spares]} {
+    lappend problems "[llength $chained_spares] spare flops on a chain, such as [lrange $chained_spares 0 2]"
 }
 
 # Write the length and output polarity of each chain. The last flop passes

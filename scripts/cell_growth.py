@@ -16,6 +16,7 @@ KINDS = [
     "setup and slew repair",
     "port buffers",
     "tie cells",
+    "spare cells and their ties",
 ]
 
 
@@ -69,6 +70,8 @@ def hold_kinds(instances):
 
 def kind_of(name, cell, hold):
     base = name.lstrip("\\")
+    if base.startswith("spare_"):
+        return "spare cells and their ties"
     if cell.startswith("TIE"):
         return "tie cells"
     if base.startswith("clkbuf_gate"):

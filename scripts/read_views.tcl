@@ -205,27 +205,32 @@ switch -glob -- $view {
             fail_view "no annotation report"
         }
 
-        # A driver whose net has no load has no wire to annotate
+        # A driver whose net has no load has no wire to annotate. The spare
+        # cells' outputs are open by design and are counted apart.
         set unloaded {}
+        set spares 0
         set missing {}
         foreach name [regexp -all -inline {\S+} $unannotated_pins] {
             set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
             set load_ports [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-            if {[llength $loads] + [llength $load_ports] == 0} {
-                lappend unloaded $name
-            } else {
+            if {[llength $loads] + [llength $load_ports] > 0} {
                 lappend missing $name
+            } elseif {[string match spare_* $name]} {
+                incr spares
+            } else {
+                lappend unloaded $name
             }
         }
         foreach name $unloaded {
             puts "read_views: $name drives no load"
         }
+        puts "read_views: $spares spare cell outputs drive no load"
         if {[llength $missing] || $partial > 0} {
             fail_view "[llength $missing] unannotated and $partial partially annotated drivers at $corner,\
                 such as [lindex [concat $missing [regexp -all -inline {\S+} $partial_pins]] 0]"
         }
         pass_view "annotated at $corner, 0 unannotated and 0 partially annotated drivers\
-            ([llength $unloaded] without load left out), [warning_count $output] warnings"
+            ([llength $unloaded] without load and $spares spare outputs left out), [warning_count $output] warnings"
     }
 
     *.sdc {
