@@ -8,7 +8,7 @@ SHELL := /bin/bash
 
 .DELETE_ON_ERROR:
 .PHONY: all libs synth floorplan place stitch cts route final gds views layout views-check views-case-truncated \
-  chain-table pin-table ci-flow equivalence picture layout-script versions clean-flow FORCE
+  chain-table pin-table spare-table ci-flow equivalence picture layout-script versions clean-flow FORCE
 
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SYNTH_SDC SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
@@ -175,11 +175,14 @@ views-case-truncated:
 	grep "^views: $(DESIGN)_TT.lib FAIL" $(BUILD)/checks/truncated_view.log
 
 # Write the generated tables of the documents: the scan chains from the
-# chain list of the final layout, the pins from the abstract
+# chain list of the final layout, the pins from the abstract and the spare
+# cells from the final DEF
 chain-table:
 	python3 scripts/chain_table.py $(SCAN_CHAINS) doc/scan_chains.rst
 pin-table:
 	python3 scripts/pin_table.py $(VIEWS)/$(DESIGN).lef doc/pins.rst
+spare-table:
+	python3 scripts/spare_table.py $(BUILD)/final/$(DESIGN).def doc/spare_cells.rst
 
 # Check the flow through global placement
 ci-flow: $(BUILD)/global_place/$(DESIGN).odb

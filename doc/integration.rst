@@ -219,6 +219,21 @@ The block has full scan with 16 chains. Chains 0 and 1 hold the 1,024 bus flops 
 
 The scan ports have 40% of the 10 ns period outside the block. In normal operation tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
+Spare cells
+-----------
+
+The block holds 490 spare cells for metal-only ECOs, in 35 groups. Each group contains two INVx1, one INVx2, one BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and AO22x1, and one SDFHx1 scan flop, all LVT. The kit has no multiplexer cell, so build a 2:1 multiplexer from the AO22x1 and one of the inverters for the inverted select. One group stands 10 um from the register centre of each lane, two beside that of the crossbar and one beside that of the config engine, and the other 28 lie on a grid of about 27 um over the free core between the macros. *socotra-sncp spare cells*, which ``make spare-table`` generates from the final DEF, lists every spare with its cell, position and group. The spares and their tie cells take 58.7 um2, 0.1% of the core.
+
+Every spare input is tied low by a tie cell of its group, and every output is open. Each flop has a tie cell of its own on SE, SI, D and CLK, so it is neither a clock sink nor on a scan chain. All spares and tie cells are fixed in place. The logic spares, the tie cells and the tie nets are dont_touch, so repair never sizes, moves or removes them. The flops are not, because the clock tree builder stops on a dont_touch flop.
+
+To make a metal-only fix with the spares:
+
+1. Find a group near the logic to be changed in *socotra-sncp spare cells*, and choose its cells for the fix.
+2. Clear dont_touch on the group's tie net and disconnect the spare's inputs from it. The database refuses to disconnect a pin from a dont_touch net.
+3. Connect the spare's inputs and output to the nets of the fix. A spare flop's clock pin goes on the nearest leaf net of its clock tree.
+4. Route the changed nets incrementally on M2 to M7 in the final database. No cell is added, moved or resized, so the cells and every layer up to M1 stay unchanged, and only the masks from V1 up change.
+5. Run the final stage's checks again on the patched layout: sign-off with a ``[frozen]`` table that keeps ``base_layers``, equivalence against the changed RTL, and the scan shift, four-state and BIST simulations. Take the spares that the fix uses off the spare list (``build/place/spares.tsv``), because ``make signoff-spares`` expects every listed spare to stay tied and open.
+
 What was checked and what was not
 ---------------------------------
 
@@ -231,3 +246,4 @@ The scan shift simulation passes through all 16 chains of both the final netlist
 * Scan capture is neither constrained nor simulated, and no test patterns were generated. Only shift is timed and simulated.
 * Crosstalk was not analysed, and the kit has no antenna rules.
 * The clock latencies above were measured in ``func`` mode without derates. The block's sign-off applies 5% on-chip variation.
+* No ECO has been made with the spare cells, so the procedure under `Spare cells`_ is untried.

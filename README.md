@@ -65,7 +65,7 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and the final database in `build/final/` |
 | `make layout` | everything to the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC by mode) in `build/views/` |
 | `make views-check` | every view read back once, one line a view in `build/views/readback.log` |
-| `make chain-table`, `make pin-table` | the generated tables `doc/scan_chains.rst` and `doc/pins.rst` from the final layout |
+| `make chain-table`, `make pin-table`, `make spare-table` | the generated tables `doc/scan_chains.rst`, `doc/pins.rst` and `doc/spare_cells.rst` from the final layout |
 | `make picture` | picture of a stage (`PICTURE_STAGE=final`) |
 | `make equivalence` | proof that the netlist of the last stage equals the RTL |
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
