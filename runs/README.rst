@@ -44,6 +44,7 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     SIGNOFF PASS (signoff_release)
 22  Release run of v1.0 (6367f59),       routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
     SIGNOFF PASS (signoff_release)
+23  Spare cells for ECOs (spare_cells)   routed +121.1   0        +5.4      0          0       61,838 um2, 50.25%
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -73,6 +74,9 @@ read +103.7 ps setup and +11.2 ps hold on run 17, and +145.2 ps and
 constraints, whose netlist came out small enough for the next smaller die
 (303.75 x 202.50 um), so they missed the frozen outline. Synthesis reads
 the functional constraints again from run 20 on.
+
+Run 23 adds the spare cells to the release flow and gives the flow's own
+figures on the extracted wires. It had no full sign-off run.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
