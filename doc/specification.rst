@@ -89,7 +89,7 @@ Each unit is one module in its own file. SRAMs, clock gates and synchronizers si
 
 Every output that carries a valid or a handshake leaves straight from a flip-flop, and every ready input reaches flip-flops through at most a few gates, because the port budgets leave 432 to 522 ps inside the block (see `Port budgets`_).
 
-Clock gates sit in front of the capture registers of each macro, the lanes, the crossbar, the egress queue storage, the data registers of the config engine and the BIST sequencer. A capture gate opens on a registered copy of "this macro was read at the last edge", so the capture registers keep their old word between reads instead of loading the X that a macro drives while its chip enable is low. The synthesized netlist at 4 lanes holds 35 clock gates.
+Clock gates sit in front of the capture registers of each macro, the lanes, the crossbar, the egress queue storage, the data registers of the config engine and the BIST sequencer. A capture gate opens on a registered copy of "this macro was read at the last edge", so the capture registers keep their old word between reads instead of loading the X that a macro drives while its chip enable is low. These 35 gates stand in the RTL. Synthesis also turns every register enable that four bits or more share into a clock gate, which takes the place of the hold multiplexers and stops the clock of a register while it holds. At 4 lanes it adds 220 gates over 3,383 bits (queue entries, bank write buffers, the ingest skid buffer and the config engine's words), so the synthesized netlist holds 255 clock gates.
 
 Pipeline
 --------
@@ -290,9 +290,9 @@ The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchron
      - ``test_mode`` 1
      - scan shift
 
-The functional mode holds nothing on the ``bist_active`` register, so both sides of the macro input multiplexers and their select are timed at speed. The BIST mode holds it at 1. The shift mode leaves ``scan_en`` free under its 40% port budget, so its tree to every SE pin, clock-gate test enable and macro enable is timed at the shift clock. Clock gates are integrated clock-gate cells behind ``sncp_clock_gate``, with their test enable on ``scan_en``.
+The functional mode holds nothing on the ``bist_active`` register, so both sides of the macro input multiplexers and their select are timed at speed. The BIST mode holds it at 1. The shift mode leaves ``scan_en`` free under its 40% port budget, so its tree to every SE pin, clock-gate test enable and macro enable is timed at the shift clock. Clock gates are integrated clock-gate cells, behind ``sncp_clock_gate`` or inferred by synthesis, and every one has its test enable on ``scan_en``. Synthesis ties the test enable of the gates that it infers low, and the scan swap connects it to ``scan_en``.
 
-The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. Setup is repaired to a target of 100 ps at SS, and hold to 5 ps at SS and FF, since the last hold repair runs on the extracted wires of the routed layout.
+The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. Setup is repaired to a target of 15 ps at SS. On the same layout, sign-off has read setup between 5.7 ps below and 22.8 ps above the flow's last figure, so the target covers the difference with room. Hold is repaired to 8 ps at SS and FF, and only at the ends that miss it. The last hold repair runs on the extracted wires of the routed layout, and sign-off has read FF hold up to 3.1 ps below the flow's figure.
 
 Floorplan
 ---------
@@ -348,23 +348,23 @@ The macros are arranged from the data flow.
      - status
      - config
    * - 0
-     - 1.080, 1.080
-     - 26.838, 1.080
-     - 52.596, 1.080
+     - 1.080, 2.160
+     - 26.838, 2.160
+     - 52.596, 2.160
    * - 1
-     - 286.740, 1.080
-     - 260.982, 1.080
-     - 218.700, 1.080
+     - 286.740, 2.160
+     - 260.982, 2.160
+     - 218.700, 2.160
    * - 2
-     - 1.080, 117.720
-     - 26.838, 117.720
-     - 52.596, 117.720
+     - 1.080, 116.640
+     - 26.838, 116.640
+     - 52.596, 116.640
    * - 3
-     - 286.740, 117.720
-     - 260.982, 117.720
-     - 218.700, 117.720
+     - 286.740, 116.640
+     - 260.982, 116.640
+     - 218.700, 116.640
 
-A bank is 33.25 + 2 x 16.72 = 66.69 um wide, and with three channels of 9 um and the snap to the site grid it takes 93.77 um. The centre column between the channels of the two config macros is therefore 114.85 um wide (x from 94.85 to 209.70 um). The north bank row is snapped down to the row grid, which leaves a bus channel of 32.64 um (y from 85.08 to 117.72 um). That channel has 680 M4 tracks (48 nm pitch) and 510 M6 tracks (64 nm pitch), so the 512 bus wires need 43% of its horizontal tracks before the straps.
+A bank is 33.25 + 2 x 16.72 = 66.69 um wide, and with three channels of 9 um and the snap to the site grid it takes 93.77 um. The centre column between the channels of the two config macros is therefore 114.85 um wide (x from 94.85 to 209.70 um). Each bank row is moved by whole rows until the macro pins lie on the M4 tracks, the south row up by 4 rows and the north row down, which leaves a bus channel of 30.48 um (y from 86.16 to 116.64 um). That channel has 635 M4 tracks (48 nm pitch) and 476 M6 tracks (64 nm pitch), so the 512 bus wires need 46% of its horizontal tracks before the straps.
 
 A channel is sized by its wires rather than its cells. The 256 capture flops of a config macro (0.3645 um2 each) and the BIST multiplexers on its 266 inputs (about 0.13 um2 each) take about 128 um2, or 17% of a 9 x 84 um channel. A state channel with its write buffer takes about 133 um2. The rows in the channels are shorter than 14 um, and the stock tap insertion can skip such rows beside macros, so the floorplan script gives every row piece without a tap one at its left end.
 
@@ -507,10 +507,12 @@ Cells
 
 Synthesis and repair may use LVT and SLVT cells of the kit. SLVT is limited to 28% of the instances by the chip's leakage budget. The following cells are barred:
 
-* flip-flops without a scan twin, and the scan flops themselves, which are swapped in after the floorplan,
-* latches and the weakest drive strengths,
-* every RVT cell, except the RVT clock gate that ``sncp_clock_gate`` instantiates,
+* flip-flops without a scan twin, and in synthesis the scan flops themselves, which are swapped in after the floorplan,
+* latches and the weakest drive strengths, except the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which only hold repair places,
+* every RVT cell, except the RVT clock gates (``ICGx1``, which ``sncp_clock_gate`` instantiates, and ``ICGx4``, which synthesis infers),
 * the LVT clock gates.
+
+Layout may size the rising-edge scan flops from x1 to x3. Before the repair after placement, every flop whose output slew at SS is over 200 ps is sized up, because repair would buffer its net and leave the weak flop. Spare cells for metal-only changes are placed after the first global placement and are never touched by repair (see the integration notes, section Spare cells).
 
 Scan
 ----
@@ -557,3 +559,12 @@ Targets
    * - cells
      - about 48,000 placed, set by ``LANES``
      - synthesis and placement reports
+   * - power
+     - at most 53.0 mW in the workload window, macro figures included
+     - sign-off goal ``power_mw``
+   * - cell area
+     - at most 7,400 um2 of standard cells, spare cells included
+     - sign-off goal ``cell_area_um2``
+   * - placed cells
+     - at most 49,000, spare cells included
+     - sign-off goal ``placed_cells``
