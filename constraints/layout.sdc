@@ -21,9 +21,13 @@ source [file join $sdc_folder ports.tcl]
 set_false_path -setup -from [get_ports scan_en]
 
 # Reset
-source [file join $sdc_folder reset.tcl]
-
-# Time the reset pin into the first stage's scan input for hold as the shift
-# mode does, where the tester drives the bypassed reset as a synchronous
-# input. reset.tcl still cuts the hold of the data input.
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+# Bound the reset pin to the synchronizer's first stage as the at-speed modes
+# do, but time its hold into that stage as the shift mode does, where the
+# tester drives the bypassed reset as a synchronous input.
+set reset_pin [get_ports core_rst_n]
+set first_stage [get_pins -of_objects [get_cells {*reset_sync*stage1*}] -filter "direction == input && name == D"]
+if {[llength $first_stage] != 1} {
+    error "expected one first stage of the reset synchronizer, found [llength $first_stage]"
+}
+set_max_delay $core_period -ignore_clock_latency -from $reset_pin -to $first_stage
+set_input_delay {*}$core_outside -min 0 $reset_pin

@@ -107,17 +107,22 @@ SPARE_CROSSBAR_GROUPS := 2
 SPARE_CONFIG_GROUPS := 1
 
 # Clock tree. Clock wires are estimated on M5, where the tree is routed.
-CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# The smaller buffers and a leaf slew aim of 50 ps at SS let each leaf drive
+# more registers: a trial had 790 tree buffers in place of 980 and 0.7 mW
+# less clock power, with the flops' clock pins well under their slew limit.
+CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_MAX_SKEW := 30
 CTS_MAX_SLEW := 60
-# Setup is repaired to 15 ps at SS. On one layout sign-off read setup 5.7 ps
-# below the flow's last figure (run 21), on another 12.7 ps above it. Hold is
-# repaired to 5 ps, as the last repair runs on the extracted wires and its
-# figure stays within 1 ps of sign-off's.
+CTS_LEAF_SLEW := 50
+# Setup is repaired to 15 ps at SS. On the same layout sign-off has read
+# setup from 5.7 ps below the flow's last figure (run 21) to 22.8 ps above it.
+# Hold is repaired to 8 ps at SS and FF, since sign-off read FF hold up to
+# 3.1 ps below the flow's figure, and the last repair runs on the extracted
+# wires.
 SETUP_MARGIN := 15
-HOLD_MARGIN := 5
+HOLD_MARGIN := 8
 
 # Routing
 ROUTE_THREADS := 8
