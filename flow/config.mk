@@ -107,15 +107,17 @@ SPARE_CROSSBAR_GROUPS := 2
 SPARE_CONFIG_GROUPS := 1
 
 # Clock tree. Clock wires are estimated on M5, where the tree is routed.
-# The smaller buffers and a leaf slew aim of 50 ps at SS let each leaf drive
-# more registers: a trial had 790 tree buffers in place of 980 and 0.7 mW
-# less clock power, with the flops' clock pins well under their slew limit.
+# The smaller buffers and a leaf slew aim of 60 ps at SS let each leaf drive
+# more registers. Trials with aims of 32.6, 48 and 60 ps built trees of 980,
+# 790 and 806 buffers and drew 55.4, 53.9 and 53.8 mW in all, and the aim of
+# 60 ps left setup repair nothing to buffer after the tree. The sink slew
+# bound caps the aim at 4/5 of its value, hence 75 ps.
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 CTS_MAX_SKEW := 30
-CTS_MAX_SLEW := 60
-CTS_LEAF_SLEW := 50
+CTS_MAX_SLEW := 75
+CTS_LEAF_SLEW := 60
 # Setup is repaired to 15 ps at SS. On the same layout sign-off has read
 # setup from 5.7 ps below the flow's last figure (run 21) to 22.8 ps above it.
 # Hold is repaired to 8 ps at SS and FF, since sign-off read FF hold up to
