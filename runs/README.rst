@@ -45,6 +45,48 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 22  Release run of v1.0 (6367f59),       routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
     SIGNOFF PASS (signoff_release)
 23  Spare cells for ECOs (spare_cells)   routed +121.1   0        +5.4      0          0       61,838 um2, 50.25%
+24  Wire estimates from extraction rules, routed +35.8    0        +5.9      0          0       61,838 um2, 50.01%
+    setup target 15 ps, hold buffers
+    (recovery)
+25  Run 24 with power recovery on global  routed +4.2     0        +5.6      0          0       61,838 um2, 49.94%
+    routes (recovery)
+26  Placer leaves the netlist to repair   global +22.2    0        +8.7      0          stopped 61,838 um2, 49.90%
+    (recovery)                            route
+27  Run 26 with power recovery (recovery) global +6.1     0        +8.9      0          stopped 61,838 um2, 49.85%
+                                          route
+28  Repair may size scan flops (recovery) routed +19.1    0        +6.5      0          0       61,838 um2, 49.84%
+29  Run 28, largest hold buffers only     global +24.2    0        +10.9     0          stopped 61,838 um2, 49.86%
+                                          route
+30  Run 28, BUFx4 input buffers           global +31.2    0        +10.1     0          stopped 61,838 um2, 49.84%
+                                          route
+31  Run 28, hold padded only where missed global +22.1    0        +5.7      0          stopped 61,838 um2, 49.77%
+    (recovery)                            route
+32  Run 31, routability-driven placement  global +22.1    0        +5.7      0          stopped 61,838 um2, 49.77%
+                                          route
+33  Run 31, placement density 0.50        global +20.7    0        +5.0      0          stopped 61,838 um2, 49.92%
+                                          route
+34  Run 31, flops sized by slew before    global +22.9    0        +5.0      0          stopped 61,838 um2, 49.74%
+    repair (recovery)                     route
+35  Inferred clock gates, x1 (recovery)   routed +15.7    0        +5.2      0          0       61,838 um2, 49.64%
+36  Inferred clock gates, x4 (recovery)   routed +41.4    0        +5.2      0          0       61,838 um2, 49.07%
+37  Test enables on scan_en, slew repair  routed +17.2    0        +5.2      0          0       61,838 um2, 49.16%
+    after hold (recovery)
+38  Smaller clock tree buffers, reset     routed +18.0    0        +5.2      0          0       61,838 um2, 49.18%
+    hold (recovery)
+39  Run 38, sink slew bound 80 ps         global +12.1    0        +5.2      0          stopped 61,838 um2, 49.18%
+                                          route
+40  Run 38, power priced in repair        global +14.7    0        +5.4      0          stopped 61,838 um2, 49.16%
+                                          route
+41  Run 38, leaf slew aim 48 ps           routed +30.9    0        +5.1      0          0       61,838 um2, 49.11%
+    (recovery)
+42  Spare cells, hold target 8 ps, reset  routed +20.3    0        +8.2      0          0       61,838 um2, 49.23%
+    hold into the first stage (recovery)
+43  Run 42, leaf aim 60 ps under a 60 ps  routed +20.3    0        +8.2      0          0       61,838 um2, 49.23%
+    bound
+44  Run 42, leaf aim 60 ps, sink bound 75 routed +32.3    0        +8.1      0          0       61,838 um2, 49.07%
+    ps (recovery)
+45  Run 44, queue entries without clock   routed +40.6    0        +8.2      0          0       61,838 um2, 49.57%
+    gates (recovery)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
