@@ -396,7 +396,7 @@ Pins
      - M5, M7
      - anywhere on the edge, 2 um from the corners
 
-The bus pins stay near the channel so that the bus crosses the macros on M6 only for a short way. Spreading the egress pins over the whole centre column keeps the crossbar and the queues from crowding toward one spot of the north edge.
+The bus pins stay near the channel so that the bus crosses the macros on M6 only for a short way. Spreading the egress pins over the whole centre column keeps the crossbar and the queues from crowding toward one spot of the north edge. Release 1.0 placed the pins by these rules. From release 1.1 on, the floorplan places every pin with the layer and shape that it had in release 1.0, from ``flow/pin_positions.tsv``, which ``scripts/pin_positions.py`` wrote from that floorplan, so that a changed netlist cannot move a pin. Their positions are listed in *socotra-sncp pins*.
 
 Power grid
 ----------

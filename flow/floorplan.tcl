@@ -260,57 +260,37 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $added taps added in short rows"
 
-# Sort the pins by edge: bus in west, bus out east, egress north in port order
-set west {}
-set east {}
-set north {}
-set south {}
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {[string match fab_in_data* $name]} {
-        lappend west $name
-    } elseif {[string match fab_out_data* $name]} {
-        lappend east $name
-    } elseif {![string match eg_* $name]} {
-        lappend south $name
+# Place every pin where release 1.0 placed it. The table was drawn from that
+# floorplan, in which the bus pins lay in a band around the bus channel, the
+# egress pins at an even pitch over the centre column in port order, and the
+# other pins on the south edge.
+set pin_table [open $env(PIN_POSITIONS)]
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match #* $line] || [string match pin\t* $line]} {
+        continue
     }
-}
-for {set port 0} {$port < 16} {incr port} {
-    lappend north "eg_valid\[$port\]"
-    for {set bit [expr {32 * $port}]} {$bit < 32 * $port + 32} {incr bit} {
-        lappend north "eg_data\[$bit\]"
+    lassign [split $line \t] pin_name layer status x0 y0 x1 y1
+    set bterm [$block findBTerm $pin_name]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$bterm eq "NULL" || $tech_layer eq "NULL"} {
+        error "floorplan: no port $pin_name or no layer $layer for the pin table"
     }
-    lappend north "eg_ready\[$port\]"
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    # The database calls the DEF's FIXED status FIRM
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr placed_pins
 }
-if {[llength $west] != 512 || [llength $east] != 512 || [llength [get_ports $north]] != 544} {
-    error "floorplan: unexpected bus or egress port count"
+close $pin_table
+if {$placed_pins != [llength [$block getBTerms]]} {
+    error "floorplan: $placed_pins pins in $env(PIN_POSITIONS) for [llength [$block getBTerms]] ports"
 }
-
-# Keep the bus pins in a band around the bus channel, so that the bus crosses
-# the macros on M6 only near the channel.
-set band_low [expr {$core_y0 + $macro_height - 30.0}]
-set band_high [expr {$north_y + 30.0}]
-set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names $south -region bottom:*
-
-# Fix the egress pins in port order at an even pitch over the north edge of
-# the centre column, so that the crossbar's wires fan out freely, then place
-# the other pins.
-set track_pitch 0.048
-set track_offset 0.012
-set span_west [lindex [dict get $channels 2 config] 2]
-set span_east [lindex [dict get $channels 3 config] 0]
-set spacing [expr {($span_east - $span_west) / [llength $north]}]
-set index 0
-foreach pin_name $north {
-    set x [expr {$span_west + ($index + 0.5) * $spacing}]
-    set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $pin_name -layer M5 -location [list $x $die_y1] -force_to_die_boundary
-    incr index
-}
-puts [format "floorplan: egress pins from %.3f to %.3f um, %.3f um apart" $span_west $span_east $spacing]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+puts "floorplan: $placed_pins pins placed from $env(PIN_POSITIONS)"
 
 # Report the starting utilization with the taps as placed
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
