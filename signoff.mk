@@ -32,7 +32,7 @@ SIGNOFF_STEPS := signoff-run:signoff \
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
 CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
 
-.PHONY: signoff signoff-checks $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
+.PHONY: signoff signoff-checks signoff-verdict $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
 
 # Install the plotting package of the IR maps, rebuild everything to GDS and
 # views, then judge it
@@ -49,7 +49,9 @@ signoff-checks:
 	    echo "signoff: $$step start $$(date +%H:%M:%S)"; \
 	    start=$$(date +%s); \
 	    listed=no; \
-	    if [ -n "$$key" ] && [ "$$key" != signoff ] && grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    if [ "$$key" = signoff ]; then \
+	        if grep -q "^$(DESIGN):" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    elif [ -n "$$key" ] && grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $$key)"; \
 	        else passed=$$((passed + 1)); result=passed; fi; \
@@ -64,10 +66,17 @@ signoff-checks:
 	if [ $$failed -gt 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	if [ $$open -gt 0 ]; then echo "signoff: OPEN"; else echo "signoff: PASS"; fi
 
-# Full sign-off run
+# Full sign-off run. Only SIGNOFF PASS passes the step, and SIGNOFF OPEN
+# counts as open when signoff/pending holds the sign-off's own rows.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	@$(MAKE) --no-print-directory signoff-verdict
+
+signoff-verdict:
+	@verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT).log | tail -n 1); \
+	echo "signoff: verdict $${verdict%% sncp*}"; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 # Scan shift through every chain
 signoff-scan-shift:
