@@ -3,7 +3,7 @@ socotra-sncp integration
 
 socotra-sncp is one flat hard block of 304.56 x 203.04 um that sits between the framers' status stream, the config channel of the control processor and the 16 connection-memory banks of the switch fabric. The 512-bit fabric bus passes through it from west to east on the fabric clock. The ports, packets and registers are specified in *socotra-sncp interface* and the construction in *socotra-sncp specification*.
 
-The block is signed off at release 1.0. The figures below come from the sign-off run of its layout (run 21 of the run table, commit 5a1ce86), which the release builds unchanged.
+This is release 1.1. The figures below come from the sign-off run of its layout (run 47 of the run table, commit 02c331a), which ended SIGNOFF OPEN with the power target of release 1.1 open and every other check passed (see `What was checked and what was not`_). The pins, the outline and the macros stand exactly where release 1.0 placed them.
 
 Placing the block
 -----------------
@@ -64,17 +64,17 @@ The port budgets of the block count from the mean clock arrival at its registers
      - ``fab_clk``, 1,024 registers, min / mean / max
      - ``core_clk`` at the 12 SRAM macros, min / mean / max
    * - SS 0.63 V 100 C
-     - 290.5 / 306.0 / 326.3
-     - 183.3 / 189.0 / 193.3
-     - 287.5 / 295.5 / 304.2
+     - 330.8 / 358.6 / 382.7
+     - 179.1 / 185.1 / 191.4
+     - 350.9 / 365.2 / 379.5
    * - TT 0.7 V 25 C
-     - 214.0 / 225.1 / 241.1
-     - 138.4 / 142.4 / 145.5
-     - 210.7 / 218.0 / 225.1
+     - 241.5 / 260.1 / 277.3
+     - 131.1 / 135.7 / 140.1
+     - 254.7 / 265.7 / 284.4
    * - FF 0.77 V 0 C
-     - 167.8 / 178.7 / 193.2
-     - 112.5 / 115.8 / 118.6
-     - 166.3 / 173.4 / 180.6
+     - 190.4 / 204.7 / 217.6
+     - 104.3 / 108.1 / 111.9
+     - 199.3 / 209.8 / 230.6
 
 Supply
 ------
@@ -99,7 +99,7 @@ The bumps land on the block's M9 straps, which the LEF view carries as part of i
 
 Both straps of a column lie under the bump's 16 um pad. Below them an M8 mesh of 1.6 um straps at a pitch of 10 um spreads the current. Do not add chip straps over the block.
 
-At the peak workload, a fiber-cut mass switch with all ports streaming, the block takes 55.9 mW, of which the 12 SRAM macros take 26.7 mW. Its static IR drop is 11.13 mV (1.59%) on VDD and 10.49 mV (1.50%) on VSS, with each bump held ideal at three points on its strap. The block's limit over this window is 2.4% (16.8 mV at 0.7 V), which the specification derives from 3% per rail at 1.25 times the peak, so the bumps and the package can take the remaining 5.7 mV on VDD and 6.3 mV on VSS, because the drops add. These figures are estimates, since the macro power is taken from the specification's figures and not from the memories' own views.
+At the peak workload, a fiber-cut mass switch with all ports streaming, the block takes 53.8 mW, of which the 12 SRAM macros take 26.7 mW. Its static IR drop is 10.35 mV (1.48%) on VDD and 8.55 mV (1.22%) on VSS, with each bump held ideal at three points on its strap. The block's limit over this window is 2.4% (16.8 mV at 0.7 V), which the specification derives from 3% per rail at 1.25 times the peak, so the bumps and the package can take the remaining 6.4 mV on VDD and 8.2 mV on VSS, because the drops add. These figures are estimates, since the macro power is taken from the specification's figures and not from the memories' own views.
 
 Timing modes
 ------------
@@ -213,9 +213,9 @@ The block has full scan with 16 chains. Chains 0 and 1 hold the 1,024 bus flops 
 
 1. Hold ``test_mode`` high for the whole test. It bypasses the reset synchronizer, so ``core_rst_n`` drives the internal reset directly.
 2. Run both clocks at 100 MHz (10 ns) while you shift.
-3. Set ``scan_en`` high. The clock gates open, and the chip enables of the macros are held off, so shifting does not write a table.
+3. Set ``scan_en`` high. Every clock gate opens, the 35 of the RTL and the 220 that synthesis infers, and the chip enables of the macros are held off, so shifting does not write a table.
 4. Shift for as many cycles as the longest chain has flops (682). Give a shorter chain its pattern late, so that all chains finish together.
-5. Expect the complement of the shifted bits on a chain whose polarity is inverted (chains 2 and 9 in release 1.0), because every scan flop passes its state on from its inverting output.
+5. Expect the complement of the shifted bits on a chain whose polarity is inverted (chains 2 and 9 in release 1.1), because every scan flop passes its state on from its inverting output.
 
 The scan ports have 40% of the 10 ns period outside the block. In normal operation tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
@@ -247,3 +247,4 @@ The scan shift simulation passes through all 16 chains of both the final netlist
 * Crosstalk was not analysed, and the kit has no antenna rules.
 * The clock latencies above were measured in ``func`` mode without derates. The block's sign-off applies 5% on-chip variation.
 * No ECO has been made with the spare cells, so the procedure under `Spare cells`_ is untried.
+* The power target of release 1.1 (53.0 mW) is missed at 53.8 mW and listed as open in ``signoff/pending``; ``runs/recovery.rst`` gives what limits it.

@@ -31,20 +31,20 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     (scan_enable_slew)
 16  scan_en constant freed in repair      routed +39.2    0        +19.4     0          0       61,838 um2, 51.47%
     (scan_enable_slew)
-17  BIST select and scan_en timed, hold  routed +93.9    0        +11.1     0          0       61,509 um2, 50.55%
+17  BIST select and scan_en timed, hold   routed +93.9    0        +11.1     0          0       61,509 um2, 50.55%
     margin 5 ps, chains by clock
     arrival (untimed_paths, cell_growth)
-18  Clock gates balanced in the tree     routed +53.5    0        +5.6      0          0       61,509 um2, 50.32%
+18  Clock gates balanced in the tree      routed +53.5    0        +5.6      0          0       61,509 um2, 50.32%
     (clock_skew)
-19  Setup target 100 ps (clock_skew)     routed +148.1   0        +5.1      0          0       61,509 um2, 50.41%
-20  Full sign-off of 1e385aa, stopped    routed +125.6   0        +5.0      0          not run 61,838 um2, 50.16%
+19  Setup target 100 ps (clock_skew)      routed +148.1   0        +5.1      0          0       61,509 um2, 50.41%
+20  Full sign-off of 1e385aa, stopped     routed +125.6   0        +5.0      0          not run 61,838 um2, 50.16%
     at the equivalence miss
     (signoff_release)
-21  Full sign-off of 5a1ce86,            routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
+21  Full sign-off of 5a1ce86,             routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
     SIGNOFF PASS (signoff_release)
-22  Release run of v1.0 (6367f59),       routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
+22  Release run of v1.0 (6367f59),        routed +126.6   0        +5.9      0          0       61,838 um2, 50.33%
     SIGNOFF PASS (signoff_release)
-23  Spare cells for ECOs (spare_cells)   routed +121.1   0        +5.4      0          0       61,838 um2, 50.25%
+23  Spare cells for ECOs (spare_cells)    routed +121.1   0        +5.4      0          0       61,838 um2, 50.25%
 24  Wire estimates from extraction rules, routed +35.8    0        +5.9      0          0       61,838 um2, 50.01%
     setup target 15 ps, hold buffers
     (recovery)
@@ -87,6 +87,12 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     ps (recovery)
 45  Run 44, queue entries without clock   routed +40.6    0        +8.2      0          0       61,838 um2, 49.57%
     gates (recovery)
+46  Full sign-off of 10e20b2, SIGNOFF     routed +55.4    0        +6.0      0          0       61,838 um2, 49.07%
+    OPEN on power, 1,307 pins moved
+    (signoff_release11)
+47  Pins from release 1.0, full sign-off  routed +52.5    0        +5.6      0          0       61,838 um2, 49.35%
+    of 02c331a, SIGNOFF OPEN on power
+    (signoff_release11)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -119,6 +125,14 @@ the functional constraints again from run 20 on.
 
 Run 23 adds the spare cells to the release flow and gives the flow's own
 figures on the extracted wires. It had no full sign-off run.
+
+Runs 24 to 47 are the area and power recovery of release 1.1
+(``recovery.rst``). Their slacks are the flow's own on the extracted wires
+of the final stage, or on global routes where a run was stopped there
+(stage global route), and the hold is the FF figure. Runs whose detailed
+routing did not converge, or whose change did not pay at global route, were
+stopped. Runs 46 and 47 are full sign-off runs, whose slacks are
+sign-off's (``signoff_release.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

@@ -329,6 +329,173 @@ D of u_selector.u_pass_engine               u_selector.u_pass_engine 11         
 total                                                                                                   1,222 2,280        185.9      0.193
 =========================================== =========================================================== ===== ============ ========== ==========
 
+Release 1.1
+-----------
+
+Each change below went into the flow after a run to the final stage, and
+most of them after a partial sign-off run on that layout (runs 24 to 45 of
+the run table). Where a change was judged at global route, the run was
+stopped there. Runs 46 and 47 are the full sign-off runs of the release
+flow.
+
+What changed and what it moved
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Wire estimates. The platform estimates every signal wire with one mean
+  resistance of 0.0323 per um, while the layer mix that the router used in
+  run 21 has 0.0219. The estimates now follow the kit's extraction rules
+  in every stage. Run 24 saved 1,700 cells at the clock tree stage with the
+  next change, and sign-off read setup 12.7 ps above the flow's figure.
+* Setup target. Setup is repaired to 15 ps in place of 100 ps. On the same
+  layout sign-off has read setup from 5.7 ps below (run 21) to 22.8 ps
+  above (run 37) the flow's last figure. The SLVT share fell from 9.0% to
+  about 3%.
+* Placement leaves the netlist to repair. The timing-driven placer had
+  buffered on rough placements and kept 10,777 cells, mostly inverter
+  pairs, for 2,048 capture-register nets and the bus among others. With it
+  leaving the netlist alone, repair on the final places took 2,400 fewer
+  cells at the clock tree stage (run 26), but detailed routing converged
+  slowly, since the buffers now land in placed rows.
+* Flop sizing. Repair buffered every flop net whose output slew at SS was
+  over 250 ps and never sized the flop, since scan flops were barred from
+  repair. Repair may now size the rising-edge scan flops, and flops with an
+  output slew over 200 ps are sized up before repair: 2,058 fewer cells at
+  placement (run 34).
+* Hold. The kit's hold buffers serve hold repair alone, which pads only the
+  ends that miss the target: on the global routes of run 28 it had put in
+  572 buffers for 12 failing ends. Slew repair follows each hold repair,
+  since run 24 failed sign-off's slew and load limits on hold buffers. The
+  hold target is 8 ps, since sign-off read FF hold 3.1 ps below the flow in
+  run 37.
+* Inferred clock gates. Synthesis turns every register enable of four bits
+  or more into a clock gate: 220 x4 gates over 3,383 bits, which replace
+  3,268 cells of hold multiplexers. With x1 gates (run 35) the tree builder
+  put a buffer behind each of 647 gates (1,364 tree buffers). The bank
+  write buffers, the ingest skid buffer and the config engine's words then
+  draw 1.1 mW less in their flops. The queue entries gain nothing, since
+  the queues shift on nearly every cycle of the workload. Run 45 took the
+  queue entries off the gates again: 2,433 more cells and 300 um2 more
+  area, over the cell area target, so the queues keep their gates.
+* Test enables. Synthesis ties the test enable of its gates low, so run 35
+  failed the scan shift on 12 chains. The scan swap now connects them to
+  ``scan_en``.
+* Clock tree. With BUFx6f and BUFx4f among the tree cells and a leaf slew
+  aim of 60 ps at SS, a leaf drives more registers. Trials with aims of
+  32.6 ps (the libraries' own), 48 and 60 ps drew 55.4, 53.9 and 53.8 mW in
+  all (runs 38, 41 and 44).
+* Pins. With the new netlist the pin placer moved 1,307 of the 1,871 pins
+  of release 1.0 (run 46). The floorplan now places every pin from a table
+  of release 1.0's pin shapes, and its pins are byte-identical to release
+  1.0's (run 47). That layout took 2,921 more cells than run 46 (2,085
+  more in setup and slew repair and 1,016 more hold buffers, fewer in port
+  buffers) and 175 um2 more area, since the pins no longer follow the
+  netlist.
+* Dead cells. Scan stitching removes the buffers and inverters that lose
+  their loads, which left 8 unloaded inverters in release 1.0.
+* Reset hold. With less padding, sign-off read shift-mode hold of -11.3 ps
+  (run 37) and then -19.8 ps (run 38) from ``core_rst_n`` into the first
+  synchronizer stage, which the layout constraints had not timed. They now
+  time its hold as the shift mode does.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Run 21 (release 1.0, commit 5a1ce86) against run 47 (release 1.1, commit
+02c331a), both full ``make signoff`` runs from a fresh clone. Cells by kind
+come from ``scripts/cell_growth.py`` on the final netlists, the SLVT share
+from the flow's final stage, and every other figure from sign-off.
+
+================================ ==================== ====================
+Figure                           Run 21               Run 47
+================================ ==================== ====================
+Synthesized logic and flops      39,041               36,046
+Clock-tree buffers               608                  831
+Hold buffers on scan paths       218                  116
+Hold buffers, functional paths   2,062                1,559
+Setup and slew repair            11,818               6,177
+Port buffers                     666                  577
+Tie cells                        29                   29
+Spare cells and their ties       0                    560
+Placed cells                     54,442               45,895
+Cell area                        7,906.8 um2          7,315.1 um2
+Utilization                      50.33%               49.35%
+Power                            55.95 mW             53.81 mW
+Internal, switching, leakage     16.08, 13.34, 0.13   14.53, 12.80, 0.09
+Clock                            5.92 mW              5.74 mW
+Sequential                       13.23 mW             13.46 mW
+Combinational                    10.06 mW             7.87 mW
+Macros (estimate)                26.74 mW             26.74 mW
+Setup, func SS / TT / FF         +126.6 / +237.0 /    +52.5 / +196.8 /
+                                 +283.6 ps            +247.1 ps
+Setup, bist SS; shift SS         +126.6 ps; +4.28 ns  +59.6 ps; +4.45 ns
+Hold, func SS / TT / FF          +20.1 / +10.2 / +5.9 +19.1 / +10.6 / +5.6
+Hold, bist FF; shift SS / FF     +5.9; +9.6 / +5.9    +7.6; +19.1 / +5.6
+``core_clk`` skew                36.3 ps              49.6 ps
+Port-register skew               20.8 ps              25.9 ps
+Latency at SS                    303.5 ps             351.7 ps
+Clock-pin slew at TT             25.1 ps              47.3 ps
+SLVT share, routed               9.0%                 3.6%
+IR drop, VDD                     11.13 mV, 1.59%      10.35 mV, 1.48%
+IR drop, VSS                     10.49 mV, 1.50%      8.55 mV, 1.22%
+Wire length                      1,217,077 um         1,191,547 um
+Exceptions, excepted endpoints   8, 4                 8, 4
+================================ ==================== ====================
+
+The 2.14 mW that power fell came from the combinational cells (2.19 mW
+less, the repair buffers that are gone) and the clock (0.18 mW less). The
+flops drew 0.23 mW more, because the larger flops that now drive the long
+nets to the lanes and across the bus carry the switching of those nets
+themselves. Skew, latency and clock-pin slew rose with the fuller leaves
+of the clock tree, within their limits of 45.6 ps for port registers and
+60 ps at TT.
+
+Against the targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ============== =====================================
+Target                          Run 47         Result
+=============================== ============== =====================================
+``power_mw`` at most 53.0       53.81          missed, open in ``signoff/pending``
+``cell_area_um2`` at most 7,400 7,315.1        met
+``placed_cells`` at most 49,000 45,895         met, spares included
+SIGNOFF PASS                    SIGNOFF OPEN   27 passed, goals open on power alone
+Setup and hold at least 0       +52.5, +5.6 ps met in every mode and corner
+No new exception                8 exceptions   met, the same 8 as release 1.0
+=============================== ============== =====================================
+
+Three attempts missed the power target: the repair recovery of runs 24 to
+34 (55.28 mW in run 24), the inferred clock gates (54.42 mW in run 37) and
+the lighter clock tree (53.84 mW in run 44, 53.81 mW in run 47). What
+remains is mostly the flops' own clock power (11.2 mW of internal power for the
+10,572 flops, which the workload clocks on nearly every cycle in the lanes,
+the crossbar, the queues and the bus), the 512 bus wires that cross the
+die on every ``fab_clk`` cycle, and the specification's macro figures
+(26.4 mW), which no layout change moves.
+
+Release 1.1 repair census
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/repair_census.py`` on run 47 counts 6,161 repair cells on 3,407
+nets (493.9 um2, 2.83 mW), against 11,570 on 5,330 nets (810.8 um2, 5.07
+mW) in run 21. The capture registers' nets carry 2,394 of them, against
+4,926. No driver is left without a load, and 1,675 hold buffers stand on
+1,050 pins, against 2,280 on 1,222.
+
+======================================= ======== ===== ============ ========== ==========
+Driver unit                             Driver   Nets  Repair cells Area (um2) Power (mW)
+======================================= ======== ===== ============ ========== ==========
+unnamed                                 logic    1,436 2,654        221.7      1.817
+u_selector.g_bank[N].u_bank config_word register 622   1,002        61.1       0.172
+u_selector.g_bank[N].u_bank state_word  register 512   740          59.3       0.001
+u_selector.g_bank[N].u_bank status_word register 467   652          46.0       0.001
+port scan_en                            port     1     438          55.8       0.002
+port fab_in_data                        port     175   352          27.9       0.635
+u_bus_pipeline                          register 65    86           5.6        0.184
+other drivers                                    129   237          16.5       0.020
+total                                            3,407 6,161        493.9      2.832
+======================================= ======== ===== ============ ========== ==========
+
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 

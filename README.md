@@ -4,24 +4,32 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 
 <img src="runs/release.png" width="480" alt="Routed layout: four banks of three SRAM macros at the corners, the bus channel across the middle, the logic in the centre column">
 
-*Routed layout of run 21 (release 1.0) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
+*Routed layout of run 47 (release 1.1) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
+
+## Releases
+
+| Release | Commit | What changed | Signed off by |
+|---|---|---|---|
+| 1.0 (`v1.0`) | 6367f59 | first release | runs 21 and 22, SIGNOFF PASS |
+| 1.1 (`v1.1`) | 02c331a, with its records and documents in the tagged commit | the same function and outline with the repair area and power given back (`runs/recovery.rst`), clock gates inferred in synthesis, 490 spare cells for metal-only changes, the outline a fixed input of the floorplan | run 47, SIGNOFF OPEN on the power goal |
 
 ## Results
 
-Every figure comes from run 21 of the run table in `runs/README.rst`: `make signoff` from a fresh clone of commit 5a1ce86 with an empty build, which ended SIGNOFF PASS (`runs/signoff_release.rst`). The bench figures come from the bench step of the same run.
+Every figure comes from run 47 of the run table in `runs/README.rst`: `make signoff` from a fresh clone of commit 02c331a with an empty build (`runs/signoff_release11.rst`). The bench figures come from the bench step of the same run.
 
-| Target | Limit | Measured (run 21) |
+| Target | Limit | Measured (run 47) |
 |---|---|---|
-| Setup, every mode, SS 0.63 V 100 C | slack at least 0 with 30 ps uncertainty and 5% OCV | +126.6 ps in func and bist, +4.28 ns in shift; TT +237.0 ps, FF +283.6 ps |
-| Hold, every mode, SS, TT and FF | slack at least 0 with 8 ps uncertainty | +5.9 ps at FF, +10.2 ps at TT, +9.6 ps at SS |
+| Setup, every mode, SS 0.63 V 100 C | slack at least 0 with 30 ps uncertainty and 5% OCV | +52.5 ps in func, +59.6 ps in bist, +4.45 ns in shift; TT +196.8 ps, FF +247.1 ps |
+| Hold, every mode, SS, TT and FF | slack at least 0 with 8 ps uncertainty | +5.6 ps at FF, +10.6 ps at TT, +19.1 ps at SS |
 | Slew, capacitance, fanout | Liberty's limits | no pin over in any mode |
-| Clock skew | tree built for 30 ps | `core_clk` 36.3 ps, port registers 20.8 ps, latency 303.5 ps at SS |
-| Static IR drop | 3% per rail at 1.25 times the peak, judged as 2.4% per rail over the peak window | VDD 11.13 mV (1.59%), VSS 10.49 mV (1.50%) over the window from 25,297.5 to 26,237.8 ns of the workload run, estimates that rest on the macro power figures |
-| Power at the workload | none set | 55.9 mW, 26.7 mW of it in the macros (estimate) |
-| SLVT share | at most 28% of instances | 0.79% at placement, 9.0% routed |
-| Starting utilization | at most 50% | 49.63% on the placed database |
-| Outline | 3:2, long side east-west, fixed at RTL freeze | 304.56 x 203.04 um, 61,837.9 um2 |
-| Cells | about 48,000 placed | 50,600 placed before the clock tree, 54,442 routed (taps, fill and macros left out) |
+| Clock tree | clock-pin slew at most 60 ps at TT, port registers within 45.6 ps of the mean | slew 47.3 ps, port registers 25.9 ps, `core_clk` skew 49.6 ps, latency 351.7 ps at SS |
+| Static IR drop | 3% per rail at 1.25 times the peak, judged as 2.4% per rail over the peak window | VDD 10.35 mV (1.48%), VSS 8.55 mV (1.22%) over the window from 25,297.5 to 26,237.8 ns of the workload run, estimates that rest on the macro power figures |
+| Power at the workload | at most 53.0 mW (release 1.1) | 53.81 mW, 26.74 mW of it in the macros (estimate): **open** |
+| Cell area | at most 7,400 um2 (release 1.1) | 7,315.1 um2 |
+| Placed cells | at most 49,000 (release 1.1), about 48,000 planned | 45,895, 560 of them spare cells and their ties (taps, fill and macros left out) |
+| SLVT share | at most 28% of instances | 3.6% routed |
+| Starting utilization | at most 50% of the fixed outline | 47.73% at the floorplan, 49.35% routed |
+| Outline and pins | 3:2, fixed at RTL freeze; pins as in release 1.0 | 304.56 x 203.04 um, 61,837.9 um2; pins identical to release 1.0 |
 | Pass length (`pass_cycles`) | at most 1,280 cycles | 1,032 |
 | Update latency (`update_latency_cycles`) | at most 9 cycles | 7 |
 | Bus latency (`fab_latency_cycles`) | exactly 2 fab cycles | 2 on every beat |
@@ -31,18 +39,21 @@ The IR maps of the same layout are `runs/signoff_ir_VDD.png` and `runs/signoff_i
 
 ## Status
 
-Release 1.0 is commit 6367f59, tagged `v1.0`. It is signed off: run 22, `make signoff` from a fresh clone of that commit, ended SIGNOFF PASS with every figure of run 21, whose commit 5a1ce86 has the same flow and sign-off inputs (the release adds only records, documents and a probe script that the records cite). CI passed on the release commit. `signoff/pending` is empty.
+Release 1.1 is the commit tagged `v1.1`. Run 47, `make signoff` from a fresh clone of commit 02c331a (the flow and sign-off inputs of the release, which adds only records and documents), ended SIGNOFF OPEN: 27 checks passed, and the goals check is open on the power target of release 1.1 alone (53.81 mW against 53.0), which `signoff/pending` lists with its reason. Release 1.1 is therefore not signed off; only SIGNOFF PASS is. Release 1.0 (`v1.0`) stays signed off by runs 21 and 22 and rebuilds from its tag.
 
-The sign-off command passed 28 checks and found nothing to judge in frozen, antenna (the kit has no antenna rules), rebuilt, levels and faults. Its record check wrote the run's figures to `runs/signoff.csv`, against which later runs are compared. The project's own checks passed 15 of 15 steps: the scan shift through all 16 chains, the four-state reset check, the four-state workload run on the final netlist, the memory BIST on all 12 macros with its planted faults, the clock tree at SS, TT and FF, the IR maps, the read-back of every hand-off view and the floorplan and scan check, each with the bad input on which it must fail. The testbench catches 26 of 30 mutants over all modules and 20 of 20 in control logic, and covers 99.9% of the RTL's lines and 100% of its branches. The design review table in `doc/design_review.rst` closes all 20 of its findings.
+The cell area and placed-cell targets of release 1.1 are met, as are setup and hold in every mode and corner, with the same 8 exceptions as release 1.0. The project's own checks ended 17 passed, 1 open (the sign-off run), 0 failed: the scan shift through all 16 chains, the four-state reset and workload runs, the memory BIST with its planted faults, the clock tree at SS, TT and FF, the IR maps, the read-back of every hand-off view, the floorplan and scan check against the fixed outline and the spare-cell check, each with the bad input on which it must fail. The testbench catches 26 of 30 mutants over all modules and 20 of 20 in control logic, and covers 99.9% of the RTL's lines and 100% of its branches. `runs/recovery.rst` gives the before-and-after figures of the recovery and what each change moved.
 
 What stays open or unchecked:
 
+* Power is 53.81 mW against the target of 53.0 mW after three attempts (the repair recovery, clock gates inferred in synthesis and a lighter clock tree). The flops' own clock power, the fabric bus across the die and the specification's macro figures (26.4 mW) make up most of it (`runs/recovery.rst`).
 * The SRAM macros have typical-only timing views and no layout. Macro paths, power and IR drop are estimates, and the SRAM cells are empty in the GDS (`doc/integration.rst`).
 * Scan capture is neither constrained nor simulated, and no test patterns were made.
-* Hold at FF ends at +5.9 ps, just above the repair target of 5 ps.
+* Hold at FF ends at +5.6 ps against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
 * Four mutants outside control logic survive, because no run at LANES 4 can observe their change (`runs/mutants.rst`), and one RTL line is not covered (a split-word loop that LANES 4 never reaches).
+* No metal-only ECO has been made with the 490 spare cells, so the procedure in `doc/integration.rst` is untried.
+* Run 47 was not repeated on the tagged commit.
 
-RTL freeze: the RTL is frozen at commit 547be7a. The outline that the 50% starting utilization rule gives on it is 304.56 x 203.04 um (exactly 3:2, die_area_um2 61,837.9), which the locked limits hold as goals. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL is frozen at commit 547be7a. The outline that the 50% starting utilization rule gives on it is 304.56 x 203.04 um (exactly 3:2, die_area_um2 61,837.9), which the locked limits hold as goals and the floorplan stage takes as fixed settings. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Tools
 
@@ -71,7 +82,7 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
 | `make signoff` | every stage from a clean checkout, then the sign-off command with `--record` and the project's own checks |
 
-`build/` holds every output and is never committed. `make signoff` runs outside CI and took 69 minutes in run 21, 55 of them in the sign-off command. It records its figures in `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=` compares against the committed row instead.
+`build/` holds every output and is never committed. `make signoff` runs outside CI and took 83 minutes in run 47, 61 of them in the sign-off command. It records its figures in `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=` compares against the committed row instead.
 
 ## Testing
 
@@ -88,7 +99,7 @@ Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, mu
 | `constraints/` | SDC of the `func`, `bist` and `shift` modes, and the layout flow's own (`layout.sdc`) |
 | `flow/` | one script per stage, from the floorplan to the final database, and the flow settings |
 | `signoff/` | sign-off configuration, limits, coverage exclusions and open items |
-| `checks/` | the project's own checks: floorplan and scan, scan shift, four-state reset, four-state workload, memory BIST, clock tree, IR maps |
+| `checks/` | the project's own checks: floorplan and scan, scan shift, four-state reset, four-state workload, memory BIST, clock tree, IR maps, spare cells |
 | `scripts/` | run-time libraries, feed points, GDS merge, pictures, view read-back, generated tables, the stage runner, the lane regression and the probes that the run records cite |
 | `tests/cases/` | scripts that make the bad inputs on which each check must fail |
 | `doc/` | specification, interface, integration guide and design review |
