@@ -8,7 +8,7 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 
 ## Releases
 
-| Release | Commit | What changed | Signed off by |
+| Release | Commit | What changed | Sign-off run and verdict |
 |---|---|---|---|
 | 1.0 (`v1.0`) | 6367f59 | first release | runs 21 and 22, SIGNOFF PASS |
 | 1.1 (`v1.1`) | 02c331a, with its records and documents in the tagged commit | the same function and outline with the repair area and power given back (`runs/recovery.rst`), clock gates inferred in synthesis, 490 spare cells for metal-only changes, the outline a fixed input of the floorplan | run 47, SIGNOFF OPEN on the power goal |
