@@ -131,9 +131,10 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(RELEASE_DIR)/$(DESIGN).odb $(SDC_INPUTS) flow/view_s
 	SDC_FILE=$(SDC_DIR)$*.sdc $(call layout_command,flow/view_sdc.tcl,$(VIEWS)/sdc_$*.log) > $(VIEWS)/sdc_$*.out 2>&1 || { tail -20 $(VIEWS)/sdc_$*.out; exit 1; }
 	@test -s $@
 
-# Build the release up to the GDS and the views, and the synthesized netlist
-# of the current RTL, which is the reference for equivalence
-layout: synth $(RELEASE_DIR)/$(DESIGN).gds views
+# Build both layouts to their GDS, release 1.1's (the base) and the
+# release's (the base with the ECO), the synthesized netlist of each one's
+# RTL, which is the reference for equivalence, and the release's views
+layout: synth $(BUILD)/final/$(DESIGN).gds eco-synth $(RELEASE_DIR)/$(DESIGN).gds views
 
 # Read every view back, the timing and netlist views in the timer and the
 # GDS in the layout viewer, with one result line each in readback.log

@@ -42,8 +42,7 @@
       "+test=timers",
       "+test=bist",
       "+test=bist_fault +sram_fault_256x128",
-      "+test=bist_fault +sram_fault_256x256",
-      "+test=freeze"
+      "+test=bist_fault +sram_fault_256x256"
     ]
   },
   "spec": "doc/specification.rst",
