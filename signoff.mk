@@ -1,51 +1,112 @@
 # Sign-off
+#
+# Two configurations are signed off: signoff/sncp.toml, release 1.1's layout
+# (the base, which make final builds), and signoff/sncp_eco.toml, the
+# release: the base with the ECO of release 1.2 (make eco). Each gets the
+# sign-off command and the project's own checks on its final layout and
+# netlist. CONFIG selects one for the targets below.
 
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_JOBS := 8
-# Record the run's figures in runs/signoff.csv; commit the file after a run
-# that moved them. Leave it empty to compare against the committed row.
+SIGNOFF_CONFIGS := sncp sncp_eco
+CONFIG ?= sncp_eco
+# Both configurations run side by side, at this thread count each
+SIGNOFF_JOBS := 7
+SIGNOFF_OUT = $(BUILD)/signoff/$(CONFIG)
+CHECKS_OUT = $(BUILD)/signoff-checks/$(CONFIG)
+# The release's figures are recorded in runs/signoff.csv; commit the file
+# after a run that moved them, or leave SIGNOFF_RECORD empty to compare them
+# with the committed rows. Release 1.1's figures are always compared with
+# its committed rows, those of its own sign-off run.
 SIGNOFF_RECORD ?= --record
-CHECKS_OUT := $(BUILD)/signoff-checks
-# The release is release 1.1's layout with the ECO, so the stages before it
-# come from the rebuilt release 1.1
-FINAL_NETLIST := $(ECO_OUT)/$(DESIGN).v
-FINAL_DEF := $(ECO_OUT)/$(DESIGN).def
-PLACED_DEF := $(ECO_BUILD)/place/$(DESIGN).def
-FLOORPLAN_DEF := $(ECO_BUILD)/floorplan/$(DESIGN).def
-SCAN_CHAINS := $(ECO_BUILD)/cts/chains.tsv
-SPARE_LIST := $(ECO_BUILD)/place/spares.tsv
-SPARE_ECO := eco/spare_map.tsv
-SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
+record_sncp :=
+record_sncp_eco = $(SIGNOFF_RECORD)
+
+# The ECO moves no cell, so placement, floorplan, scan chains and spare list
+# are the base's for both
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
+SCAN_CHAINS := $(BUILD)/cts/chains.tsv
+SPARE_LIST := $(BUILD)/place/spares.tsv
 CLOCK_CORNERS := SS TT FF
 STA_TOOL = openroad -no_init -no_splash -exit -threads 4
 
 # Each step and the key under which signoff/pending can hold it open. The
 # cases are never held open, since each must fail its check.
-SIGNOFF_STEPS := signoff-run:signoff \
+COMMON_STEPS := signoff-run:signoff \
   signoff-scan-shift:scan_shift signoff-case-broken-chain: \
   signoff-four-state:four_state signoff-case-unreset-output: \
   signoff-four-state-workload:four_state_workload signoff-case-unreset-control: \
   signoff-bist:bist_netlist signoff-case-stuck-write: \
   signoff-clock-tree:clock_tree \
   signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
-  views-check:views views-case-truncated: \
   signoff-floorplan:floorplan signoff-case-small-die: \
-  signoff-spares:spares signoff-case-moved-spare: signoff-case-unlisted-spare: signoff-case-miswired-spare:
+  signoff-spares:spares signoff-case-moved-spare:
+
+ifeq ($(CONFIG),sncp)
+# Release 1.1: its final layout, its bench and no used spare. Its clock tree
+# is read with the sign-off run's parasitics, since the views are the
+# release's.
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
+FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+CHECK_DESIGN := design.json
+SPARE_ECO :=
+SPEF_FILE = $(SIGNOFF_OUT)/parasitics/$(1).spef
+SIGNOFF_STEPS := $(COMMON_STEPS)
+else ifeq ($(CONFIG),sncp_eco)
+# The release: the ECO's layout, the patched bench, the change table and the
+# views written from that layout
+FINAL_NETLIST := $(ECO_OUT)/$(DESIGN).v
+FINAL_DEF := $(ECO_OUT)/$(DESIGN).def
+CHECK_DESIGN := $(ECO_DESIGN)
+SPARE_ECO := $(ECO_TABLE)
+SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
+SIGNOFF_STEPS := $(COMMON_STEPS) \
+  signoff-case-unlisted-spare: signoff-case-miswired-spare: \
+  views-check:views views-case-truncated:
+else
+$(error CONFIG is $(CONFIG), not one of $(SIGNOFF_CONFIGS))
+endif
 
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
 CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
 
-.PHONY: signoff signoff-checks signoff-verdict $(foreach step,$(SIGNOFF_STEPS),$(firstword $(subst :, ,$(step))))
+.PHONY: signoff signoff-both signoff-checks signoff-verdict \
+  $(foreach step,$(COMMON_STEPS) signoff-case-unlisted-spare: signoff-case-miswired-spare:,$(firstword $(subst :, ,$(step))))
 
-# Install the plotting package of the IR maps, rebuild everything to GDS and
-# views, then judge it
+# Install the plotting package of the IR maps, rebuild both layouts to GDS,
+# the release's views and both synthesized netlists, then judge both
 signoff:
 	python3 -m pip install --quiet matplotlib
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory signoff-both
 
-# Run every step and count it as passed, open (failed and listed in signoff/pending) or failed
+# Run the steps of both configurations side by side, each line marked with
+# its configuration, and sum up: PASS only where both pass, OPEN where a
+# configuration is open on listed rows alone, FAIL otherwise
+signoff-both:
+	@mkdir -p $(BUILD)/signoff
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    ( $(MAKE) --no-print-directory signoff-checks CONFIG=$$config 2>&1 | sed -u "s/^/[$$config] /" \
+	      | tee $(BUILD)/signoff/$$config.steps.log ) & \
+	done; \
+	wait; \
+	overall=PASS; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    result=$$(grep -o "signoff: \(PASS\|OPEN\|FAIL\)$$" $(BUILD)/signoff/$$config.steps.log | tail -n 1); \
+	    result=$${result#signoff: }; \
+	    echo "signoff: $$config $${result:-FAIL (no result line)}"; \
+	    case "$$result" in \
+	        PASS) ;; \
+	        OPEN) [ $$overall = PASS ] && overall=OPEN ;; \
+	        *) overall=FAIL ;; \
+	    esac; \
+	done; \
+	echo "signoff: both configurations $$overall"; \
+	test $$overall != FAIL
+
+# Run every step of one configuration and count it as passed, open (failed
+# and listed in signoff/pending) or failed
 signoff-checks:
+	@mkdir -p $(CHECKS_OUT)
 	@passed=0; open=0; failed=0; \
 	for entry in $(SIGNOFF_STEPS); do \
 	    step=$${entry%%:*}; key=$${entry#*:}; \
@@ -53,9 +114,9 @@ signoff-checks:
 	    start=$$(date +%s); \
 	    listed=no; \
 	    if [ "$$key" = signoff ]; then \
-	        if grep -q "^$(DESIGN):" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	        if grep -q "^$(CONFIG):" signoff/pending 2>/dev/null; then listed=yes; fi; \
 	    elif [ -n "$$key" ] && grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory $$step CONFIG=$(CONFIG); then \
 	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $$key)"; \
 	        else passed=$$((passed + 1)); result=passed; fi; \
 	    elif [ $$listed = yes ]; then \
@@ -65,7 +126,7 @@ signoff-checks:
 	    fi; \
 	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
+	echo "signoff: $(CONFIG): $$passed passed, $$open open, $$failed failed"; \
 	if [ $$failed -gt 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	if [ $$open -gt 0 ]; then echo "signoff: OPEN"; else echo "signoff: PASS"; fi
 
@@ -73,12 +134,12 @@ signoff-checks:
 # counts as open when signoff/pending holds the sign-off's own rows.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(record_$(CONFIG)) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@$(MAKE) --no-print-directory signoff-verdict
 
 signoff-verdict:
 	@verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT).log | tail -n 1); \
-	echo "signoff: verdict $${verdict%% sncp*}"; \
+	echo "signoff: verdict $${verdict%% $(CONFIG) *}"; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 # Scan shift through every chain
@@ -107,11 +168,11 @@ signoff-case-unreset-output:
 
 # Four-state workload: lane inputs, macro enables and egress ports after reset
 signoff-four-state-workload:
-	tclsh checks/four_state_workload.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/four_state_workload
+	DESIGN_FILE=$(CHECK_DESIGN) tclsh checks/four_state_workload.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/four_state_workload
 
 signoff-case-unreset-control:
 	tclsh tests/cases/unreset_control.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/cases/unreset_control.v
-	@if tclsh checks/four_state_workload.tcl $(CHECKS_OUT)/cases/unreset_control.v $(CHECKS_OUT)/unreset_control \
+	@if DESIGN_FILE=$(CHECK_DESIGN) tclsh checks/four_state_workload.tcl $(CHECKS_OUT)/cases/unreset_control.v $(CHECKS_OUT)/unreset_control \
 	    > $(CHECKS_OUT)/unreset_control.log 2>&1; then \
 	    echo "signoff: the four-state workload check passed a read enable flop without reset"; exit 1; \
 	fi
@@ -119,11 +180,11 @@ signoff-case-unreset-control:
 
 # Memory BIST on the final netlist
 signoff-bist:
-	tclsh checks/bist_netlist.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/bist
+	DESIGN_FILE=$(CHECK_DESIGN) tclsh checks/bist_netlist.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/bist
 
 signoff-case-stuck-write:
 	tclsh tests/cases/stuck_write.tcl $(FINAL_NETLIST) $(CHECKS_OUT)/cases/stuck_write.v
-	@if tclsh checks/bist_netlist.tcl $(CHECKS_OUT)/cases/stuck_write.v $(CHECKS_OUT)/stuck_write \
+	@if DESIGN_FILE=$(CHECK_DESIGN) tclsh checks/bist_netlist.tcl $(CHECKS_OUT)/cases/stuck_write.v $(CHECKS_OUT)/stuck_write \
 	    > $(CHECKS_OUT)/stuck_write.log 2>&1; then \
 	    echo "signoff: the BIST check passed a macro that never writes"; exit 1; \
 	fi

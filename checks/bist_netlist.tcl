@@ -10,14 +10,16 @@ if {$netlist eq "" || $folder eq ""} {
 source [file join [file dirname [info script]] netlist_sim.tcl]
 set core_period_ns 0.912
 
-# Take the bench and its BIST runs from the design description
-set channel [open design.json]
+# Take the bench and its BIST runs from the design description: DESIGN_FILE,
+# or design.json
+set design_file [expr {[info exists env(DESIGN_FILE)] ? $env(DESIGN_FILE) : "design.json"}]
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 set bench [dict get $design bench]
 set runs [lsearch -all -inline [dict get $bench plusargs] {+test=bist*}]
 if {[llength $runs] != 3} {
-    puts "bist netlist: expected three BIST runs in design.json, found [llength $runs]"
+    puts "bist netlist: expected three BIST runs in $design_file, found [llength $runs]"
     puts "bist netlist: FAIL"
     exit 1
 }

@@ -24,23 +24,30 @@ proc read_text {name} {
     return $text
 }
 
-# Take the bench, its workload run, the core clock and the macro models from the design description
-set design [json::json2dict [read_text design.json]]
+# Take the bench, its workload run, the core clock and the macro models from
+# the design description: DESIGN_FILE, or design.json
+set design_file [expr {[info exists env(DESIGN_FILE)] ? $env(DESIGN_FILE) : "design.json"}]
+set design [json::json2dict [read_text $design_file]]
 set bench [dict get $design bench]
 set run [lsearch -inline [dict get $bench plusargs] {+test=workload}]
 if {$run eq ""} {
-    fail "design.json has no +test=workload run"
+    fail "$design_file has no +test=workload run"
 }
 set core_period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
 set macro_models [dict get $design macros]
 
-# Take the width of each lane input register from the RTL
+# Take the width of each lane input register from the lane's RTL in the
+# design description
+set lane_file [lsearch -inline [dict get $design files] *sncp_lane.v]
+if {$lane_file eq ""} {
+    fail "$design_file lists no sncp_lane.v"
+}
 set lane_fields {}
-foreach {- width field} [regexp -all -inline {reg\s+\[(\d+):0\]\s+input_(\w+);} [read_text rtl/sncp_lane.v]] {
+foreach {- width field} [regexp -all -inline {reg\s+\[(\d+):0\]\s+input_(\w+);} [read_text $lane_file]] {
     lappend lane_fields $field [expr {$width + 1}]
 }
 if {![llength $lane_fields]} {
-    fail "no lane input registers in rtl/sncp_lane.v"
+    fail "no lane input registers in $lane_file"
 }
 set lane_bits [tcl::mathop::+ {*}[dict values $lane_fields]]
 set lane_fields [linsert $lane_fields 0 valid 1]
