@@ -5,10 +5,11 @@ DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
 CI_FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 CI_JOBS ?= 8
-CI_STEPS := ci-bench ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+CI_STEPS := eco-src eco-case-offset-patch ci-bench ci-bench-base ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned \
+  ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: ci ci-bench ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+.PHONY: ci ci-bench ci-bench-base ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 
 # Run every step, count the results and fail on any failure
 ci:
@@ -26,9 +27,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Design description, testbench, mutants and coverage
-ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+# The release's function, from the patched copy: design description,
+# testbench, mutants and coverage
+ci-bench: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci-eco -j $(CI_JOBS)
+
+# Release 1.1's function, from the frozen design: design description and testbench
+ci-bench-base:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
 # Constraints and taps on the placed design
 ci-early:
