@@ -231,13 +231,15 @@ The block holds 490 spare cells for metal-only ECOs, in 35 groups. Each group co
 
 Every spare input is tied low by a tie cell of its group, and every output is open. Each flop has a tie cell of its own on SE, SI, D and CLK, so it is neither a clock sink nor on a scan chain. All spares and tie cells are fixed in place. The logic spares, the tie cells and the tie nets are dont_touch, so repair never sizes, moves or removes them. The flops are not, because the clock tree builder stops on a dont_touch flop.
 
-Release 1.2 made the first metal-only fix with the spares, and ``make eco`` repeats it from committed files. It went as follows, and a later fix can follow the same steps.
+Release 1.2 made the first metal-only fix with the spares. From release 1.2.1 the repository holds it in the form of an ECO on a frozen design: the checkout's ``rtl/``, ``model/``, ``tb/``, ``design.json``, constraints, flow scripts and settings are release 1.1's, byte for byte, and release 1.2's change stands beside them as patches in ``eco/`` and a script on release 1.1's database. Nothing in the build reads the version history. A later fix follows the same steps.
 
-1. Rebuild the start. ``make eco-start`` unpacks release 1.1's commit into ``build/eco/start``, runs its flow to the final database at its own pinned thread counts, and stops unless the final DEF and netlist equal those of release 1.1's sign-off run (``eco/start.sha256``).
-2. Write the change. Change the RTL so that each changed register's next state is the old one with a few terms added, on register inputs with slack to spare. Release 1.2's first form put the freeze on the E2 and E3 inputs, which have 65 to 135 ps of slack at SS, and the patched layout missed setup there by up to 155 ps. The form that was kept acts in E1, where the inputs have about 650 ps. Synthesize the changed RTL (``make synth``). Its netlist is the reference for equivalence, and it is not laid out.
-3. Map the change onto the spares. ``make eco-table`` runs ``scripts/eco_map.py`` on the start, which writes ``eco/spare_map.tsv`` and *socotra-sncp freeze ECO spares*. The script holds the patch logic of each lane and of the ``REVISION`` register as gates on the registers' outputs (QN, or the inverter that the start already has on it) and on the old next-state nets. It gives each gate the nearest free spare that can compute it, so that a chain of gates grows in one spot, with an inverter, NAND2, NOR2, AOI or OAI cell standing in for another where one input is tied or doubled. Every register whose next state changes gets a new net on its D pin, and its old next-state net stays on the old logic, which then drives only the patch.
-4. Connect and route. ``flow/eco.tcl`` connects the pins as the table gives them, takes the wires off every changed net (the new nets, the old next-state nets and the tie nets of the used spares) and routes them again incrementally with the flow's router settings. It stops if any cell was added, removed, resized or moved, and writes the final database, DEF, netlists and reports to ``build/eco/final``.
-5. Check the result. Sign-off runs with a ``[frozen]`` table on release 1.1's final database that keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``, with equivalence against the synthesized changed RTL, and with the scan shift, four-state and BIST simulations on the patched netlist. ``make signoff-spares`` reads the change table, so it expects exactly the listed connections on the used spares and every other spare still tied and open.
+1. Build the base. ``make final`` builds release 1.1's final database from the checkout in ``build/final``, at the flow's pinned thread counts. ``make eco-base`` stops unless its final DEF and netlist equal those of release 1.1's sign-off run (``eco/start.sha256``).
+2. Write the change as patches. Make the change in a scratch copy of ``rtl/``, ``model/``, ``tb/`` and ``design.json``, and write it as unified diffs against the frozen files into ``eco/``, one for each of the RTL, the model, the bench and the design file, named in ``ECO_PATCHES`` of ``eco.mk`` in the order in which they apply. The frozen files are never edited. ``make eco-src`` copies them to ``build/eco/src``, applies each patch there with ``patch -p1``, and prints each patch and file as it goes; a hunk that needs an offset or fuzz, or does not apply, stops it (``make eco-case-offset-patch`` shows this on a lane with one line more). It then writes ``build/eco/design.json``, the copy's design file with the copy's sources, bench and model. ``make eco-synth`` synthesizes the copy into ``build/eco/synth``: that netlist is the reference for equivalence, and it is not laid out. Change the RTL so that each changed register's next state is the old one with a few terms added, on register inputs with slack to spare. Release 1.2's first form put the freeze on the E2 and E3 inputs, which have 65 to 135 ps of slack at SS, and the patched layout missed setup there by up to 155 ps. The form that was kept acts in E1, where the inputs have about 650 ps.
+3. Map the change onto the spares. ``make eco-table`` runs ``scripts/eco_map.py`` on the base, which writes ``eco/spare_map.tsv`` and *socotra-sncp freeze ECO spares*. The script holds the patch logic of each lane and of the ``REVISION`` register as gates on the registers' outputs (QN, or the inverter that the base already has on it) and on the old next-state nets. It gives each gate the nearest free spare that can compute it, so that a chain of gates grows in one spot, with an inverter, NAND2, NOR2, AOI or OAI cell standing in for another where one input is tied or doubled. Every register whose next state changes gets a new net on its D pin, and its old next-state net stays on the old logic, which then drives only the patch. A new change needs its own mapping in the script.
+4. Connect and route. ``make eco`` runs ``flow/eco.tcl`` on the base's final database. It connects the pins as the table gives them, takes the wires off every changed net (the new nets, the old next-state nets and the tie nets of the used spares) and routes them again incrementally with the flow's router settings. It stops if any cell was added, removed, resized or moved, and writes the final database, DEF, netlists and reports to ``build/eco/final``. The stage then compares the final DEF and netlist with ``eco/final.sha256``, those of the ECO's sign-off run, and fails on a difference. A new ECO writes its own checksums there, from the run that signs it off.
+5. Check the result. ``signoff/sncp_eco.toml`` is the ECO's own sign-off configuration. It includes the same locked limits and coverage file as ``signoff/sncp.toml``, reads the copy's design file, takes the copy's synthesized netlist as ``files.synth`` and the ECO's DEF and GDS, and holds a ``[frozen]`` table on the base's final DEF that keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``. Its only goals are the four cell figures, at most 0 each; release 1.1's goals stay in ``signoff/sncp.toml``. ``make signoff`` builds both, runs the sign-off command on each side by side and then the project's own checks on each final layout and netlist; on the ECO these read the copy's bench and the change table, so ``make signoff-spares`` expects exactly the listed connections on the used spares and every other spare still tied and open.
+
+A later full layout takes the change into the frozen files: apply the patches in their order to ``rtl/``, ``model/``, ``tb/`` and ``design.json`` from the project's root (``patch -p1 < eco/01_rtl.patch`` and so on), delete them from ``eco/`` and from ``ECO_PATCHES``, and lay the RTL out with the full flow. That layout is a new base with cells and wires of its own, so the ECO's table, checksums and configuration no longer apply to it: ``signoff/sncp.toml`` then judges it with the new release's goals, and ``eco/start.sha256`` takes its final DEF and netlist once a later ECO starts from it.
 
 The fix used 148 of the 455 logic spares (35 or 36 a lane and 7 for ``REVISION``) and no spare flop, so the clock tree is unchanged. The lanes' own groups and the grid groups between them filled up. A second fix of the same size in the lanes would have to reach further, to the crossbar's groups and the grid rows above and below.
 
@@ -254,4 +256,4 @@ The scan shift simulation passes through all 16 chains of both the final netlist
 * Crosstalk was not analysed, and the kit has no antenna rules.
 * The clock latencies above were measured in ``func`` mode without derates. The block's sign-off applies 5% on-chip variation.
 * The power target of release 1.1 (53.0 mW) is missed at 53.8 mW and listed as open in ``signoff/pending``; ``runs/recovery.rst`` gives what limits it.
-* The freeze run of the tag lacks one check that was added after it (a clear freeze on a frozen state word written with a stored signal request), which passes on the RTL in CI but has not run on the netlists.
+* Release 1.2's tag (``v1.2``) has a freeze run without one check that was added after it (a clear freeze on a frozen state word written with a stored signal request). From release 1.2.1 the bench's patch holds that check.

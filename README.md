@@ -78,23 +78,25 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make floorplan` | floorplan, scan flops and power grid in `build/pdn/` |
 | `make place` | scan chains stitched, placed database in `build/place/` |
-| `make cts`, `make route`, `make final` | clock tree, routing, fill and the final database in `build/final/`, a full layout of the current RTL that is not the release |
-| `make eco` | release 1.2: release 1.1 rebuilt from its commit in `build/eco/start/`, the spare cells connected as `eco/spare_map.tsv` gives, and the final database and GDS in `build/eco/final/` |
-| `make eco-table` | the spare map `eco/spare_map.tsv` and `doc/eco_spares.rst` again from the rebuilt release 1.1 |
+| `make cts`, `make route`, `make final` | clock tree, routing, fill and the final database in `build/final/`: release 1.1's layout, the base of the release |
+| `make eco-base` | the base's final DEF and netlist compared with release 1.1's sign-off run (`eco/start.sha256`) |
+| `make eco-src`, `make eco-synth` | a copy of `rtl/`, `model/`, `tb/` and `design.json` in `build/eco/src/` with release 1.2's patches from `eco/` applied (each must apply exactly), its design file `build/eco/design.json`, and its synthesized netlist in `build/eco/synth/` |
+| `make eco` | the release: the base with the spare cells connected as `eco/spare_map.tsv` gives, and its final database and GDS in `build/eco/final/`, compared with release 1.2's sign-off run (`eco/final.sha256`) |
+| `make eco-table` | the spare map `eco/spare_map.tsv` and `doc/eco_spares.rst` again from the base |
 | `make eco-picture` | picture of the release with the used spares marked |
-| `make layout` | the release to the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC by mode) in `build/views/` |
+| `make layout` | the base and the release to their GDS, both synthesized netlists, and the release's hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC by mode) in `build/views/` |
 | `make views-check` | every view read back once, one line a view in `build/views/readback.log` |
 | `make chain-table`, `make pin-table`, `make spare-table` | the generated tables `doc/scan_chains.rst`, `doc/pins.rst` and `doc/spare_cells.rst` from the final layout |
 | `make picture` | picture of a stage (`PICTURE_STAGE=final`) |
 | `make equivalence` | proof that the netlist of the last stage equals the RTL |
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
-| `make signoff` | every stage from a clean checkout, then the sign-off command with `--record` and the project's own checks |
+| `make signoff` | every stage from a clean checkout, then the sign-off command on `signoff/sncp.toml` (release 1.1's layout) and `signoff/sncp_eco.toml` (the release) side by side, and the project's own checks on each |
 
-`build/` holds every output and is never committed. `make signoff` runs outside CI and took 106 minutes in run 59, 70 of them in the sign-off command. It records its figures in `runs/signoff.csv`; `make signoff SIGNOFF_RECORD=` compares against the committed row instead.
+`build/` holds every output and is never committed. `make signoff` runs outside CI; run 59, with one configuration, took 106 minutes, 70 of them in the sign-off command. It records the release's figures in `runs/signoff.csv` under `sncp_eco`, and compares the base's with the committed `sncp` rows of release 1.1's run 47; `make signoff SIGNOFF_RECORD=` compares both. `make signoff-checks CONFIG=sncp` (or `sncp_eco`) runs one configuration's steps alone.
 
 ## Testing
 
-Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, mutants and coverage through the sign-off command, the flow through global placement with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points with the grid just built. It took 10 minutes on a clean clone of commit 066ed7f, a candidate of release 1.2, and prints each step's result as it goes.
+Run `make ci`, which `.ci/run` calls on every landing. It makes the patched copy and checks that the patches fail on a lane with one line more, runs the release's testbench, mutants and coverage on the patched copy (`sncp_eco`) and release 1.1's testbench on the frozen design (`sncp`) through the sign-off command, and then the base's flow through global placement with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points with the grid just built. It took 10 minutes on a clean clone of commit 066ed7f, a candidate of release 1.2, and prints each step's result as it goes.
 
 ## Contents
 
@@ -106,11 +108,11 @@ Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, mu
 | `sim/` | simulation models of the two SRAM macros |
 | `constraints/` | SDC of the `func`, `bist` and `shift` modes, and the layout flow's own (`layout.sdc`) |
 | `flow/` | one script per stage, from the floorplan to the final database, and the flow settings |
-| `signoff/` | sign-off configuration, limits, coverage exclusions and open items |
+| `signoff/` | sign-off configurations of the base (`sncp.toml`) and of the release (`sncp_eco.toml`), limits, coverage exclusions and open items |
 | `checks/` | the project's own checks: floorplan and scan, scan shift, four-state reset, four-state workload, memory BIST, clock tree, IR maps, spare cells |
 | `scripts/` | run-time libraries, feed points, GDS merge, pictures, view read-back, generated tables, the stage runner, the lane regression and the probes that the run records cite |
 | `tests/cases/` | scripts that make the bad inputs on which each check must fail |
 | `doc/` | specification, interface, integration guide and design review |
 | `runs/` | run table and records of the runs that decided something |
-| `eco/` | release 1.2's change table of spare cells and the checksums of release 1.1's final layout |
+| `eco/` | release 1.2's change as patches against the frozen RTL, model, bench and design file, its change table of spare cells, and the checksums of the base's and the release's final layouts |
 | `tools/` | tool layer: commands, synthesis script and versions |
