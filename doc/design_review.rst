@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, and the review of release 1.2's freeze and clear freeze added F1 to F10. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist.
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, and the review of release 1.2's freeze and clear freeze added F1 to F10. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 1.2.1 the frozen bench in ``tb/`` is release 1.1's, with 11 runs, and the freeze run and the changed checks of the commands run stand in the bench's patch in ``eco/``. The ECO's configuration runs all 12 on the patched copy, and they passed again in run 60 (tag ``v1.2.1``) on the RTL, the synthesized netlist and the final netlist.
 
 .. list-table::
    :header-rows: 1

@@ -118,6 +118,11 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 59  Full sign-off of v1.2 (37cad6a),      routed +47.9    0        +5.9      0          0       61,838 um2, 49.35%
     SIGNOFF OPEN on power
     (signoff_release12)
+60  Release 1.2.1 (v1.2.1, a8bc9cf) from routed +47.9    0        +5.9      0          0       61,838 um2, 49.35%
+    a copy without history: sncp_eco
+    SIGNOFF PASS; sncp (base) +52.5 and
+    +5.6, SIGNOFF OPEN on power
+    (signoff_release121)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -158,6 +163,12 @@ of the final stage, or on global routes where a run was stopped there
 routing did not converge, or whose change did not pay at global route, were
 stopped. Runs 46 and 47 are full sign-off runs, whose slacks are
 sign-off's (``signoff_release.rst``).
+
+Runs 48 to 59 are release 1.2's metal-only ECO (``eco_release12.rst``) and
+its sign-off. Run 60 is the sign-off of release 1.2.1, the same layouts in
+the ECO form: both configurations, the base (``sncp``) and the release
+(``sncp_eco``), from one ``make signoff``. Its row gives the release's
+slacks, with the base's in the change column (``signoff_release121.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
