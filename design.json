@@ -42,7 +42,8 @@
       "+test=timers",
       "+test=bist",
       "+test=bist_fault +sram_fault_256x128",
-      "+test=bist_fault +sram_fault_256x256"
+      "+test=bist_fault +sram_fault_256x256",
+      "+test=freeze"
     ]
   },
   "spec": "doc/specification.rst",

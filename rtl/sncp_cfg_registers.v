@@ -47,6 +47,7 @@ module sncp_cfg_registers #(
   localparam [15:0] PASS_CYCLES   = 16'h0008;
   localparam [15:0] MARKED        = 16'h0009;
   localparam [15:0] PASS_COUNT    = 16'h000a;
+  localparam [15:0] REVISION      = 16'h000b;
   localparam [15:0] BIST_CONTROL  = 16'h0020;
   localparam [15:0] BIST_STATUS   = 16'h0021;
 
@@ -138,6 +139,7 @@ module sncp_cfg_registers #(
         EARLY_TLAST:   reg_rdata = {16'd0, early_count};
         EXTRA_BEATS:   reg_rdata = {16'd0, extra_count};
         PACKET_ERRORS: reg_rdata = {16'd0, packet_errors};
+        REVISION:      reg_rdata = 32'h0100_0000;
         BIST_STATUS:   reg_rdata = {4'd0, bist_fail, 13'd0, bist_refused, bist_done, bist_running};
         default:       reg_rdata = 32'd0;
       endcase
