@@ -78,6 +78,7 @@ module sncp #(
   wire         ce_valid;
   wire         ce_write;
   wire [1:0]   ce_table;
+  wire [11:0]  ce_access;
   wire [9:0]   ce_word;
   wire [255:0] ce_wdata;
   wire [255:0] ce_rdata;
@@ -97,16 +98,18 @@ module sncp #(
   wire         bist_running;
   wire         bist_done;
   wire [11:0]  bist_fail;
-  wire         bist_active;
-  wire         bist_ce;
-  wire         bist_we;
-  wire [7:0]   bist_addr;
-  wire         bist_data;
+  wire [3:0]   bist_active;
+  wire [3:0]   bist_ce;
+  wire [3:0]   bist_we;
+  wire [31:0]  bist_addr;
+  wire [3:0]   bist_data;
   wire         bist_check;
   wire         bist_expect;
   wire [11:0]  bist_mismatch;
 
   wire [15:0]  reg_address;
+  wire [15:0]  reg_address_next;
+  wire         reg_address_load;
   wire [23:0]  reg_wdata;
   wire         reg_write;
   wire [31:0]  reg_rdata;
@@ -157,6 +160,8 @@ module sncp #(
     .cfg_out_tlast  (cfg_out_tlast),
     .cfg_out_tready (cfg_out_tready),
     .reg_address    (reg_address),
+    .reg_address_next(reg_address_next),
+    .reg_address_load(reg_address_load),
     .reg_wdata      (reg_wdata),
     .reg_write      (reg_write),
     .reg_rdata      (reg_rdata),
@@ -169,6 +174,7 @@ module sncp #(
     .ce_valid       (ce_valid),
     .ce_write       (ce_write),
     .ce_table       (ce_table),
+    .ce_access      (ce_access),
     .ce_word        (ce_word),
     .ce_wdata       (ce_wdata),
     .ce_rdata       (ce_rdata),
@@ -182,6 +188,8 @@ module sncp #(
     .clk             (core_clk),
     .rst             (rst),
     .reg_address     (reg_address),
+    .reg_address_next(reg_address_next),
+    .reg_address_load(reg_address_load),
     .reg_wdata       (reg_wdata),
     .reg_write       (reg_write),
     .reg_rdata       (reg_rdata),
@@ -249,6 +257,7 @@ module sncp #(
     .ce_valid        (ce_valid),
     .ce_write        (ce_write),
     .ce_table        (ce_table),
+    .ce_access       (ce_access),
     .ce_word         (ce_word),
     .ce_wdata        (ce_wdata),
     .ce_rdata        (ce_rdata),

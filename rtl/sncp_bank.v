@@ -16,9 +16,8 @@ module sncp_bank (
     output buffer_held_next,
 
     // Config engine
-    input ce_valid,
     input ce_write,
-    input [1:0] ce_table,
+    input [2:0] ce_access,
     input [7:0] ce_address,
     input [255:0] ce_wdata,
     input pass_running,
@@ -49,10 +48,11 @@ reg buffer_full;
 reg [7:0] buffer_address;
 reg [127:0] buffer_data;
 
-// Decode config engine access
-wire ce_config = ce_valid & (ce_table == 2'd0);
-wire ce_status = ce_valid & (ce_table == 2'd1);
-wire ce_state = ce_valid & (ce_table == 2'd2);
+// Config engine access, decoded a cycle early by the engine
+wire ce_config = ce_access[0];
+wire ce_status = ce_access[1];
+wire ce_state = ce_access[2];
+wire ce_valid = ce_config | ce_status | ce_state;
 
 // Arbitrate the config macro
 wire config_enable_func = pass_read | ce_config;

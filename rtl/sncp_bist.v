@@ -10,11 +10,11 @@ module sncp_bist (
   output reg         done,
   output reg  [11:0] fail,
 
-  output reg         bist_active,
-  output reg         bist_ce,
-  output reg         bist_we,
-  output reg  [7:0]  bist_addr,
-  output reg         bist_data,
+  output reg  [3:0]  bist_active,
+  output reg  [3:0]  bist_ce,
+  output reg  [3:0]  bist_we,
+  output reg  [31:0] bist_addr,
+  output reg  [3:0]  bist_data,
   output reg         bist_check,
   output reg         bist_expect,
   input  wire [11:0] bist_mismatch
@@ -137,29 +137,31 @@ module sncp_bist (
 
   // Macro commands and read checks
   // A read issued in one cycle reaches the capture registers two cycles
-  // later, which is when the bank compares it.
+  // later, which is when the bank compares it. Each bank gets its own copy
+  // of the commands, because one register driving all twelve macros across
+  // the die missed the 800 ps cycle at placement.
   reg read_delay;
   reg expect_delay;
 
   always @(posedge sequence_clk) begin
     if (rst) begin
-      bist_active <= 1'b0;
-      bist_ce <= 1'b0;
-      bist_we <= 1'b0;
-      bist_addr <= 8'd0;
-      bist_data <= 1'b0;
+      bist_active <= 4'd0;
+      bist_ce <= 4'd0;
+      bist_we <= 4'd0;
+      bist_addr <= 32'd0;
+      bist_data <= 4'd0;
       read_delay <= 1'b0;
       expect_delay <= 1'b0;
       bist_check <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
-      bist_active <= (element != IDLE) & ~drain_done;
-      bist_ce <= op_enable;
-      bist_we <= op_write;
-      bist_addr <= address;
-      bist_data <= op_value;
-      read_delay <= bist_ce & ~bist_we;
-      expect_delay <= bist_data;
+      bist_active <= {4{(element != IDLE) & ~drain_done}};
+      bist_ce <= {4{op_enable}};
+      bist_we <= {4{op_write}};
+      bist_addr <= {4{address}};
+      bist_data <= {4{op_value}};
+      read_delay <= bist_ce[0] & ~bist_we[0];
+      expect_delay <= bist_data[0];
       bist_check <= read_delay;
       bist_expect <= expect_delay;
     end

@@ -7,6 +7,8 @@ module sncp_cfg_registers #(
   input  wire        rst,
 
   input  wire [15:0] reg_address,
+  input  wire [15:0] reg_address_next,
+  input  wire        reg_address_load,
   input  wire [23:0] reg_wdata,
   input  wire        reg_write,
   output reg  [31:0] reg_rdata,
@@ -60,16 +62,24 @@ module sncp_cfg_registers #(
                           (reg_address == MARKED) | (reg_address == PASS_COUNT) |
                           deferred_address;
 
-  always @(*) begin
-    stat_addr = 5'd0;
-    if (deferred_address) begin
-      stat_addr = {1'b1, reg_address[3:0]};
-    end else if (reg_address == PASS_CYCLES) begin
-      stat_addr = 5'd1;
-    end else if (reg_address == MARKED) begin
-      stat_addr = 5'd2;
-    end else if (reg_address == PASS_COUNT) begin
-      stat_addr = 5'd3;
+  // Decode the counter as the address loads, since the counter multiplexer
+  // sits in the datapath and the round trip from the address missed 800 ps
+  // at placement. stat_addr always matches reg_address.
+  wire next_deferred = (reg_address_next[15:4] == 12'h001);
+
+  always @(posedge clk) begin
+    if (reg_address_load) begin
+      if (next_deferred) begin
+        stat_addr <= {1'b1, reg_address_next[3:0]};
+      end else if (reg_address_next == PASS_CYCLES) begin
+        stat_addr <= 5'd1;
+      end else if (reg_address_next == MARKED) begin
+        stat_addr <= 5'd2;
+      end else if (reg_address_next == PASS_COUNT) begin
+        stat_addr <= 5'd3;
+      end else begin
+        stat_addr <= 5'd0;
+      end
     end
   end
 

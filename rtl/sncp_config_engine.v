@@ -16,6 +16,8 @@ module sncp_config_engine (
   input  wire         cfg_out_tready,
 
   output wire [15:0]  reg_address,
+  output wire [15:0]  reg_address_next,
+  output wire         reg_address_load,
   output wire [23:0]  reg_wdata,
   output wire         reg_write,
   input  wire [31:0]  reg_rdata,
@@ -30,6 +32,7 @@ module sncp_config_engine (
   output reg          ce_valid,
   output reg          ce_write,
   output reg  [1:0]   ce_table,
+  output reg  [11:0]  ce_access,
   output reg  [9:0]   ce_word,
   output wire [255:0] ce_wdata,
   input  wire [255:0] ce_rdata,
@@ -48,6 +51,7 @@ module sncp_config_engine (
   localparam [3:0] EXT_COMMAND = 4'd7;
 
   localparam [1:0] CONFIG_TABLE = 2'd0;
+  localparam [1:0] STATUS_TABLE = 2'd1;
   localparam [1:0] STATE_TABLE  = 2'd2;
   localparam [1:0] NO_TABLE     = 2'd3;
 
@@ -246,6 +250,8 @@ module sncp_config_engine (
 
   // Register access
   assign reg_address = operand[15:0];
+  assign reg_address_next = in_data[15:0];
+  assign reg_address_load = (state == HEADER) & in_valid;
   assign reg_wdata = value[23:0];
   assign reg_write = (state == EXECUTE) & (opcode == REG_WRITE);
 
@@ -298,12 +304,40 @@ module sncp_config_engine (
     end
   end
 
+  // Decode the bank and table with the address
+  reg [3:0] ce_bank_select;
+  reg [2:0] ce_table_select;
+
   always @(posedge clk) begin
     if (state == WRITE && state_next == READ) begin
       ce_table <= STATE_TABLE;
+      ce_table_select <= 3'b100;
     end else if (state == EXECUTE) begin
       ce_table <= primary_table;
+      ce_table_select[0] <= (primary_table == CONFIG_TABLE);
+      ce_table_select[1] <= (primary_table == STATUS_TABLE);
+      ce_table_select[2] <= (primary_table == STATE_TABLE);
       ce_word <= primary_word;
+      ce_bank_select <= 4'b0001 << primary_word[1:0];
+    end
+  end
+
+  // Give each bank one strobe a table, decoded a cycle ahead of the access,
+  // because the decode of ce_valid, ce_table and ce_word after their
+  // registers missed 800 ps at placement on the way to the far banks. A
+  // strobe is ce_valid for its bank and table.
+  wire access_next = (state_next == READ) | (state_next == WRITE);
+  wire [2:0] table_next = (state == WRITE && state_next == READ) ? 3'b100 : ce_table_select;
+
+  integer bank;
+
+  always @(posedge clk) begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (rst) begin
+        ce_access[3*bank +: 3] <= 3'b000;
+      end else begin
+        ce_access[3*bank +: 3] <= (access_next & ce_bank_select[bank]) ? table_next : 3'b000;
+      end
     end
   end
 

@@ -110,12 +110,27 @@ always @(posedge clk) begin
 end
 
 // Track queue occupancy; a pop frees room from the next edge on
-// Precompute the pop so that the late accepts only pick among results.
-reg [2:0] occupancy_popped [0:15];
+// Work out the next occupancy and room both with and without a pop, so that
+// the port's ready only selects between them: the ready input passed nine
+// gates to room_one and missed 800 ps at the slow corner.
+reg [2:0] added;
+reg [2:0] stay_occupancy [0:15];
+reg [2:0] pop_occupancy [0:15];
+reg [15:0] stay_room_one;
+reg [15:0] stay_room_two;
+reg [15:0] pop_room_one;
+reg [15:0] pop_room_two;
 
 always @* begin
-    for (p = 0; p < 16; p = p + 1)
-        occupancy_popped[p] = occupancy[p] - {2'b00, queue_pop[p]};
+    for (p = 0; p < 16; p = p + 1) begin
+        added = slot1_valid_next[p] ? 3'd2 : {2'b00, slot0_valid_next[p]};
+        stay_occupancy[p] = occupancy[p] + added;
+        pop_occupancy[p] = occupancy[p] - 3'd1 + added;
+        stay_room_one[p] = stay_occupancy[p] <= 3'd3;
+        stay_room_two[p] = stay_occupancy[p] <= 3'd2;
+        pop_room_one[p] = pop_occupancy[p] <= 3'd3;
+        pop_room_two[p] = pop_occupancy[p] <= 3'd2;
+    end
 end
 
 always @(posedge clk) begin
@@ -125,20 +140,10 @@ always @(posedge clk) begin
             room_one[p] <= 1'b1;
             room_two[p] <= 1'b1;
         end
-        else if (slot1_valid_next[p]) begin
-            occupancy[p] <= occupancy_popped[p] + 3'd2;
-            room_one[p] <= occupancy_popped[p] <= 3'd1;
-            room_two[p] <= occupancy_popped[p] == 3'd0;
-        end
-        else if (slot0_valid_next[p]) begin
-            occupancy[p] <= occupancy_popped[p] + 3'd1;
-            room_one[p] <= occupancy_popped[p] <= 3'd2;
-            room_two[p] <= occupancy_popped[p] <= 3'd1;
-        end
         else begin
-            occupancy[p] <= occupancy_popped[p];
-            room_one[p] <= occupancy_popped[p] <= 3'd3;
-            room_two[p] <= occupancy_popped[p] <= 3'd2;
+            occupancy[p] <= queue_pop[p] ? pop_occupancy[p] : stay_occupancy[p];
+            room_one[p] <= queue_pop[p] ? pop_room_one[p] : stay_room_one[p];
+            room_two[p] <= queue_pop[p] ? pop_room_two[p] : stay_room_two[p];
         end
     end
 end

@@ -85,7 +85,10 @@ module sncp_ingest (
   reg [9:0]   skid_word [0:1];
   reg [127:0] skid_data [0:1];
 
-  wire skid_busy = (skid_count != 2'd0);
+  // Keep the skid's busy flag in a register of its own, since it selects
+  // the status macro's write data and the compare after skid_count left that
+  // path 30 ps short of 800 ps.
+  reg skid_busy;
   wire write_taken = ing_valid & ing_ready;
   wire skid_pop = write_taken & skid_busy;
   wire skid_push = write_beat & (skid_busy | ~ing_ready);
@@ -109,9 +112,11 @@ module sncp_ingest (
   always @(posedge clk) begin
     if (rst) begin
       skid_count <= 2'd0;
+      skid_busy <= 1'b0;
       skid_head <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
+      skid_busy <= (skid_count_next != 2'd0);
       if (skid_pop) begin
         skid_head <= ~skid_head;
       end
