@@ -10,6 +10,7 @@ SHELL := /bin/bash
 .PHONY: all libs synth floorplan place stitch cts route final gds views layout views-check views-case-truncated \
   chain-table pin-table spare-table ci-flow equivalence picture layout-script versions clean-flow FORCE
 
+$(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SYNTH_SDC SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export SYNTH_EFFORT DONT_USE SIZED_FLOPS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
@@ -28,6 +29,10 @@ all: place
 -include ci.mk
 -include signoff.mk
 -include lanes.mk
+
+# The layout that the views, the checks and the sign-off read: the final
+# one, or the one with a metal-only ECO when a change table is given
+RELEASE_DIR := $(if $(ECO_TABLE),$(ECO_OUT),$(BUILD)/final)
 
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(LOAD_HOOK) $(SDC_INPUTS)
@@ -51,7 +56,7 @@ $(BUILD)/libs/corners.done: $(BUILD)/libs/corners.sha
 # Synthesize
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
-	@STAMP_SETTINGS='$(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)' scripts/content_stamp.sh $@ \
+	@STAMP_SETTINGS='$(GRADE_SETTINGS) $(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)' scripts/content_stamp.sh $@ \
 	  $(BUILD)/libs/done $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl
 # The sources are copied first, so that the equivalence check reads exactly
 # the RTL that the netlist was built from.
@@ -65,7 +70,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 # Run a layout stage, which reads the one before and saves its own database
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) FORCE
-	@STAMP_SETTINGS='$(LIB_SETS) $(DONT_USE) $(SIZED_FLOPS) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
+	@STAMP_SETTINGS='$(GRADE_SETTINGS) $(LIB_SETS) $(DONT_USE) $(SIZED_FLOPS) $(4)' scripts/content_stamp.sh $$@ $(3) $(LAYOUT_COMMON) flow/$(1).tcl $(5)
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE=$(1) scripts/run_stage.sh $(1) $$(call $(or $(6),layout_command),flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
 	@test -s $$@
@@ -111,36 +116,56 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r scripts/merge_gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	@tail -3 $(BUILD)/final/gds.log
 
-# Write the hand-off views: a timing model and SPEF per corner, the
-# abstract, the netlist and the constraints of each mode
+# Write the hand-off views of each grade: a timing model per corner and the
+# constraints of each mode, named after the grade's sign-off configuration,
+# and once for both the SPEF per corner, the abstract and the netlist
 VIEWS := $(BUILD)/views
 MODES := func bist shift
+VIEW_GRADES := $(FLOW_GRADE) $(filter-out $(FLOW_GRADE),$(SIGNOFF_CONFIGS))
+OTHER_GRADE := $(filter-out $(FLOW_GRADE),$(SIGNOFF_CONFIGS))
 SDC_DIR := $(dir $(SDC_FILE))
 VIEW_SDC_INPUTS := $(wildcard $(SDC_DIR)*.sdc $(SDC_DIR)*.tcl)
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+FLOW_GRADE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(FLOW_GRADE)_$(corner).lib)
+OTHER_GRADE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(OTHER_GRADE)_$(corner).lib)
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(MODES),$(VIEWS)/$(grade)_$(mode).sdc))
+views: $(FLOW_GRADE_LIBS) $(OTHER_GRADE_LIBS) $(VIEW_SDCS)
 $(VIEWS)/constraints/done: $(VIEW_SDC_INPUTS) scripts/view_constraints.tcl
 	tclsh scripts/view_constraints.tcl $(VIEWS)/constraints $(VIEW_SDC_INPUTS)
 	touch $@
-$(VIEWS)/$(DESIGN)_%.lib: $(RELEASE_DIR)/$(DESIGN).odb $(VIEWS)/constraints/done $(BUILD)/libs/corners.done flow/views.tcl
-	@echo "views: $* corner"
-	SDC_FILE=$(VIEWS)/constraints/func.sdc VIEW_CORNER=$* \
-	  $(call layout_command,flow/views.tcl,$(VIEWS)/views_$*.log) > $(VIEWS)/views_$*.out 2>&1 || { tail -20 $(VIEWS)/views_$*.out; exit 1; }
+
+# Run one grade and corner in a session of its own: $(call write_view,GRADE,CORNER,EXTRACT)
+write_view = env $(call grade_settings,$(1)) SDC_FILE=$(VIEWS)/constraints/func.sdc VIEW_NAME=$(1) VIEW_CORNER=$(2) \
+  VIEW_EXTRACT=$(3) $(call layout_command,flow/views.tcl,$(VIEWS)/views_$(1)_$(2).log) > $(VIEWS)/views_$(1)_$(2).out 2>&1 \
+  || { tail -20 $(VIEWS)/views_$(1)_$(2).out; exit 1; }
+VIEW_INPUTS = $(RELEASE_DIR)/$(DESIGN).odb $(VIEWS)/constraints/done $(BUILD)/libs/corners.done flow/views.tcl signoff/$(1).toml
+$(FLOW_GRADE_LIBS): $(VIEWS)/$(FLOW_GRADE)_%.lib: $(call VIEW_INPUTS,$(FLOW_GRADE))
+	@echo "views: $(FLOW_GRADE) at $*, with the parasitics"
+	$(call write_view,$(FLOW_GRADE),$*,1)
 	@test -s $@
-$(VIEWS)/$(DESIGN)_%.sdc: $(RELEASE_DIR)/$(DESIGN).odb $(SDC_INPUTS) flow/view_sdc.tcl
-	@echo "views: $* constraints"
-	SDC_FILE=$(SDC_DIR)$*.sdc $(call layout_command,flow/view_sdc.tcl,$(VIEWS)/sdc_$*.log) > $(VIEWS)/sdc_$*.out 2>&1 || { tail -20 $(VIEWS)/sdc_$*.out; exit 1; }
+$(OTHER_GRADE_LIBS): $(VIEWS)/$(OTHER_GRADE)_%.lib: $(VIEWS)/$(FLOW_GRADE)_%.lib $(call VIEW_INPUTS,$(OTHER_GRADE))
+	@echo "views: $(OTHER_GRADE) at $*"
+	$(call write_view,$(OTHER_GRADE),$*,0)
 	@test -s $@
 
-# Build both layouts to their GDS, release 1.1's (the base) and the
-# release's (the base with the ECO), the synthesized netlist of each one's
-# RTL, which is the reference for equivalence, and the release's views
-layout: synth $(BUILD)/final/$(DESIGN).gds eco-synth $(RELEASE_DIR)/$(DESIGN).gds views
+# Write each grade's constraints of one mode
+define view_sdc_rule
+$(VIEWS)/$(1)_$(2).sdc: $(RELEASE_DIR)/$(DESIGN).odb $(SDC_INPUTS) $(SDC_DIR)$(2).sdc flow/view_sdc.tcl signoff/$(1).toml
+	@echo "views: $(1) constraints of $(2)"
+	env $$(call grade_settings,$(1)) SDC_FILE=$(SDC_DIR)$(2).sdc VIEW_NAME=$(1) \
+	  $$(call layout_command,flow/view_sdc.tcl,$(VIEWS)/sdc_$(1)_$(2).log) > $(VIEWS)/sdc_$(1)_$(2).out 2>&1 \
+	  || { tail -20 $(VIEWS)/sdc_$(1)_$(2).out; exit 1; }
+	@test -s $$@
+endef
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(MODES),$(eval $(call view_sdc_rule,$(grade),$(mode)))))
+
+# Build the layout to its GDS, the synthesized netlist, which is the
+# reference for equivalence, and the views of both grades
+layout: synth $(BUILD)/final/$(DESIGN).gds views
 
 # Read every view back, the timing and netlist views in the timer and the
 # GDS in the layout viewer, with one result line each in readback.log
-VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(RELEASE_DIR)/$(DESIGN).gds
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(FLOW_GRADE_LIBS) $(OTHER_GRADE_LIBS) $(VIEW_SDCS) $(RELEASE_DIR)/$(DESIGN).gds
 VIEW_READ_SECONDS := 900
 read_view = timeout $(VIEW_READ_SECONDS) env VIEW_FILE=$(1) openroad -no_init -no_splash -exit -threads 4 \
   scripts/read_views.tcl > $(2) 2>&1

@@ -5,11 +5,10 @@ DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
 CI_FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 CI_JOBS ?= 8
-CI_STEPS := eco-src eco-case-offset-patch ci-bench ci-bench-base ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned \
-  ci-power-sources
+CI_STEPS := ci-bench ci-lock ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: ci ci-bench ci-bench-base ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+.PHONY: ci ci-bench ci-lock ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 
 # Run every step, count the results and fail on any failure
 ci:
@@ -27,18 +26,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The release's function, from the patched copy: design description,
-# testbench, mutants and coverage
-ci-bench: $(ECO_DESIGN)
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci-eco -j $(CI_JOBS)
+# Design description, testbench, mutants and coverage, with the 1,250 MHz
+# grade's configuration; the bench is the same for both grades
+ci-bench:
+	signoff run signoff/$(FLOW_GRADE).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
-# Release 1.1's function, from the frozen design: design description and testbench
-ci-bench-base:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+# The locked files of the standard grade
+ci-lock:
+	signoff run signoff/$(DESIGN).toml --only lock --out $(BUILD)/signoff-ci-lock -j $(CI_JOBS)
 
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, at the grade that the flow closes at
 ci-early:
-	signoff run signoff/$(DESIGN).toml --early $(CI_DEF) --out $(BUILD)/signoff-early -j $(CI_JOBS)
+	signoff run signoff/$(FLOW_GRADE).toml --early $(CI_DEF) --out $(BUILD)/signoff-early -j $(CI_JOBS)
 
 # Floorplan and scan targets
 ci-floorplan:
@@ -52,9 +51,12 @@ ci-floorplan-turned:
 	fi
 	grep "^FAIL macro_orientation" $(BUILD)/checks/turned_macro.log
 
-# The bump feed points in the sign-off configuration match the grid just built
+# The bump feed points in each sign-off configuration match the grid just built
 ci-power-sources:
 	@mkdir -p $(BUILD)/checks
-	grep -E '^(sources\.|    \["M9")' signoff/$(DESIGN).toml > $(BUILD)/checks/sources_committed.txt
 	grep -E '^(sources\.|    \["M9")' $(BUILD)/pdn/power_sources.toml > $(BUILD)/checks/sources_built.txt
-	diff $(BUILD)/checks/sources_committed.txt $(BUILD)/checks/sources_built.txt
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    grep -E '^(sources\.|    \["M9")' signoff/$$config.toml > $(BUILD)/checks/sources_$$config.txt; \
+	    diff $(BUILD)/checks/sources_$$config.txt $(BUILD)/checks/sources_built.txt || exit 1; \
+	    echo "ci: feed points of signoff/$$config.toml match the grid"; \
+	done

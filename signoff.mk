@@ -1,79 +1,64 @@
 # Sign-off
 #
-# Two configurations are signed off: signoff/sncp.toml, release 1.1's layout
-# (the base, which make final builds), and signoff/sncp_eco.toml, the
-# release: the base with the ECO of release 1.2 (make eco). Each gets the
-# sign-off command and the project's own checks on its final layout and
-# netlist. CONFIG selects one for the targets below.
+# One layout is signed off at two speed grades: signoff/sncp_1250.toml at
+# 1,250 MHz (core_clk 800 ps), which the flow closes at, and signoff/sncp.toml
+# at the standard grade (912 ps). Each configuration gets the sign-off
+# command, the clock tree check at its grade and the IR maps of its run. The
+# checks of the layout itself (scan, four-state, BIST, floorplan, spares and
+# views) run once, with the 1,250 MHz configuration. CONFIG selects one for
+# the targets below.
 
-SIGNOFF_CONFIGS := sncp sncp_eco
-CONFIG ?= sncp_eco
+SIGNOFF_CONFIGS := sncp sncp_1250
+CONFIG ?= sncp_1250
 # Both configurations run side by side, at this thread count each
 SIGNOFF_JOBS := 7
 SIGNOFF_OUT = $(BUILD)/signoff/$(CONFIG)
 CHECKS_OUT = $(BUILD)/signoff-checks/$(CONFIG)
-# The release's figures are recorded in runs/signoff.csv; commit the file
-# after a run that moved them, or leave SIGNOFF_RECORD empty to compare them
-# with the committed rows. Release 1.1's figures are always compared with
-# its committed rows, those of its own sign-off run.
+# Each run's figures are recorded in runs/signoff.csv under its
+# configuration; commit the file after a run that moved them, or leave
+# SIGNOFF_RECORD empty to compare them with the committed rows.
 SIGNOFF_RECORD ?= --record
-record_sncp :=
-record_sncp_eco = $(SIGNOFF_RECORD)
 
-# The ECO moves no cell, so placement, floorplan, scan chains and spare list
-# are the base's for both
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 SCAN_CHAINS := $(BUILD)/cts/chains.tsv
 SPARE_LIST := $(BUILD)/place/spares.tsv
+FINAL_NETLIST = $(RELEASE_DIR)/$(DESIGN).v
+FINAL_DEF = $(RELEASE_DIR)/$(DESIGN).def
+CHECK_DESIGN := design.json
+# The spares used by a metal-only ECO, none in this release
+SPARE_ECO := $(ECO_TABLE)
+SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
 CLOCK_CORNERS := SS TT FF
 STA_TOOL = openroad -no_init -no_splash -exit -threads 4
 
 # Each step and the key under which signoff/pending can hold it open. The
 # cases are never held open, since each must fail its check.
-COMMON_STEPS := signoff-run:signoff \
-  signoff-scan-shift:scan_shift signoff-case-broken-chain: \
+GRADE_STEPS := signoff-run:signoff \
+  signoff-clock-tree:clock_tree \
+  signoff-ir-maps:ir_maps signoff-case-truncated-ir:
+LAYOUT_STEPS := signoff-scan-shift:scan_shift signoff-case-broken-chain: \
   signoff-four-state:four_state signoff-case-unreset-output: \
   signoff-four-state-workload:four_state_workload signoff-case-unreset-control: \
   signoff-bist:bist_netlist signoff-case-stuck-write: \
-  signoff-clock-tree:clock_tree \
-  signoff-ir-maps:ir_maps signoff-case-truncated-ir: \
   signoff-floorplan:floorplan signoff-case-small-die: \
-  signoff-spares:spares signoff-case-moved-spare:
-
-ifeq ($(CONFIG),sncp)
-# Release 1.1: its final layout, its bench and no used spare. Its clock tree
-# is read with the sign-off run's parasitics, since the views are the
-# release's.
-FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
-FINAL_DEF := $(BUILD)/final/$(DESIGN).def
-CHECK_DESIGN := design.json
-SPARE_ECO :=
-SPEF_FILE = $(SIGNOFF_OUT)/parasitics/$(1).spef
-SIGNOFF_STEPS := $(COMMON_STEPS)
-else ifeq ($(CONFIG),sncp_eco)
-# The release: the ECO's layout, the patched bench, the change table and the
-# views written from that layout
-FINAL_NETLIST := $(ECO_OUT)/$(DESIGN).v
-FINAL_DEF := $(ECO_OUT)/$(DESIGN).def
-CHECK_DESIGN := $(ECO_DESIGN)
-SPARE_ECO := $(ECO_TABLE)
-SPEF_FILE = $(BUILD)/views/$(DESIGN)_$(1).spef
-SIGNOFF_STEPS := $(COMMON_STEPS) \
-  signoff-case-unlisted-spare: signoff-case-miswired-spare: \
+  signoff-spares:spares signoff-case-moved-spare: \
   views-check:views views-case-truncated:
-else
+ECO_STEPS := signoff-case-unlisted-spare: signoff-case-miswired-spare:
+
+ifeq ($(filter $(CONFIG),$(SIGNOFF_CONFIGS)),)
 $(error CONFIG is $(CONFIG), not one of $(SIGNOFF_CONFIGS))
 endif
+SIGNOFF_STEPS := $(GRADE_STEPS) $(if $(filter $(FLOW_GRADE),$(CONFIG)),$(LAYOUT_STEPS) $(if $(ECO_TABLE),$(ECO_STEPS)))
 
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
 CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
 
 .PHONY: signoff signoff-both signoff-checks signoff-verdict \
-  $(foreach step,$(COMMON_STEPS) signoff-case-unlisted-spare: signoff-case-miswired-spare:,$(firstword $(subst :, ,$(step))))
+  $(foreach step,$(GRADE_STEPS) $(LAYOUT_STEPS) $(ECO_STEPS),$(firstword $(subst :, ,$(step))))
 
-# Install the plotting package of the IR maps, rebuild both layouts to GDS,
-# the release's views and both synthesized netlists, then judge both
+# Install the plotting package of the IR maps, build the layout to GDS, the
+# synthesized netlist and the views of both grades, then judge both grades
 signoff:
 	python3 -m pip install --quiet matplotlib
 	$(MAKE) --no-print-directory layout
@@ -100,7 +85,7 @@ signoff-both:
 	        *) overall=FAIL ;; \
 	    esac; \
 	done; \
-	echo "signoff: both configurations $$overall"; \
+	echo "signoff: both grades $$overall"; \
 	test $$overall != FAIL
 
 # Run every step of one configuration and count it as passed, open (failed
@@ -134,7 +119,7 @@ signoff-checks:
 # counts as open when signoff/pending holds the sign-off's own rows.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(record_$(CONFIG)) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@$(MAKE) --no-print-directory signoff-verdict
 
 signoff-verdict:
@@ -190,13 +175,14 @@ signoff-case-stuck-write:
 	fi
 	grep "^bist netlist: run 1 fails" $(CHECKS_OUT)/stuck_write.log
 
-# Clock tree at each corner, from the final layout and its parasitics
+# Clock tree at each corner and the configuration's grade, from the final
+# layout and its parasitics
 signoff-clock-tree: $(BUILD)/libs/corners.done
 	@mkdir -p $(CHECKS_OUT)/clock_tree
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
-	        CORNER=$$corner MODE=$$mode CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(call SPEF_FILE,$$corner) \
+	        env $(call grade_settings,$(CONFIG)) CORNER=$$corner MODE=$$mode CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(call SPEF_FILE,$$corner) \
 	        CLOCK_TABLE=$(CHECKS_OUT)/clock_tree/$${corner}_$$mode.tsv \
 	        $(STA_TOOL) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_tree/$${corner}_$$mode.log 2>&1 || failed=1; \
 	        grep "^clock tree:" $(CHECKS_OUT)/clock_tree/$${corner}_$$mode.log; \

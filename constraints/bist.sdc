@@ -1,7 +1,7 @@
 # Memory BIST mode
 
 set sdc_folder [file dirname [info script]]
-set core_period 912
+source [file join $sdc_folder grade.tcl]
 set fab_period 1000
 source [file join $sdc_folder clocks.tcl]
 
@@ -22,7 +22,8 @@ foreach pin $bist_select {
 }
 
 # Port budgets
-set budget [dict create frame 400 status 450 config 400 egress 360 fabric 500]
+set budget [dict create frame $grade(FRAME_BUDGET) status $grade(STATUS_BUDGET) config $grade(CONFIG_BUDGET) \
+    egress $grade(EGRESS_BUDGET) fabric 500]
 source [file join $sdc_folder ports.tcl]
 
 # Reset

@@ -1,7 +1,7 @@
 # Layout repair constraints
 
 set sdc_folder [file dirname [info script]]
-set core_period 912
+source [file join $sdc_folder grade.tcl]
 set fab_period 1000
 source [file join $sdc_folder clocks.tcl]
 
@@ -11,7 +11,8 @@ source [file join $sdc_folder clocks.tcl]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port budgets
-set budget [dict create frame 400 status 450 config 400 egress 360 fabric 500]
+set budget [dict create frame $grade(FRAME_BUDGET) status $grade(STATUS_BUDGET) config $grade(CONFIG_BUDGET) \
+    egress $grade(EGRESS_BUDGET) fabric 500]
 source [file join $sdc_folder ports.tcl]
 
 # Scan enable

@@ -12,6 +12,15 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_SDC ?= constraints/func.sdc
 SDC_FILE ?= constraints/layout.sdc
 SDC_READ_DIR ?= /opt/signoff
+# The layout closes at the 1,250 MHz grade. The SDC files read the core
+# period and the core port budgets, in ps, which each sign-off configuration
+# sets for its modes, and the flow takes those of the faster grade.
+FLOW_GRADE := sncp_1250
+grade_settings = $(shell python3 scripts/grade_vars.py signoff/$(1).toml)
+GRADE_SETTINGS := $(call grade_settings,$(FLOW_GRADE))
+ifeq ($(GRADE_SETTINGS),)
+$(error no speed grade read from signoff/$(FLOW_GRADE).toml)
+endif
 
 # Libraries
 CORNER := SS

@@ -1,4 +1,4 @@
-# Metal-only ECO on release 1.1's final database
+# Metal-only ECO on the final database
 
 set input_db $env(ECO_START)
 set corners [list $env(CORNER) $env(HOLD_CORNER)]

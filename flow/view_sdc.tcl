@@ -1,4 +1,4 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one grade and mode
 
 set input_db $env(RELEASE_DIR)/$env(DESIGN).odb
 set ::clock_tree_built 1
@@ -9,5 +9,6 @@ file mkdir $out_dir
 # Write the mode's constraints as the timer holds them, with the clocks
 # propagated and every sourced procedure resolved to plain commands
 set mode [file rootname [file tail $env(SDC_FILE)]]
-write_sdc -no_timestamp $out_dir/$env(DESIGN)_$mode.sdc
-puts "view_sdc: wrote $out_dir/$env(DESIGN)_$mode.sdc"
+set view_file $out_dir/$env(VIEW_NAME)_$mode.sdc
+write_sdc -no_timestamp $view_file
+puts "view_sdc: wrote $view_file"

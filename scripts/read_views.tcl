@@ -64,16 +64,16 @@ set netlist [file join [file dirname $view_file] $top.v]
 switch -glob -- $view {
     *.lib {
         # Read the timing model alone
-        regexp {_([A-Z]+)\.lib$} $view -> corner
+        set library [file rootname $view]
         set output [captured [list read_liberty $view_file]]
-        set cell [get_lib_cells -quiet ${top}_$corner/$top]
+        set cell [get_lib_cells -quiet $library/$top]
         if {$cell eq ""} {
-            fail_view "no cell ${top}_$corner/$top"
+            fail_view "no cell $library/$top"
         }
 
         # Count the bit pins and the arcs by role
         set bits 0
-        foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+        foreach pin [get_lib_pins $library/$top/*] {
             if {![$pin is_bus]} {
                 incr bits
             }
