@@ -89,7 +89,7 @@ $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb,$(BUILD)/pdn/
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,\
   $(SCAN_FAB_CHAINS) $(SCAN_PORT_BUFFER),))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,\
-  $(FLOP_SLEW_TARGET) $(SPARE_MIX) $(SPARE_TIE) $(SPARE_GRID_GROUPS) $(SPARE_LANE_GROUPS) $(SPARE_CROSSBAR_GROUPS) $(SPARE_CONFIG_GROUPS),\
+  $(FLOP_SLEW_TARGET) $(SETUP_MARGIN) $(SPARE_MIX) $(SPARE_TIE) $(SPARE_GRID_GROUPS) $(SPARE_LANE_GROUPS) $(SPARE_CROSSBAR_GROUPS) $(SPARE_CONFIG_GROUPS),\
   flow/spares.tcl))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corners.done,$(BUILD)/place/inputs.sha $(BUILD)/libs/corners.done,\
   $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_LEAF_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),\
@@ -97,15 +97,18 @@ $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corner
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(BUILD)/cts/inputs.sha,\
   $(HOLD_CORNER) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),scripts/stage_summary.tcl $(HOLD_HOOK)))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route/$(DESIGN).odb,$(BUILD)/global_route/inputs.sha,\
-  $(ROUTE_THREADS) $(HOLD_MARGIN) $(HOLD_CELLS),scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl $(HOLD_HOOK),route_command))
-$(eval $(call layout_stage,final,$(BUILD)/detailed_route/$(DESIGN).odb,$(BUILD)/detailed_route/inputs.sha,\
+  $(ROUTE_THREADS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/route_violations.tcl,route_command))
+$(eval $(call layout_stage,route_eco,$(BUILD)/detailed_route/$(DESIGN).odb,$(BUILD)/detailed_route/inputs.sha,\
+  $(ROUTE_THREADS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),\
+  scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl scripts/route_violations.tcl $(HOLD_HOOK),route_command))
+$(eval $(call layout_stage,final,$(BUILD)/route_eco/$(DESIGN).odb,$(BUILD)/route_eco/inputs.sha,\
   $(FILL_CELLS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/clock_slew.tcl scripts/scan_chains.tcl))
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 stitch: $(BUILD)/scan_stitch/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
-route: $(BUILD)/detailed_route/$(DESIGN).odb
+route: $(BUILD)/route_eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 
 # Merge the cell layouts into the final GDS
@@ -238,6 +241,6 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/scan_stitch \
-	  $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence
+	  $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detailed_route $(BUILD)/route_eco $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence
 
 FORCE:

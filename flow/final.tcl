@@ -1,6 +1,6 @@
 # Fill and final database
 
-set input_db $env(BUILD)/detailed_route/$env(DESIGN).odb
+set input_db $env(BUILD)/route_eco/$env(DESIGN).odb
 set corners [list $env(CORNER) $env(HOLD_CORNER)]
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -65,9 +65,11 @@ foreach {from to} {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFH
 }
 puts "place: $sized flop sizes raised for output slews over $env(FLOP_SLEW_TARGET) ps"
 
-# Repair slew, load and fan-out
+# Repair slew, load and fan-out, then setup on ideal clocks, so that the
+# placed timing shows the logic's depth rather than unbuffered fan-outs
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 
 # Legalize, then fix the spares where they stand, so that no later
 # legalization moves them, and list them for the check of the final layout

@@ -9,10 +9,15 @@ set chain_count [llength [get_ports {scan_in[*]}]]
 set order_corner $env(HOLD_CORNER)
 
 # A spare buffer has no load by design, so it must never count as one that
-# the restitch left unloaded
+# the restitch left unloaded. Setup repair after placement can also split a
+# net with a pair of inverters, so inverters count as well.
 proc is_repair_buffer {inst} {
     set name [$inst getName]
-    expr {[string match BUF* [[$inst getMaster] getName]] && ![string match clk* $name] && ![string match spare_* $name]}
+    set master [[$inst getMaster] getName]
+    if {[string match clk* $name] || [string match spare_* $name]} {
+        return 0
+    }
+    expr {[string match BUF* $master] || [string match INV* $master]}
 }
 
 # Follow a net through buffers to the scan inputs that it feeds
