@@ -5,10 +5,10 @@ DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
 CI_FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 CI_JOBS ?= 8
-CI_STEPS := ci-bench ci-lock ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+CI_STEPS := ci-bench ci-lock ci-grade-unset ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: ci ci-bench ci-lock ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+.PHONY: ci ci-bench ci-lock ci-grade-unset ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 
 # Run every step, count the results and fail on any failure
 ci:
@@ -34,6 +34,14 @@ ci-bench:
 # The locked files of the standard grade
 ci-lock:
 	signoff run signoff/$(DESIGN).toml --only lock --out $(BUILD)/signoff-ci-lock -j $(CI_JOBS)
+
+# The constraints must refuse to load without a speed grade
+ci-grade-unset:
+	@mkdir -p $(BUILD)/checks
+	@if env -u CORE_PERIOD tclsh constraints/grade.tcl > $(BUILD)/checks/grade_unset.log 2>&1; then \
+	    echo "ci: the constraints loaded without a core period"; exit 1; \
+	fi
+	grep "speed grade: CORE_PERIOD is set neither as a variable nor in the environment" $(BUILD)/checks/grade_unset.log
 
 # Constraints and taps on the placed design, at the grade that the flow closes at
 ci-early:
