@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, and the review of release 1.2's freeze and clear freeze added F1 to F10. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 1.2.1 the frozen bench in ``tb/`` is release 1.1's, with 11 runs, and the freeze run and the changed checks of the commands run stand in the bench's patch in ``eco/``. The ECO's configuration runs all 12 on the patched copy, and they passed again in run 60 (tag ``v1.2.1``) on the RTL, the synthesized netlist and the final netlist.
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, and the review of release 2.0's 1,250 MHz grade added G1 to G7. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``).
 
 .. list-table::
    :header-rows: 1
@@ -192,4 +192,46 @@ Findings R1 to R15 come from a review of the plan before design work, which work
      - minor
      - ``REVISION`` (0x0B) reads 1 in bits 31:24 from release 1.2. Release 1.1 reads 0 at that unmapped address.
      - ``+test=freeze``: REVISION and ID read back
+     - closed
+   * - G1
+     - At 800 ps the tables' register paths miss: ``ce_table`` is decoded into the bank and table after its register, drives the select of 128 data multiplexers in each bank and crosses about 150 um to the far banks, -190.9 ps at placement (run 61).
+     - serious
+     - One strobe for each bank and table (``ce_access``), decoded in the cycle before the access.
+     - placed -16.9 ps after all changes (run 65); sign-off setup at both grades; ``+test=config`` and ``+test=commands`` on the RTL and both netlists
+     - closed
+   * - G2
+     - One ``bist_active`` register selects the inputs of all 12 macros at both ends of the die, -125.9 ps at placement.
+     - serious
+     - One copy of the BIST macro commands for each bank.
+     - sign-off setup of ``bist`` at both grades; ``+test=bist`` and both ``bist_fault`` runs, and the BIST check of the final netlist
+     - closed
+   * - G3
+     - The register read of a counter goes from the packet's address to the counter multiplexer in the crossbar and back, -93.3 ps.
+     - minor
+     - The counter select is a register loaded with the address.
+     - ``+test=config`` reads every counter; equivalence of both netlists to the RTL
+     - closed
+   * - G4
+     - ``eg_ready`` passes nine gates to the crossbar's room flags, -134.1 ps at placement, against the rule that a ready reaches registers through a few gates.
+     - serious
+     - The room and occupancy are worked out with and without a pop, and the ready selects last.
+     - ``+test=backpressure``; sign-off port budgets of ``eg_*`` at 315 ps
+     - closed
+   * - G5
+     - The skid's busy compare sits on the status macro's write path, -106.3 ps.
+     - minor
+     - The busy flag is a register of its own.
+     - ``+test=ingest`` and ``+test=workload``
+     - closed
+   * - G6
+     - One set of SDC files serves two grades. A configuration that left the grade unset would be timed at whatever the environment held, or at a default, without notice.
+     - serious
+     - ``constraints/grade.tcl`` has no default and stops the read when a variable is missing or not a number. Each configuration sets all five for ``func`` and ``bist``.
+     - CI step ``ci-grade-unset`` fails the read without ``CORE_PERIOD``
+     - closed
+   * - G7
+     - The RTL changes moved the mutant draw, and a control mutant that makes the memory BIST run 12 operations a word survived the locked bench, which never times a BIST run.
+     - minor
+     - An extra bench (``tb/sncp_bist_tb.sv``) times a BIST run against 2,560 operations plus at most 16 cycles.
+     - the extra bench fails on a copy with the mutant (3,079 cycles) and passes on the RTL (2,567)
      - closed

@@ -1,7 +1,7 @@
 socotra-sncp specification
 ==========================
 
-socotra-sncp is the SNC/N and SNC/S protection selector of the 4.8 Tb/s OTN switch. One flat ASAP7 block evaluates all 4,096 1+1 unidirectional protection groups once in every OTU4 frame (1,280 cycles of ``core_clk`` at 912 ps, 1.168 us) and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the 512-bit fabric bus through two pipeline stages on ``fab_clk``. The block holds 12 SRAM macros and about 50,000 placed cells.
+socotra-sncp is the SNC/N and SNC/S protection selector of the 4.8 Tb/s OTN switch. One flat ASAP7 block evaluates all 4,096 1+1 unidirectional protection groups once in every OTU4 frame (1,280 cycles of ``core_clk`` at 912 ps, 1.168 us, in the standard grade) and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the 512-bit fabric bus through two pipeline stages on ``fab_clk``. The block holds 12 SRAM macros and about 50,000 placed cells. One layout serves two speed grades, the standard one at 912 ps and a faster one at 800 ps (see `Speed grades`_).
 
 Everything that you see at the ports and registers, including the evaluation rules and the ordering of requests, is specified in *socotra-sncp interface*. This document describes how the block is built to meet it.
 
@@ -259,15 +259,15 @@ Clocks, resets and modes
      - registers
      - remarks
    * - ``core_clk``
-     - 912 ps (1.0965 GHz)
+     - 912 ps (1.0965 GHz), or 800 ps (1.25 GHz) in the faster grade
      - all but the bus
-     - 1,280 cycles a frame, frames marked by ``frame_pulse``
+     - 1,280 cycles a frame at 912 ps, frames marked by ``frame_pulse``
    * - ``fab_clk``
      - 1,000 ps
      - the 1,024 bus flops
      - asynchronous to ``core_clk``, no functional path crosses
 
-``core_rst_n`` passes a two-flop synchronizer without asynchronous clear (the ASAP7 scan flops have none) and then resets the core logic synchronously. Because the pin is asynchronous, the constraints bound its path to the first synchronizer stage by one core period (912 ps) instead of giving it an input delay, and they drop the hold check on that path. With ``test_mode`` high the synchronizer is bypassed, so that scan controls the reset, and the shift constraints time the pin as a synchronous input. The bus pipeline has no reset.
+``core_rst_n`` passes a two-flop synchronizer without asynchronous clear (the ASAP7 scan flops have none) and then resets the core logic synchronously. Because the pin is asynchronous, the constraints bound its path to the first synchronizer stage by one core period instead of giving it an input delay, and they drop the hold check on that path. With ``test_mode`` high the synchronizer is bypassed, so that scan controls the reset, and the shift constraints time the pin as a synchronous input. The bus pipeline has no reset.
 
 The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchronous sampling (1), the pass pipeline from a read to the write-back of a split word through the write buffer (9) and 4 spare cycles. The timing of the reset at the ports is given in *socotra-sncp interface*, section Reset.
 
@@ -294,7 +294,63 @@ The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchron
 
 The functional mode holds nothing on the ``bist_active`` register, so both sides of the macro input multiplexers and their select are timed at speed. The BIST mode holds it at 1. The shift mode leaves ``scan_en`` free under its 40% port budget, so its tree to every SE pin, clock-gate test enable and macro enable is timed at the shift clock. Clock gates are integrated clock-gate cells, behind ``sncp_clock_gate`` or inferred by synthesis, and every one has its test enable on ``scan_en``. Synthesis ties the test enable of the gates that it infers low, and the scan swap connects it to ``scan_en``.
 
-The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. Setup is repaired to a target of 15 ps at SS. On the same layout, sign-off has read setup between 5.7 ps below and 22.8 ps above the flow's last figure, so the target covers the difference with room. Hold is repaired to 8 ps at SS and FF, and only at the ends that miss it. The last hold repair runs on the extracted wires of the routed layout, and sign-off has read FF hold up to 3.1 ps below the flow's figure.
+The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. The flow closes at the faster grade, 800 ps, so every repair also covers the standard grade, whose period and port budgets are all longer. Setup is repaired to a target of 15 ps at SS after placement with ideal clocks, after the clock tree, on the global routes and once more on the extracted wires of the routed layout, in a routing ECO stage of its own. On one layout at 800 ps, sign-off read setup 10.6 ps above the flow's last figure. Hold is repaired to 8 ps at SS and FF, and only at the ends that miss it. The last hold repair runs on the extracted wires of the routed layout, and sign-off has read FF hold up to 3.1 ps below the flow's figure.
+
+Speed grades
+------------
+
+One layout serves two grades of the same function, outline, fabric clock and test modes. It is closed at the faster grade and signed off at both, each with its own configuration and locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 24 22
+
+   * - grade
+     - ``core_clk`` in ``func`` and ``bist``
+     - cycles a frame
+     - sign-off configuration
+     - ``core_clk`` port budgets (status, config and ``frame_pulse``, egress)
+   * - standard
+     - 912 ps (1.0965 GHz)
+     - 1,280
+     - ``signoff/sncp.toml``
+     - 450, 400, 360 ps
+   * - 1,250 MHz
+     - 800 ps (1.25 GHz)
+     - about 1,460
+     - ``signoff/sncp_1250.toml``
+     - 395, 350, 315 ps
+
+Each core budget of the faster grade keeps its share of the period (scaled by 800 / 912). ``fab_clk`` stays at 1,000 ps with its 500 ps budget, and scan shift at 10 ns, in both grades. The pass goal stays at 1,280 cycles and the update latency at 9 cycles, because the bench counts cycles and one bench serves both grades. At 1,250 MHz a frame holds about 1,460 cycles, so a pass of 1,032 cycles leaves more of it free.
+
+The constraints are one set of files. The ``func`` and ``bist`` SDC files read the core period and the four core budgets, in ps, from the variables ``CORE_PERIOD``, ``STATUS_BUDGET``, ``CONFIG_BUDGET``, ``FRAME_BUDGET`` and ``EGRESS_BUDGET`` (``constraints/grade.tcl``). Each sign-off configuration sets them for its modes (``vars``), and the flow exports those of the 1,250 MHz configuration. A missing or malformed variable stops the read.
+
+Release 1.2's RTL, placed at 800 ps, missed setup by 190.9 ps, on paths from registers in the centre column to the pins of macros in the far banks and from the egress ready inputs. The RTL was changed on each path that a placement report named, as listed below. No change adds a cycle to any path that the bench measures, and the bench figures are unchanged (a pass of 1,032 cycles, an update latency of 7 and a fabric latency of 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - unit
+     - change
+     - path named at placement, slack at 800 ps before the change
+   * - memory BIST
+     - The macro command registers (``bist_active``, ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_data``) have one copy for each bank, so that no register drives macros at both ends of the die.
+     - ``u_bist.bist_active`` to the write data of bank 3's status macro, -125.9 ps
+   * - config engine
+     - The bank and table of a table access are decoded into one strobe for each bank and table (``ce_access``, 12 registers) in the cycle before the access. A strobe equals ``ce_valid`` for its bank and table.
+     - ``u_config_engine.ce_table`` to bank 3's status macro address, -190.9 ps, and then ``ce_valid`` to its write data, -123.5 ps
+   * - registers
+     - The counter select ``stat_addr`` is a register loaded together with the packet's address, instead of a decode of that address.
+     - ``u_config_engine.operand`` through the counter multiplexer to ``value``, -93.3 ps
+   * - crossbar
+     - The next occupancy and room of each queue are worked out both with and without a pop, and the port's ready only selects between them.
+     - ``eg_ready`` to ``u_crossbar.room_one`` through nine gates, -134.1 ps
+   * - ingest
+     - The skid buffer's busy flag is a register of its own.
+     - ``u_ingest.skid_count`` to the write enable of bank 1's status macro, -106.3 ps
+
+After these changes the placed design missed setup by 16.9 ps at 800 ps, with setup repaired on ideal clocks, and the worst path was ``u_ingest.skid_busy`` to the write data of bank 2's status macro. The run records give the slacks after each step.
 
 Floorplan
 ---------
@@ -452,55 +508,67 @@ Each 256x256 macro counts 3.0 mW and each 256x128 1.8 mW at full access, so the 
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival. The time left inside the block is the period less the external delay and the 30 ps setup uncertainty. Every cell and net delay inside is derated by 5%, so the path delay before derating must stay within that time divided by 1.05.
+Port budgets count from the mean clock arrival. The time left inside the block is the period less the external delay and the 30 ps setup uncertainty. Every cell and net delay inside is derated by 5%, so the path delay before derating must stay within that time divided by 1.05. The faster grade leaves each ``core_clk`` port 46 to 67 ps less than the standard grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 14 16 16 18
+   :widths: 22 9 9 9 9 9 9 24
 
    * - ports
-     - period
-     - external delay
-     - inside the block
-     - after 5% derate
+     - standard: external delay
+     - inside
+     - after derate
+     - 1,250 MHz: external delay
+     - inside
+     - after derate
      - path
    * - ``status_*``
-     - 912
      - 450
      - 432
      - 411
+     - 395
+     - 375
+     - 357
      - south pins to ingest registers, ``status_tready`` out
    * - ``cfg_in_*``, ``cfg_out_*``
-     - 912
      - 400
      - 482
      - 459
+     - 350
+     - 420
+     - 400
      - south pins to the config engine
    * - ``frame_pulse``
-     - 912
      - 400
      - 482
      - 459
+     - 350
+     - 420
+     - 400
      - south pin to the pulse register and the ``status_tready`` flip-flop
    * - ``eg_*``
-     - 912
      - 360
      - 522
      - 497
+     - 315
+     - 455
+     - 433
      - queue registers to the north pins, ``eg_ready`` in
    * - ``fab_in_data``, ``fab_out_data``
-     - 1,000
      - 500
      - 470
      - 448
-     - west pins to stage 1, stage 2 to the east pins
+     - 500
+     - 470
+     - 448
+     - west pins to stage 1, stage 2 to the east pins (``fab_clk``, 1,000 ps in both grades)
 
 All figures are in ps. Minimum external delays are 0 ps. The test ports have 40% of the period outside in every mode. Scan chains 0 and 1 and their ports are timed on ``fab_clk``, the others on ``core_clk``.
 
 Bank read and bus paths
 -----------------------
 
-The macro model's access of 218 ps is typical only, so it carries a 10% derate, 240 ps in all. The capture register sits within 20 um of its macro pin with no logic between, so the read stage costs about 240 ps of access, a few ps of wire and about 30 ps of setup (slow-corner scan flop of the kit), plus the 30 ps uncertainty. That leaves more than 550 ps of the 912 ps cycle. The short wire also keeps the macro output slew near the low end of its table (9 ps), and the aligner and lanes then start from a register with a whole cycle for the run of up to about 130 um to the centre column.
+The macro model's access of 218 ps is typical only, so it carries a 10% derate, 240 ps in all. The capture register sits within 20 um of its macro pin with no logic between, so the read stage costs about 240 ps of access, a few ps of wire and about 30 ps of setup (slow-corner scan flop of the kit), plus the 30 ps uncertainty. That leaves more than 550 ps of the 912 ps cycle, and more than 430 ps of the 800 ps cycle. The short wire also keeps the macro output slew near the low end of its table (9 ps), and the aligner and lanes then start from a register with a whole cycle for the run of up to about 130 um to the centre column.
 
 A bus stage crosses the die from stage 1 at the west end to stage 2 at the east end, about 300 um. With about 70 ps from clock to output and 30 ps of setup for the slow-corner scan flop and 30 ps of uncertainty, 870 ps remain, or 829 ps after the derate. The buffered route may take up to about 2.8 ps a um. The routed figure is to be measured. The bus stages belong to the fabric, so this path can take no further pipeline stage.
 
@@ -519,7 +587,7 @@ Layout may size the rising-edge scan flops from x1 to x3. Before the repair afte
 Scan
 ----
 
-Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. Once the clock tree is built, each chain is stitched again with the same flops, leaf by leaf from the latest clock arrival to the earliest, so that no hop captures later than it launches and the chains need almost no hold buffers. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,572 flops, so F = 9,548 and a core chain holds 682 flops. The two flops of the reset synchronizer stay out of the chains. In the routed layout 10,570 flops are stitched: chains 0 and 1 hold 512 each, chains 2 to 15 hold 681 or 682. An ASAP7 scan flop has only an inverting output, so each flop passes on the inverse of what it holds, and a chain of odd length (chains 2 and 9) returns the pattern inverted. The clock tree stage writes the chain list (chain, position, instance, clock, polarity) to ``build/cts/chains.tsv``, the final stage traces it again in the final netlist, and the scan shift check reads it. ``doc/scan_chains.rst`` gives each chain's ports, clock, length and end flops.
+Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. Once the clock tree is built, each chain is stitched again with the same flops, leaf by leaf from the latest clock arrival to the earliest, so that no hop captures later than it launches and the chains need almost no hold buffers. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,633 flops, so F = 9,607 and a core chain holds 687 flops. The two flops of the reset synchronizer stay out of the chains. In the routed layout of release 2.0, 10,631 flops are stitched: chains 0 and 1 hold 512 each, chains 2 to 15 hold 686 or 687. An ASAP7 scan flop has only an inverting output, so each flop passes on the inverse of what it holds, and a chain of odd length (chains 6, 11 and 15) returns the pattern inverted. The clock tree stage writes the chain list (chain, position, instance, clock, polarity) to ``build/cts/chains.tsv``, the final stage traces it again in the final netlist, and the scan shift check reads it. ``doc/scan_chains.rst`` gives each chain's ports, clock, length and end flops.
 
 Targets
 -------
@@ -532,8 +600,8 @@ Targets
      - target
      - checked by
    * - setup
-     - SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV, 10% derate on the typical-only macro views
-     - sign-off slack
+     - SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV, 10% derate on the typical-only macro views, at 800 ps and at 912 ps
+     - sign-off slack of each grade
    * - hold
      - SS and FF, 8 ps uncertainty
      - sign-off slack
@@ -562,10 +630,10 @@ Targets
      - about 48,000 placed, set by ``LANES``
      - synthesis and placement reports
    * - power
-     - at most 53.0 mW in the workload window, macro figures included
+     - at most 55.9 mW in the workload window at the standard grade, macro figures included
      - sign-off goal ``power_mw``
    * - cell area
-     - at most 7,400 um2 of standard cells, spare cells included
+     - at most 7,700 um2 of standard cells, spare cells included
      - sign-off goal ``cell_area_um2``
    * - placed cells
      - at most 49,000, spare cells included

@@ -123,6 +123,22 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     SIGNOFF PASS; sncp (base) +52.5 and
     +5.6, SIGNOFF OPEN on power
     (signoff_release121)
+61  Release 1.2's RTL at 800 ps           routed +12.3    0        +7.7      0          0       61,838 um2
+    (timing_1250)
+62  BIST commands per bank, table decode  routed +24.5    0        +8.1      0          0       61,838 um2, 49.41%
+    ahead, counter select registered
+    (timing_1250)
+63  Run 62, crossbar room with the pop    routed -8.2     not read +8.1      0          0       61,838 um2, 49.38%
+    last, skid busy registered
+    (timing_1250)
+64  Run 63, setup repair after placement  routed +18.6    0        +8.3      0          0       61,838 um2, 49.34%
+    (timing_1250)
+65  Run 64, strobes per bank and table,   routed +24.3    0        +8.1      0          0       61,838 um2, 49.54%
+    routing ECO stage (timing_1250)
+66  Full sign-off of run 65 at both       routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    grades: sncp SIGNOFF PASS (+105.0),
+    sncp_1250 FAIL on power and IR
+    (signoff_release20)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -169,6 +185,13 @@ its sign-off. Run 60 is the sign-off of release 1.2.1, the same layouts in
 the ECO form: both configurations, the base (``sncp``) and the release
 (``sncp_eco``), from one ``make signoff``. Its row gives the release's
 slacks, with the base's in the change column (``signoff_release121.rst``).
+
+Runs 61 to 65 take release 1.2's function to the 1,250 MHz grade
+(``timing_1250.rst``), with the flow's own figures at 800 ps on the
+extracted wires of the final stage and the FF hold. Run 61 is release
+1.2's RTL unchanged. Run 66 is the first full sign-off of the new layout,
+at 800 ps (``sncp_1250``) with the standard grade's setup in the change
+column; its row gives sign-off's worst slacks at 800 ps.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
