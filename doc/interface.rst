@@ -21,7 +21,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 912 ps
+     - core clock, 912 ps or 800 ps by grade
    * - ``fab_clk``
      - 1
      - in
@@ -123,7 +123,7 @@ All streams follow AXI4-Stream. A transfer takes place at a rising edge at which
 Clocks
 ------
 
-``core_clk`` runs at 912 ps (1.0965 GHz), so a 1.168 us OTU4 frame lasts 1,280 cycles. ``fab_clk`` runs at 1,000 ps and clocks only the bus pipeline. No signal crosses between the two clocks. In scan shift (``scan_en`` and ``test_mode`` high) both clocks run at 100 MHz.
+``core_clk`` runs at 912 ps (1.0965 GHz) in the standard grade, so a 1.168 us OTU4 frame lasts 1,280 cycles, and at 800 ps (1.25 GHz) in the 1,250 MHz grade, where a frame lasts about 1,460 cycles. The block behaves the same, cycle for cycle, at both grades. ``fab_clk`` runs at 1,000 ps and clocks only the bus pipeline. No signal crosses between the two clocks. In scan shift (``scan_en`` and ``test_mode`` high) both clocks run at 100 MHz.
 
 Status ingest
 -------------

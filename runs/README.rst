@@ -139,6 +139,10 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     grades: sncp SIGNOFF PASS (+105.0),
     sncp_1250 FAIL on power and IR
     (signoff_release20)
+67  Release 2.0 (v2.0, 68fe5ec) from a    routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    copy without history: sncp_1250 and
+    sncp (+105.0) SIGNOFF PASS
+    (signoff_release20)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -191,7 +195,8 @@ Runs 61 to 65 take release 1.2's function to the 1,250 MHz grade
 extracted wires of the final stage and the FF hold. Run 61 is release
 1.2's RTL unchanged. Run 66 is the first full sign-off of the new layout,
 at 800 ps (``sncp_1250``) with the standard grade's setup in the change
-column; its row gives sign-off's worst slacks at 800 ps.
+column; its row gives sign-off's worst slacks at 800 ps. Run 67 is the
+release run of the same layout, byte for byte (``signoff_release20.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

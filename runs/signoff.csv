@@ -30,6 +30,7 @@ sncp_1250,exceptions,8
 sncp_1250,hold_slack_ns,0.005364
 sncp_1250,max_delays_ns,0.8
 sncp_1250,period_ns,0.8
+sncp_1250,power_mw,56.5315
 sncp_1250,setup_slack_ns,0.026291
 sncp_1250,synth_cells,38071
 sncp_1250,timed_endpoints,85246

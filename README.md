@@ -14,7 +14,7 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 | 1.1 (`v1.1`) | 02c331a, with its records in the tagged commit df14a01 | the same function and outline with the repair area and power given back, clock gates inferred in synthesis, 490 spare cells | `make signoff` in a clone at the tag | run 47, SIGNOFF OPEN on its power goal |
 | 1.2 (`v1.2`) | 37cad6a | freeze and clear freeze, and a `REVISION` register, as a metal-only ECO on release 1.1's layout | only in a clone that holds commit df14a01, since its `make eco` unpacks that commit from the history | run 59, SIGNOFF OPEN on release 1.1's power goal alone |
 | 1.2.1 (`v1.2.1`) | a8bc9cf | release 1.2 in the ECO form: release 1.1's design frozen, the change as patches in `eco/` | `make signoff` on `git archive v1.2.1`, without history | run 60: the release (`sncp_eco`) SIGNOFF PASS, release 1.1's layout OPEN on its power goal |
-| 2.0 (`v2.0`) | the tagged commit | the same function as 1.2 in a new layout closed at 800 ps, signed off at the standard and the 1,250 MHz grade | `make signoff` on `git archive v2.0`, without history | run 67: `sncp` and `sncp_1250` SIGNOFF PASS |
+| 2.0 (`v2.0`) | 68fe5ec, with its records in the commit that follows | the same function as 1.2 in a new layout closed at 800 ps, signed off at the standard and the 1,250 MHz grade | `make signoff` on `git archive v2.0`, without history | run 67: `sncp` and `sncp_1250` SIGNOFF PASS |
 
 Each tag builds only its own release. Run its `make signoff` in a folder that holds the tag's tree and an empty `build/`.
 
@@ -47,7 +47,7 @@ Every figure comes from run 67 of the run table in `runs/README.rst`: `make sign
 
 Against release 1.2.1 (run 60), the faster grade costs 113.9 um2 of cell area (+1.6%), 1,066 placed cells (+2.3%) and 0.08 mW at the standard grade (53.91 against 53.83 mW).
 
-The IR maps of the release are `runs/signoff_ir_VDD.png` and `runs/signoff_ir_VSS.png`.
+The IR maps of the release, at the 1,250 MHz grade with its higher power, are `runs/signoff_ir_VDD.png` and `runs/signoff_ir_VSS.png` (VDD 11.17 mV, VSS 9.40 mV). At the standard grade the rails drop 10.83 and 8.91 mV.
 
 ## Status
 
