@@ -193,6 +193,23 @@ signoff-clock-tree: $(BUILD)/libs/corners.done
 	echo "clock tree: table $(CHECKS_OUT)/clock_tree.tsv"; \
 	test $$failed -eq 0
 
+# Capture paths of scan test in the shift mode, from the final layout and its
+# parasitics. The shift mode is the same at both grades.
+CAPTURE_CORNERS := SS FF
+CAPTURE_SDC ?= constraints/shift.sdc
+CAPTURE_OUT ?= $(BUILD)/checks/capture_timing
+
+.PHONY: capture-timing
+capture-timing: $(BUILD)/libs/corners.done
+	@mkdir -p $(CAPTURE_OUT)
+	@failed=0; \
+	for corner in $(CAPTURE_CORNERS); do \
+	    CORNER=$$corner CAPTURE_DEF=$(FINAL_DEF) CAPTURE_SPEF=$(call SPEF_FILE,$$corner) CAPTURE_SDC=$(CAPTURE_SDC) \
+	    CAPTURE_OUT=$(CAPTURE_OUT) $(STA_TOOL) scripts/capture_paths.tcl > $(CAPTURE_OUT)/$$corner.log 2>&1 || failed=1; \
+	    grep "^capture paths:" $(CAPTURE_OUT)/$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
 # IR drop maps by rail from the sign-off run
 signoff-ir-maps:
 	python3 checks/ir_maps.py $(SIGNOFF_OUT) $(CHECKS_OUT)/ir

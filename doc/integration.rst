@@ -151,8 +151,8 @@ The block is timed in three modes, each with an SDC view.
      - memory BIST at speed
    * - ``shift``
      - both at 10 ns (100 MHz)
-     - ``test_mode`` 1
-     - scan shift. ``scan_en`` is left free, so that its tree is timed at the shift clock.
+     - ``test_mode`` 1. ``scan_en`` is left free.
+     - scan shift and capture. Both sides of every scan multiplexer and the ``scan_en`` tree are timed at the shift clock.
 
 Timing models
 -------------
@@ -168,7 +168,7 @@ The model does not carry the block's timing exceptions. Add these at the chip le
 
 1. Both clocks, ``core_clk`` at the grade's period and ``fab_clk`` at 1,000 ps, asynchronous to each other, with propagated latency at the block's clock pins.
 2. ``core_rst_n`` as an asynchronous input. The model gives it ordinary setup and hold arcs to ``core_clk``, because the block's bound on this path (one core period to the first stage of the reset synchronizer, no hold check) refers to an internal pin. Bound the chip's path to the pin and drop its hold check.
-3. ``scan_en`` and ``test_mode`` held at 0 for functional timing. Time scan shift with the ``shift`` SDC on the netlist and the SPEF, not with the model.
+3. ``scan_en`` and ``test_mode`` held at 0 for functional timing. Time scan shift and capture with the ``shift`` SDC on the netlist and the SPEF, not with the model.
 4. The chip's uncertainty and derates for its part of each path.
 
 Hand-off views
@@ -252,8 +252,28 @@ The block has full scan with 16 chains. Chains 0 and 1 hold the 1,024 bus flops 
 3. Set ``scan_en`` high. Every clock gate opens, the 35 of the RTL and the 223 that synthesis infers, and the chip enables of the macros are held off, so shifting does not write a table.
 4. Shift for as many cycles as the longest chain has flops (687). Give a shorter chain its pattern late, so that all chains finish together.
 5. Expect the complement of the shifted bits on a chain whose polarity is inverted (chains 6, 11 and 15 in release 2.0), because every scan flop passes its state on from its inverting output.
+6. To capture, set ``scan_en`` low with ``test_mode`` still high, and pulse both clocks together at 10 ns, once or several times. ``core_rst_n`` is then an ordinary input of the pattern.
 
-The scan ports have 40% of the 10 ns period outside the block. In normal operation tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
+Every port has 40% of the 10 ns period outside the block in shift and capture. In normal operation tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
+
+Capture is timed in the ``shift`` mode, which leaves ``scan_en`` free and so times both sides of every scan multiplexer at 10 ns. The functional paths of a capture are timed there and, at speed, in ``func``. Two groups of paths are timed in ``shift`` alone. ``make capture-timing`` reports them from the final layout at SS and FF and fails if any endpoint of either group has no timed path. On release 2.0's layout (run 68) every endpoint is timed, with these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - paths
+     - endpoints
+     - setup
+     - hold
+   * - ``scan_en`` to the SE pins of the scan flops and clock gates, the chip enables of the macros and the write enables of the status macros
+     - 10,925
+     - +4,162.0 ps at SS
+     - +36.4 ps at FF
+   * - ``core_rst_n`` through the bypass to the 976 registers that it resets and the 12 macro chip enables
+     - 988
+     - +5,264.5 ps at SS
+     - +61.6 ps at FF
 
 Spare cells
 -----------
@@ -273,13 +293,13 @@ Release 1.2 made the first metal-only fix with these spares on release 1.1's lay
 What was checked and what was not
 ---------------------------------
 
-The scan shift simulation passes through all 16 chains of the final netlist. All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The following were not checked.
+The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The following were not checked.
 
 * No chip-level timing was run with the Liberty models. They were read back, but they were not compared with flat timing of the netlist at a chip level.
 * The SRAM macros have the kit's typical-only views, with a 10% derate in place of slow and fast corners. The timing of the macro paths, the Liberty models, and the power and drop figures above are estimates until the real memories' views replace them.
 * DRC and LVS of the block ran against the kit's abstracts of the SRAM macros, whose cells are empty in the GDS.
 * The IR analysis holds each bump ideal. The resistance of the bumps and the package is not included.
-* Scan capture is neither constrained nor simulated, and no test patterns were generated. Only shift is timed and simulated.
+* Scan capture was not simulated in these checks, and they use no test patterns.
 * Crosstalk was not analysed, and the kit has no antenna rules.
 * The clock latencies above were measured in ``func`` mode without derates. The block's sign-off applies 5% on-chip variation.
 * The power at 1,250 MHz is taken from the same workload run at 800 ps. No goal bounds it.
