@@ -34,6 +34,11 @@ all: place
 # one, or the one with a metal-only ECO when a change table is given
 RELEASE_DIR := $(if $(ECO_TABLE),$(ECO_OUT),$(BUILD)/final)
 
+# Scan test of that layout, and the test generator's own tests
+-include dft.mk
+-include dft/tests/atpg_tests.mk
+-include patterns.mk
+
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(LOAD_HOOK) $(SDC_INPUTS)
 

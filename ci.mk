@@ -5,10 +5,10 @@ DESIGN ?= sncp
 CI_DEF ?= $(BUILD)/global_place/$(DESIGN).def
 CI_FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 CI_JOBS ?= 8
-CI_STEPS := ci-bench ci-lock ci-grade-unset ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+CI_STEPS := ci-bench ci-lock ci-grade-unset ci-atpg-tests ci-flow equivalence ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 CHECK_TOOL = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: ci ci-bench ci-lock ci-grade-unset ci-early ci-floorplan ci-floorplan-turned ci-power-sources
+.PHONY: ci ci-bench ci-lock ci-grade-unset ci-atpg-tests ci-early ci-floorplan ci-floorplan-turned ci-power-sources
 
 # Run every step, count the results and fail on any failure
 ci:
@@ -42,6 +42,10 @@ ci-grade-unset:
 	    echo "ci: the constraints loaded without a core period"; exit 1; \
 	fi
 	grep "speed grade: CORE_PERIOD is set neither as a variable nor in the environment" $(BUILD)/checks/grade_unset.log
+
+# The test generator on its small circuits, each bad input included
+ci-atpg-tests:
+	$(MAKE) --no-print-directory atpg-tests
 
 # Constraints and taps on the placed design, at the grade that the flow closes at
 ci-early:
