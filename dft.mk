@@ -28,12 +28,14 @@ $(ATPG_OUT)/done: $(ATPG_OUT)/inputs.sha
 atpg-coverage: $(ATPG_OUT)/done
 	python3 dft/coverage_goal.py $(ATPG_OUT)/summary.json $(ATPG_GOAL)
 
+# Moving 2.5% of the detected faults to ND must fail the goal
 atpg-case-low-coverage: $(ATPG_OUT)/done
 	@mkdir -p $(ATPG_OUT)/cases
-	python3 -c "import json; s = json.load(open('$(ATPG_OUT)/summary.json')); s['classes']['DT'] //= 2; \
+	python3 -c "import json; s = json.load(open('$(ATPG_OUT)/summary.json')); c = s['classes']; \
+	  moved = (c['DT'] + c['DI']) // 40; c['DT'] -= moved; c['ND'] += moved; \
 	  json.dump(s, open('$(ATPG_OUT)/cases/low_coverage.json', 'w'))"
 	@if python3 dft/coverage_goal.py $(ATPG_OUT)/cases/low_coverage.json $(ATPG_GOAL) > $(ATPG_OUT)/cases/low_coverage.log 2>&1; then \
-	    echo "atpg: the coverage goal passed half the detected faults"; exit 1; \
+	    echo "atpg: the coverage goal passed with 2.5% of the detected faults moved to ND"; exit 1; \
 	fi
 	grep "^atpg coverage: FAIL test coverage" $(ATPG_OUT)/cases/low_coverage.log
 
