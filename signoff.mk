@@ -58,11 +58,24 @@ CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/n
   $(foreach step,$(GRADE_STEPS) $(LAYOUT_STEPS) $(ECO_STEPS),$(firstword $(subst :, ,$(step))))
 
 # Install the plotting package of the IR maps, build the layout to GDS, the
-# synthesized netlist and the views of both grades, then judge both grades
+# synthesized netlist and the views of both grades, judge both grades, then
+# make and simulate the scan test of the same layout. The summary is PASS
+# only where both grades and every step of the scan test pass.
 signoff:
 	python3 -m pip install --quiet matplotlib
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory signoff-both
+	@$(MAKE) --no-print-directory signoff-both; \
+	$(MAKE) --no-print-directory signoff-test 2>&1 | tee $(BUILD)/signoff/test.steps.log; \
+	grades=$$(grep -o "signoff: both grades \(PASS\|OPEN\|FAIL\)$$" $(BUILD)/signoff/both.log | tail -n 1); \
+	grades=$${grades#signoff: both grades }; \
+	scan=$$(grep -o "signoff: scan test \(PASS\|OPEN\|FAIL\)$$" $(BUILD)/signoff/test.steps.log | tail -n 1); \
+	scan=$${scan#signoff: scan test }; \
+	overall=FAIL; \
+	if [ "$$grades" = PASS ] && [ "$$scan" = PASS ]; then overall=PASS; \
+	elif [ -n "$$grades" ] && [ -n "$$scan" ] && [ "$$grades" != FAIL ] && [ "$$scan" != FAIL ]; then overall=OPEN; fi; \
+	echo "signoff: both grades $${grades:-FAIL (no result line)}, scan test $${scan:-FAIL (no result line)}"; \
+	echo "signoff: $$overall"; \
+	test $$overall != FAIL
 
 # Run the steps of both configurations side by side, each line marked with
 # its configuration, and sum up: PASS only where both pass, OPEN where a
@@ -85,7 +98,7 @@ signoff-both:
 	        *) overall=FAIL ;; \
 	    esac; \
 	done; \
-	echo "signoff: both grades $$overall"; \
+	echo "signoff: both grades $$overall" | tee $(BUILD)/signoff/both.log; \
 	test $$overall != FAIL
 
 # Run every step of one configuration and count it as passed, open (failed
@@ -114,6 +127,39 @@ signoff-checks:
 	echo "signoff: $(CONFIG): $$passed passed, $$open open, $$failed failed"; \
 	if [ $$failed -gt 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	if [ $$open -gt 0 ]; then echo "signoff: OPEN"; else echo "signoff: PASS"; fi
+
+# Scan test of the final layout: the generator's own tests, the patterns and
+# their coverage goal, and the pattern simulations on the final netlist, each
+# with the bad input on which it must fail
+TEST_STEPS := atpg-tests:atpg_tests atpg:atpg atpg-coverage:test_coverage atpg-case-low-coverage: \
+  atpg-case-flipped-chain: patterns-sim-run:patterns_sim patterns-sim-case-stuck-net: \
+  patterns-sim-case-flipped-polarity:
+TEST_OUT = $(BUILD)/signoff-checks/test
+
+.PHONY: signoff-test $(foreach step,$(TEST_STEPS),$(firstword $(subst :, ,$(step))))
+
+signoff-test:
+	@mkdir -p $(TEST_OUT)
+	@passed=0; open=0; failed=0; \
+	for entry in $(TEST_STEPS); do \
+	    step=$${entry%%:*}; key=$${entry#*:}; \
+	    echo "signoff: $$step start $$(date +%H:%M:%S)"; \
+	    start=$$(date +%s); \
+	    listed=no; \
+	    if [ -n "$$key" ] && grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $$key)"; \
+	        else passed=$$((passed + 1)); result=passed; fi; \
+	    elif [ $$listed = yes ]; then \
+	        open=$$((open + 1)); result="open (listed in signoff/pending)"; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "signoff: scan test: $$passed passed, $$open open, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "signoff: scan test FAIL"; exit 1; fi; \
+	if [ $$open -gt 0 ]; then echo "signoff: scan test OPEN"; else echo "signoff: scan test PASS"; fi
 
 # Full sign-off run. Only SIGNOFF PASS passes the step, and SIGNOFF OPEN
 # counts as open when signoff/pending holds the sign-off's own rows.

@@ -172,7 +172,8 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
                 shift_values.append(str(shift_held[bit]))
             else:
                 shift_values.append("0")
-        setup = [f'"_clk" = {"0" * len(clocks)};', f'"_pi" = {compress("".join(shift_values))};']
+        setup = [f'"_clk" = {"0" * len(clocks)};', f'"_pi" = {compress("".join(shift_values))};',
+                 f'"_po" = \\r{len(outputs)} X ;']
         out.write("Procedures {\n  \"load_unload\" {\n    W \"test_cycle\";\n")
         out.write(f"    V {{ {' '.join(setup)} }}\n")
         hashes = "#" * len(config["scan_in"])
