@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, and the review of release 2.0's 1,250 MHz grade added G1 to G7. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``).
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, and the review of release 2.1's scan test added T1 to T5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades.
 
 .. list-table::
    :header-rows: 1
@@ -234,4 +234,34 @@ Findings R1 to R15 come from a review of the plan before design work, which work
      - minor
      - An extra bench (``tb/sncp_bist_tb.sv``) times a BIST run against 2,560 operations plus at most 16 cycles.
      - the extra bench fails on a copy with the mutant (3,079 cycles) and passes on the RTL (2,567)
+     - closed
+   * - T1
+     - A test-mode bypass at the capture registers, about 2,048 multiplexers and their select tree, takes 46,961 placed cells to about 49,100 (goal 49,000) and 7,429 um2 to about 7,705 (goal 7,700), and puts logic between a macro pin and its capture register.
+     - serious
+     - No bypass. The macro paths are reached by RAM-sequential patterns of three and four pulses alone.
+     - the standard grade's sign-off on the netlist that the patterns were made for meets the cell, area and power goals; the macro paths' faults in the coverage report
+     - closed
+   * - T2
+     - With ``test_mode`` held at 1 every fault behind a test-mode select is undetectable, and a loose tied class would take such faults out of the denominator with no test behind them.
+     - serious
+     - TI only for nets that a tie cell drives. Faults behind ``test_mode``, ``scan_en``, a macro or a register outside the chains are AU and count against the coverage. RE only with a solver's proof, and an aborted search or proof is ND.
+     - the coverage report lists AU and ND by cause; the generator's own tests hold one fault of each class with its class worked out by hand, and a redundant fault whose search aborts must come out ND
+     - closed
+   * - T3
+     - A generator that keeps the loaded clock-gate enable over several pulses expects the loaded bits where a capture register has taken the macro's word at the second pulse.
+     - serious
+     - The enable of every clock gate is computed from the current state before every pulse, and an unknown enable makes its flops unknown.
+     - the multi-pulse patterns pass on the final netlist in the serial run; a gated circuit made by hand with a capture of two pulses and one whose gate opens at the second pulse, in the generator's own tests
+     - closed
+   * - T4
+     - Every ASAP7 scan flop passes on its inverted output. One polarity per chain loads the complement into about 5,300 flops, which the direct-load simulation cannot see.
+     - serious
+     - The generator traces the chains in the final netlist and carries each flop's polarity into the STIL file.
+     - the serial run holds the chain test and capture patterns on every chain; a copy of the chain list with one chain flipped makes the direct run fail and stops the STIL writer
+     - closed
+   * - T5
+     - A shift mode that held ``scan_en`` at 1 would time only the scan paths, and ``scan_en`` to the enables and the bypassed ``core_rst_n`` to every register would be timed in no mode while sign-off still passed.
+     - serious
+     - The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free. The documents name the two groups that only this mode times.
+     - ``make capture-timing`` (run 68): 10,925 and 990 endpoints at SS and FF, none untimed
      - closed

@@ -275,6 +275,117 @@ Capture is timed in the ``shift`` mode, which leaves ``scan_en`` free and so tim
      - +5,264.5 ps at SS
      - +61.6 ps at FF
 
+Manufacturing test
+------------------
+
+The block comes with a stuck-at scan test of its final layout. ``make atpg`` writes it to ``build/atpg/`` from the final netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``patterns.stil``
+     - the patterns in STIL 1.0: the chain test first, then the capture patterns
+   * - ``chains.tsv``
+     - the chain list traced in the final netlist, with each flop's polarity
+   * - ``faults.tsv``
+     - every fault (every pin of every cell, stuck at 0 and 1) with its class, its unit and the first pattern that detects it
+   * - ``coverage.rpt``
+     - the counts by class and unit, the test and fault coverage, the untested faults by cause, the pattern count and the test time
+
+Apply the patterns with these values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - signal
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``core_rst_n``
+     - 1
+     - the pattern's value
+   * - ``core_clk``, ``fab_clk``
+     - together, 100 MHz, rising at 5 ns of each 10 ns cycle
+     - together, 1 to 5 pulses of the same waveform
+   * - other inputs
+     - 0
+     - the pattern's values, held over all pulses
+   * - ``scan_in``
+     - one bit a cycle per chain
+     - the pattern's values
+   * - outputs
+     - ``scan_out`` strobed at 4 ns of each cycle, before the edge
+     - strobed at 4 ns of the one cycle before the first pulse
+
+A pattern takes 689 cycles plus its pulses. The load is one cycle that sets the shift values and 687 shift cycles, and a shorter chain gets its bits late, so that all chains finish together. The capture is one cycle that applies the inputs and strobes the outputs without a clock, then the pulses. The unload of each pattern overlaps the load of the next. Memory contents and the macros' read data are never relied on across patterns, because they are unknown after a shift.
+
+The chains are listed in *socotra-sncp scan chains* and, flop by flop, in ``chains.tsv``. No chain holds an inverter, so the flop at position p (0 next to ``scan_in``) holds the scan-in bit inverted p times. A chain of odd length returns the shifted bits inverted (``ScanInversion`` 1 in the STIL file):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1
+     - ``fab_clk``
+     - 512
+     - true
+   * - 2 to 5, 7 to 10, 12 to 14
+     - ``core_clk``
+     - 686
+     - true
+   * - 6, 11, 15
+     - ``core_clk``
+     - 687
+     - inverted
+
+On release 2.1's layout (run 72) the test holds 3 chain test loads and 6,344 capture patterns: 6,024 with one pulse, 263 with three and 57 with four. It reaches a stuck-at test coverage of 98.15% and a fault coverage of 92.85%. The generator masks 1,052 expected bits of a pattern on average and 2,560 at most. At 100 MHz the test takes 4,380,809 cycles, 43.8 ms. *socotra-sncp specification*, section Scan test, gives the fault classes and the method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - class
+     - faults
+     - what they are
+   * - DT
+     - 288,952
+     - detected by a capture pattern
+   * - DI
+     - 77,679
+     - detected by the chain test
+   * - TI
+     - 2,636
+     - on nets of tie cells, mostly the spare cells' inputs
+   * - UU
+     - 992
+     - on outputs that drive nothing, mostly the spare cells'
+   * - RE
+     - 17,712
+     - redundant, each proven by the solver. Most are pins that synthesis joined to one net (an ``AO32`` with ``B1`` and ``B2`` on one net, for example), whose faults change nothing.
+   * - AU
+     - 5,779
+     - untestable under the test's constraints: 5,695 behind a macro, 67 behind ``scan_en`` held at 0 in capture, 17 behind the reset synchronizer
+   * - ND
+     - 1,120
+     - not detected: 932 faults that stop a scan enable (stuck at 0) and that the chain test does not reveal, and 188 whose search aborted
+
+``make patterns-sim`` runs the patterns on the final netlist in the simulator. With the flops loaded directly, all 6,344 capture patterns pass (67,898,948 expected bits compared, 6,674,772 masked). Shifted through the chains, the 3 chain test loads, the 320 multi-pulse patterns and the first single-pulse pattern pass (224,939 cycles). Each of 50 faults drawn from the detected ones, forced in the simulator, makes the patterns fail. A net forced stuck makes the serial run fail, and one chain's polarity flipped in a copy of the chain list makes the direct run fail.
+
+The largest untested group is the write path into the macros: the write data and address logic of the status and state macros that no justified sequence of three or four pulses reaches, the capture registers' scan enables stuck at 0 (in shift they load the macro's read data, which the test never knows), and the macros' chip-enable, write-enable and clock pins stuck at 0, which leave a word unknown rather than wrong. The test covers neither transition nor at-speed faults, IDDQ or the macros' own cells. The memory BIST tests the macros' arrays with March C- (see `Memory BIST`_).
+
 Spare cells
 -----------
 
@@ -293,13 +404,13 @@ Release 1.2 made the first metal-only fix with these spares on release 1.1's lay
 What was checked and what was not
 ---------------------------------
 
-The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The following were not checked.
+The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. Every stuck-at pattern passes on the final netlist with the flops loaded directly, and the chain test and every multi-pulse pattern pass when shifted through the chains (`Manufacturing test`_). All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The following were not checked.
 
 * No chip-level timing was run with the Liberty models. They were read back, but they were not compared with flat timing of the netlist at a chip level.
 * The SRAM macros have the kit's typical-only views, with a 10% derate in place of slow and fast corners. The timing of the macro paths, the Liberty models, and the power and drop figures above are estimates until the real memories' views replace them.
 * DRC and LVS of the block ran against the kit's abstracts of the SRAM macros, whose cells are empty in the GDS.
 * The IR analysis holds each bump ideal. The resistance of the bumps and the package is not included.
-* Scan capture was not simulated in these checks, and they use no test patterns.
+* The stuck-at patterns were simulated on the final netlist without fill and tap cells, with zero delay. Their timing at the tester rests on the ``shift`` mode's static timing. Transition and at-speed faults, IDDQ and the macros' own cells are not tested by them.
 * Crosstalk was not analysed, and the kit has no antenna rules.
 * The clock latencies above were measured in ``func`` mode without derates. The block's sign-off applies 5% on-chip variation.
 * The power at 1,250 MHz is taken from the same workload run at 800 ps. No goal bounds it.

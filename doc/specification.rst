@@ -589,6 +589,74 @@ Scan
 
 Every flip-flop is a scan flop. After the floorplan each flop is replaced by its scan twin in place, and the 16 chains are stitched by location after a first global placement. Once the clock tree is built, each chain is stitched again with the same flops, leaf by leaf from the latest clock arrival to the earliest, so that no hop captures later than it launches and the chains need almost no hold buffers. No chain mixes clocks. Chains 0 and 1 hold the 1,024 bus flops on ``fab_clk``, 512 each. Chains 2 to 15 hold the F core flops on ``core_clk``, balanced to ceil(F / 14) each. A scan load therefore takes max(512, ceil(F / 14)) shift cycles of 10 ns at 100 MHz. At 4 lanes synthesis gives 10,633 flops, so F = 9,607 and a core chain holds 687 flops. The two flops of the reset synchronizer stay out of the chains. In the routed layout of release 2.0, 10,631 flops are stitched: chains 0 and 1 hold 512 each, chains 2 to 15 hold 686 or 687. An ASAP7 scan flop has only an inverting output, so each flop passes on the inverse of what it holds, and a chain of odd length (chains 6, 11 and 15) returns the pattern inverted. The clock tree stage writes the chain list (chain, position, instance, clock, polarity) to ``build/cts/chains.tsv``, the final stage traces it again in the final netlist, and the scan shift check reads it. ``doc/scan_chains.rst`` gives each chain's ports, clock, length and end flops.
 
+Scan test
+---------
+
+The block is tested for stuck-at faults through its 16 chains at 100 MHz, with ``test_mode`` held at 1 for the whole test. A pattern loads the chains with ``scan_en`` at 1 (687 shift cycles), sets the inputs and strobes the outputs with ``scan_en`` at 0, pulses both clocks once or several times at 10 ns, and is unloaded while the next pattern loads. With ``test_mode`` at 1 the reset synchronizer is bypassed, so ``core_rst_n`` is an ordinary input of a pattern. No path crosses between the two clocks, so both pulse together. The ``shift`` mode times this capture (see `Clocks, resets and modes`_).
+
+The fault list holds every pin of every cell of the final netlist, stuck at 0 and at 1, the 12 macros and the spare cells included (394,870 faults). Faults with the same faulty function at a cell, and the output and input of a net with one reader, are collapsed into 248,272 classes. Each fault ends in one class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - class
+     - meaning
+   * - DT
+     - detected by a capture pattern, in fault simulation
+   * - DI
+     - detected by the chain test, in fault simulation of its shifts (scan inputs, scan enables, scan path and clock tree)
+   * - TI
+     - on a net that a tie cell drives (the spare cells' inputs and the constants of the logic)
+   * - UU
+     - with no path to an output, a register, a clock gate or a macro (the spare cells' outputs)
+   * - RE
+     - redundant: the search found no test with every input, macro read and register outside the chains set free, and an SMT solver (Z3) proves that no input makes the faulty netlist differ at an observed point
+   * - AU
+     - untestable under the test's constraints, with the cause: ``test_mode`` held at 1, ``scan_en`` held at 0 in capture, a macro, or a register outside the chains
+   * - ND
+     - not detected, aborted searches included
+
+Test coverage is (DT + DI) / (all - TI - UU - RE), and fault coverage is (DT + DI) / all. AU and ND count against both. A search that reaches its backtrack limit or a proof that does not finish makes a fault ND, never RE. The goal is a test coverage of at least 98%.
+
+The patterns come from the project's own generator in ``dft/``, because the installable open generator did not finish a block of 2,700 cells in four minutes. The generator reads the final netlist without fill and tap cells, the cell functions from the kit's Liberty, and the chains that it traces in the netlist from each ``scan_in`` to its ``scan_out``. Every ASAP7 scan flop passes on its inverted output, so the bit that a flop holds is the scan-in bit inverted once for each flop and inverter before it, and each flop carries its own polarity. The generator runs on 8 threads and seed 1, so a run repeats exactly.
+
+It models a capture as the tester applies it. Before every pulse each clock gate's enable (``ENA`` or ``SE``) is computed from the current state, the loaded state for the first pulse, and a flop behind a closed gate keeps its value. An unknown enable makes the flops behind it unknown unless their data equals their state. The two registers of the reset synchronizer and the macros' read data are unknown in a single capture, and the macros' inputs are not observed. With several pulses each macro behaves as the project's model of it: a write when its chip enable and write enable are 1, the read data registered at the edge when its chip enable is 1 (the old word on a write), unknown after an edge with the chip enable at 0, and every word unknown at the start of a pattern.
+
+The test runs in five steps:
+
+1. Chain test. Three loads shift through every chain: 0011 with a phase of its own on each chain, a pseudo-random word on each chain, and 0011 again, which unloads the second. The chains must not shift the same bits side by side, or a flop that loads its data input from a neighbour on another chain would go unseen. A fault on the shift path, a scan enable or the clock tree is DI when the fault simulation of these shifts shows a 0 or 1 at ``scan_out`` against the opposite value. A flop without a clock, or one that loads its data input because its scan enable is stuck at 0, holds a value of its own, so such a fault is simulated twice, from 0 and from 1, and counts only when both show it.
+2. Random single-capture patterns, 64 at a time in parallel, while a block of 64 detects more than 64 new faults.
+3. A deterministic search (PODEM) for each fault left, with 200 backtracks and then 4,000 for the aborted ones. The tests found are merged into as few patterns as they allow, the rest filled at random, and every new pattern is simulated against all open faults.
+4. The faults that a single capture cannot test are searched again with the constraints set free one at a time, to find their cause (AU) or to confirm a redundancy, which the solver then proves (RE).
+5. RAM-sequential patterns reach the paths into and out of the macros, which no test-mode bypass serves (see below).
+
+A test-mode bypass at the capture registers is not taken. About 2,048 multiplexers and their select tree would take the standard grade over its cell and area goals, put logic between a macro pin and its capture register against the bank-read budget, and with ``test_mode`` held at 1 block the macro outputs that they are meant to reach. The macro paths are reached by sequences of pulses instead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - sequence
+     - pulses
+     - what happens
+   * - write, read, capture
+     - 3
+     - pulse 1 writes a word at an address, pulse 2 reads it (and sets the capture gate's enable register), pulse 3 loads the capture registers. It tests the read data pins, the capture registers and the write data path that pulse 1 selects.
+   * - write, write, read, capture
+     - 4
+     - two addresses that differ in one bit get different words, then the first is read. It tests that address bit.
+   * - write, read with other data, read, capture
+     - 4
+     - a write is followed by a read whose write port carries other data, then the address is read again. It tests the write enable.
+   * - write, idle write, read, capture
+     - 4
+     - a write is followed by an edge with the chip enable low and the write enable high. It tests the chip enable.
+
+Each sequence is justified backwards: the operations of the last macro pulse are set first, and the register values that they need become objectives at the pulse before, on the registers' next states. The inputs stay constant over all pulses. The 3-pulse sequences are also aimed at single faults: the search for a fault in the write data path carries its difference to a write data pin at pulse 1, with the write and the later read as side objectives.
+
+The patterns are written in STIL (``build/atpg/patterns.stil``), with the chain test first. Every capture pattern is simulated on the final netlist with the flops loaded directly, and the chain test, every multi-pulse pattern and a capture pattern on every chain run serially through the chains. Both simulations must match the generator's expected values, and only the generator's X bits are masked.
+
 Targets
 -------
 
@@ -638,3 +706,9 @@ Targets
    * - placed cells
      - at most 49,000, spare cells included
      - sign-off goal ``placed_cells``
+   * - stuck-at test coverage
+     - at least 98% on the final netlist, by the classes of `Scan test`_
+     - ``make atpg-coverage`` in ``make signoff``
+   * - scan patterns
+     - every pattern passes on the final netlist, loaded directly and, for a sample, through the chains
+     - ``make patterns-sim`` in ``make signoff``

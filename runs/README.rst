@@ -143,6 +143,18 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     copy without history: sncp_1250 and
     sncp (+105.0) SIGNOFF PASS
     (signoff_release20)
+68  Capture paths in shift on run 67's    routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    layout: none untimed
+    (capture_timing)
+69  Stuck-at test of run 67's layout:     routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    97.64%, chain test found wrong
+    by the STIL writer (scan_test)
+70  Chain test fixed: 96.74%              routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    (scan_test)
+71  Phased chain test, merged aimed       routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    sequences: 96.73% (scan_test)
+72  Aimed search carries the difference   routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    first: 98.15% (scan_test)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives

@@ -16,6 +16,7 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 | 1.2.1 (`v1.2.1`) | a8bc9cf | release 1.2 in the ECO form: release 1.1's design frozen, the change as patches in `eco/` | `make signoff` on `git archive v1.2.1`, without history | run 60: the release (`sncp_eco`) SIGNOFF PASS, release 1.1's layout OPEN on its power goal |
 | 2.0 (`v2.0`) | 68fe5ec, with its records in the commit that follows | the same function as 1.2 in a new layout closed at 800 ps, signed off at the standard and the 1,250 MHz grade | `make signoff` on `git archive v2.0`, without history | run 67: `sncp` and `sncp_1250` SIGNOFF PASS |
 
+
 Each tag builds only its own release. Run its `make signoff` in a folder that holds the tag's tree and an empty `build/`.
 
 ## Results
@@ -57,13 +58,15 @@ In run 67 both grades are signed off with SIGNOFF PASS on the one layout, and al
 
 Scan capture is timed in the `shift` mode, which holds `test_mode` at 1 and leaves `scan_en` free, so capture needs no mode of its own. Two groups of paths are timed in that mode alone, and run 68 reports them on the release layout at SS and FF (`make capture-timing`, `runs/capture_timing.rst`). `scan_en` reaches 10,925 endpoints, every scan enable, clock-gate test enable and macro enable among them, with at least +4,162.0 ps of setup and +36.4 ps of hold. The bypassed `core_rst_n` reaches the 976 registers that it resets and the 12 macro enables with at least +5,264.5 ps of setup and +61.6 ps of hold. No endpoint of either group is untimed.
 
+Release 2.1 adds the stuck-at scan test of release 2.0's layout, which it leaves unchanged. `make atpg` generates it from the final netlist with the project's own generator in `dft/` (*socotra-sncp specification*, section Scan test): 394,870 faults, a chain test of three loads and 6,344 capture patterns (6,024 with one pulse, 320 with three or four pulses through the macros), 43.8 ms at 100 MHz. Its stuck-at test coverage is 98.15% and its fault coverage 92.85% (run 72, `runs/scan_test.rst`). Every pattern passes on the final netlist with the flops loaded directly, the chain test, the 320 multi-pulse patterns and one single-pulse pattern pass when shifted through the chains, and 50 faults drawn from the detected ones are each caught when forced in the simulator. The integration notes, section Manufacturing test, give the protocol and the chain table.
+
 Release 1.1's power goal of 53.0 mW retired with release 1.1's layout. The standard grade's goal is release 1.0's figure, 55.9 mW.
 
 What stays open or unchecked:
 
 * Control mutants: 18 of 20, against release 1.2's 20 of 20. The RTL changes moved the draw. Mutant 109 (the BIST's operation count) is now caught by the BIST length bench. Mutants 105 (the config capture register also clocked on a write) and 108 (the state write buffer kept full while the macro is free) change nothing at the ports at 4 lanes: the capture register is read only after the next read has loaded it, and the write buffer loses a word only when its bank is busy in two cycles in a row, which 4 lanes never do. Both stay as listed misses. The bars of the sign-off command (26 of 30, 14 of 20) pass.
 * The SRAM macros have typical-only timing views and no layout. Macro paths, power and IR drop are estimates, and the SRAM cells are empty in the GDS (`doc/integration.rst`).
-* Run 67 did not simulate scan capture, and no test patterns took part in it.
+* The scan test leaves 5,779 faults AU and 1,120 ND. 5,695 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 932 ND faults stop a scan enable, and the chain test does not reveal them, and 188 searches aborted. The 6,024 single-pulse patterns are not compacted after generation. Transition and at-speed faults, IDDQ and the macros' own cells are not tested.
 * Hold at FF ends at +5.4 ps against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
 * Four mutants outside control logic survive, because no run at 4 lanes can observe their change (`runs/mutants.rst`), and one RTL line is not covered (a split-word loop that 4 lanes never reach).
 * The placed timing reached -16.9 ps (2.1% of the period) only with setup repaired on ideal clocks at placement. Without that repair the worst placed path stayed between -134 and -146 ps, on unbuffered fan-outs of the macro data selects.
@@ -79,6 +82,7 @@ You need these on the path:
 * `signoff`, the sign-off command, which also runs the testbench, the gate-level runs, mutants and coverage
 * GNU make, bash, Tcl 8.6 and Python 3.11 or later (the IR maps install matplotlib)
 * OpenROAD and KLayout, for the checks, the layout pictures and the GDS merge
+* g++, which builds the test generator's engine, and the SMT solver Z3 (`z3`), which proves the redundant faults of the scan test
 * the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`
 
 The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in `tools/README.rst`. Everything that names them stays in `tools/`.
@@ -98,12 +102,16 @@ The flow closes at the 1,250 MHz grade. It takes the core period and the core po
 | `make layout` | the GDS, the synthesized netlist and the hand-off views of both grades (LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per grade and mode) in `build/views/` |
 | `make views-check` | every view read back once, one line a view in `build/views/readback.log` |
 | `make capture-timing` | the capture paths of scan test in the `shift` mode at SS and FF, from the final layout and its SPEF, in `build/checks/capture_timing/` |
+| `make atpg` | the stuck-at scan test of the final layout in `build/atpg/`: patterns in STIL, the chain list with polarities, every fault with its class, and the coverage report |
+| `make atpg-coverage` | the test coverage held to its goal of 98% |
+| `make patterns-sim` | every pattern simulated on the final netlist with the flops loaded directly, a sample run through the chains, and 50 detected faults forced one at a time, in `build/checks/patterns_sim/` |
+| `make atpg-tests` | the test generator on its small circuits made by hand, in `build/atpg_tests/` |
 | `make eco ECO_TABLE=FILE` | a metal-only ECO on the final database by a change table, in `build/eco/final/` (no such change in this release) |
 | `make chain-table`, `make pin-table`, `make spare-table` | the generated tables `doc/scan_chains.rst`, `doc/pins.rst` and `doc/spare_cells.rst` from the final layout |
 | `make picture` | picture of a stage (`PICTURE_STAGE=final`) |
 | `make equivalence` | proof that the netlist of the last stage equals the RTL |
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
-| `make signoff` | every stage from a clean checkout, then the sign-off command on `signoff/sncp.toml` and `signoff/sncp_1250.toml` side by side at 7 threads each, and the project's own checks |
+| `make signoff` | every stage from a clean checkout, then the sign-off command on `signoff/sncp.toml` and `signoff/sncp_1250.toml` side by side at 7 threads each, and the project's own checks, then the scan test and its simulations; the summary is PASS only where both grades and the scan test pass |
 
 `build/` holds every output and is never committed. `make signoff` runs outside CI. It records each configuration's figures in `runs/signoff.csv` under its name; `make signoff SIGNOFF_RECORD=` compares them with the committed rows instead. `make signoff-checks CONFIG=sncp` (or `sncp_1250`) runs one configuration's steps alone.
 
@@ -122,8 +130,9 @@ Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, th
 | `constraints/` | SDC of the `func`, `bist` and `shift` modes, the layout flow's own (`layout.sdc`), and the speed grade's variables (`grade.tcl`) |
 | `flow/` | one script per stage, from the floorplan to the final database, the views and the metal-only ECO, and the flow settings |
 | `signoff/` | sign-off configurations of the two grades, their locked limits, coverage exclusions and open items |
-| `checks/` | the project's own checks: floorplan and scan, scan shift, four-state reset, four-state workload, memory BIST, clock tree, IR maps, spare cells |
-| `scripts/` | run-time libraries, feed points, speed grade, GDS merge, pictures, view read-back, generated tables, the stage runner, the lane regression and the probes that the run records cite |
+| `checks/` | the project's own checks: floorplan and scan, scan shift, four-state reset, four-state workload, memory BIST, clock tree, IR maps, spare cells and the scan patterns' simulation |
+| `dft/` | the stuck-at pattern generator and fault simulator, its settings for the block (`sncp.json`) and its own tests on circuits made by hand (`dft/tests/`) |
+| `scripts/` | run-time libraries, feed points, speed grade, GDS merge, pictures, view read-back, generated tables, the stage runner, the lane regression, the capture paths of scan test and the probes that the run records cite |
 | `tests/cases/` | scripts that make the bad inputs on which each check must fail |
 | `doc/` | specification, interface, integration guide and design review |
 | `runs/` | run table and records of the runs that decided something |
