@@ -117,7 +117,7 @@ The flow closes at the 1,250 MHz grade. It takes the core period and the core po
 
 ## Testing
 
-Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage through the sign-off command at the 1,250 MHz grade, the lock check of the standard grade, a check that the constraints refuse to load without a speed grade, the flow through global placement at 800 ps with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points of both configurations with the grid just built. It took 11 minutes on a clean clone of commit 6730914, 9 steps passed. It prints each step's start and result as it goes.
+Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage through the sign-off command at the 1,250 MHz grade, the lock check of the standard grade, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included), the flow through global placement at 800 ps with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points of both configurations with the grid just built. It took 16 minutes on a clean clone of commit 2e254b5 with an empty home folder, 10 steps passed, while other runs shared the machine. It prints each step's start and result as it goes.
 
 ## Contents
 
