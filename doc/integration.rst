@@ -382,7 +382,7 @@ On release 2.1's layout (run 72) the test holds 3 chain test loads and 6,344 cap
      - 1,120
      - not detected: 932 faults that stop a scan enable (stuck at 0) and that the chain test does not reveal, and 188 whose search aborted
 
-``make patterns-sim`` runs the patterns on the final netlist in the simulator. With the flops loaded directly, all 6,344 capture patterns pass (67,898,948 expected bits compared, 6,674,772 masked). Shifted through the chains, the 3 chain test loads, the 320 multi-pulse patterns and the first single-pulse pattern pass (224,939 cycles). Each of 50 faults drawn from the detected ones, forced in the simulator, makes the patterns fail. A net forced stuck makes the serial run fail, and one chain's polarity flipped in a copy of the chain list makes the direct run fail.
+``make patterns-sim`` runs the patterns on the final netlist in the simulator, without cell delays. For the direct load it reads a copy of the netlist in which each scan flop's SI pin comes through a multiplexer that the testbench drives for the one loading edge, and for the serial run the netlist as it is. With the flops loaded directly, all 6,344 capture patterns pass (67,898,948 expected bits compared, 6,674,772 masked). Shifted through the chains, the 3 chain test loads, the 320 multi-pulse patterns and the first single-pulse pattern pass (224,939 cycles). Each of 50 faults drawn from the detected ones, forced in the simulator, makes the patterns fail. A net forced stuck makes the serial run fail, and one chain's polarity flipped in a copy of the chain list makes the direct run fail.
 
 The largest untested group is the write path into the macros: the write data and address logic of the status and state macros that no justified sequence of three or four pulses reaches, the capture registers' scan enables stuck at 0 (in shift they load the macro's read data, which the test never knows), and the macros' chip-enable, write-enable and clock pins stuck at 0, which leave a word unknown rather than wrong. The test covers neither transition nor at-speed faults, IDDQ or the macros' own cells. The memory BIST tests the macros' arrays with March C- (see `Memory BIST`_).
 

@@ -611,7 +611,7 @@ The fault list holds every pin of every cell of the final netlist, stuck at 0 an
    * - UU
      - with no path to an output, a register, a clock gate or a macro (the spare cells' outputs)
    * - RE
-     - redundant: the search found no test with every input, macro read and register outside the chains set free, and an SMT solver (Z3) proves that no input makes the faulty netlist differ at an observed point
+     - redundant: the search found no test with ``test_mode``, the macros' read data and the registers outside the chains set free, and an SMT solver (Z3) proves that no input makes the faulty netlist differ at an observed point. A fault that ``scan_en`` reaches is never RE, because the proof holds ``scan_en`` at 0.
    * - AU
      - untestable under the test's constraints, with the cause: ``test_mode`` held at 1, ``scan_en`` held at 0 in capture, a macro, or a register outside the chains
    * - ND

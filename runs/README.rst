@@ -155,6 +155,10 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     sequences: 96.73% (scan_test)
 72  Aimed search carries the difference   routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
     first: 98.15% (scan_test)
+73  Release 2.1 (v2.1, 0d602dd) from a    routed +26.3    0        +5.4      0          0       61,838 um2, 49.54%
+    copy without history: both grades
+    SIGNOFF PASS, scan test PASS at
+    98.15% (signoff_release21)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives

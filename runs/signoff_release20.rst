@@ -3,7 +3,7 @@ Sign-off of release 2.0
 
 Run 67 is ``make signoff`` on a copy of the tagged commit's tree without
 version history (``git archive v2.0`` of commit 68fe5ec into an empty
-folder, with the shared lock folder beside it as in CI) and an empty build
+folder, with the locked limits' folder beside it as in CI) and an empty build
 folder. It built the layout once, from synthesis to the GDS, and the views
 of both grades, then ran the sign-off command on ``signoff/sncp.toml``
 (standard grade, 912 ps) and ``signoff/sncp_1250.toml`` (1,250 MHz, 800 ps)

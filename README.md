@@ -4,7 +4,7 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 
 <img src="runs/release.png" width="480" alt="Routed layout: four banks of three SRAM macros at the corners, the bus channel across the middle, the logic in the centre column">
 
-*Routed layout of release 2.0 (run 67) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
+*Routed layout of releases 2.0 and 2.1 (runs 67 and 73, one layout) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
 
 ## Releases
 
@@ -15,13 +15,14 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 | 1.2 (`v1.2`) | 37cad6a | freeze and clear freeze, and a `REVISION` register, as a metal-only ECO on release 1.1's layout | only in a clone that holds commit df14a01, since its `make eco` unpacks that commit from the history | run 59, SIGNOFF OPEN on release 1.1's power goal alone |
 | 1.2.1 (`v1.2.1`) | a8bc9cf | release 1.2 in the ECO form: release 1.1's design frozen, the change as patches in `eco/` | `make signoff` on `git archive v1.2.1`, without history | run 60: the release (`sncp_eco`) SIGNOFF PASS, release 1.1's layout OPEN on its power goal |
 | 2.0 (`v2.0`) | 68fe5ec, with its records in the commit that follows | the same function as 1.2 in a new layout closed at 800 ps, signed off at the standard and the 1,250 MHz grade | `make signoff` on `git archive v2.0`, without history | run 67: `sncp` and `sncp_1250` SIGNOFF PASS |
+| 2.1 (`v2.1`) | 0d602dd, with its records in the commit that follows | the stuck-at scan test of release 2.0's layout, which is unchanged: fault list and classes, patterns in STIL, their simulation on the final netlist, and the capture paths reported in the `shift` mode | `make signoff` on `git archive v2.1`, without history | run 73: `sncp` and `sncp_1250` SIGNOFF PASS, scan test PASS |
 
 
 Each tag builds only its own release. Run its `make signoff` in a folder that holds the tag's tree and an empty `build/`.
 
 ## Results
 
-Every figure comes from run 67 of the run table in `runs/README.rst`: `make signoff` on a copy of the tagged commit's tree (`v2.0`) without version history and with an empty build (`runs/signoff_release20.rst`). One layout is judged at both grades, side by side. `sncp` is the standard grade with its locked limits and the release's goals. `sncp_1250` is the 1,250 MHz grade with its own locked limits and no goal beyond them.
+Every figure comes from run 73 of the run table in `runs/README.rst`: `make signoff` on a copy of the tagged commit's tree (`v2.1`) without version history and with an empty build (`runs/signoff_release21.rst`). Its layout is release 2.0's, the same final DEF as in run 67. One layout is judged at both grades, side by side. `sncp` is the standard grade with its locked limits and the release's goals. `sncp_1250` is the 1,250 MHz grade with its own locked limits and no goal beyond them.
 
 | Target | Limit | Standard grade, `sncp` (912 ps) | 1,250 MHz grade, `sncp_1250` (800 ps) |
 |---|---|---|---|
@@ -44,6 +45,8 @@ Every figure comes from run 67 of the run table in `runs/README.rst`: `make sign
 | Update latency (`update_latency_cycles`) | at most 9 cycles | 7 | 7 |
 | Bus latency (`fab_latency_cycles`) | exactly 2 fab cycles | 2 on every beat | 2 on every beat |
 | Routing, DRC, LVS | no violation, M1 to M7 for signals, M8 and M9 power only | 0 router violations, DRC 3 of 3 and LVS 7 of 7 | the same |
+| Stuck-at scan test | test coverage at least 98%, by the classes of the specification | 98.15% (fault coverage 92.85%): 3 chain test loads and 6,344 capture patterns, 43.8 ms at 100 MHz | the same patterns |
+| Pattern simulation | every pattern passes on the final netlist, every bad input fails | 6,344 of 6,344 loaded directly, the chain test and 321 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail | the same |
 | Mutants and coverage | no lower than release 1.2 (26 of 30 and 20 of 20; 99.9% and 100%) | 26 of 30, **18 of 20** in control logic (open, see Status); 99.9% of lines, 100% of branches | the same |
 
 Against release 1.2.1 (run 60), the faster grade costs 113.9 um2 of cell area (+1.6%), 1,066 placed cells (+2.3%) and 0.08 mW at the standard grade (53.91 against 53.83 mW).
@@ -54,7 +57,7 @@ The IR maps of the release, at the 1,250 MHz grade with its higher power, are `r
 
 Release 2.0 is the commit tagged `v2.0`. It holds release 1.2's function, freeze and clear freeze included, in `rtl/`, `model/`, `tb/` and `design.json`, laid out anew and closed at 800 ps. Five RTL changes shortened the paths that placement named at 800 ps without changing any cycle that the bench measures (*socotra-sncp specification*, section Speed grades, and `runs/timing_1250.rst`). One set of constraints serves both grades, with the core period and the core port budgets as variables that each configuration sets for its modes.
 
-In run 67 both grades are signed off with SIGNOFF PASS on the one layout, and all of the project's own steps passed: the scan shift through all 16 chains, the four-state reset and workload runs, the memory BIST on the final netlist, the clock tree at SS, TT and FF at each grade, the IR maps of each grade, the read-back of every hand-off view, the floorplan and scan check and the spare check, each with the bad input on which it must fail. The summary of `make signoff` is PASS.
+In run 73, as in run 67, both grades are signed off with SIGNOFF PASS on the one layout, and all of the project's own steps passed: the scan shift through all 16 chains, the four-state reset and workload runs, the memory BIST on the final netlist, the clock tree at SS, TT and FF at each grade, the IR maps of each grade, the read-back of every hand-off view, the floorplan and scan check and the spare check, each with the bad input on which it must fail. The scan test then passed every step: the generator's own tests, the patterns at 98.15%, the coverage goal, and both pattern simulations with the 50 forced faults, with each bad input failing as it must. The summary of `make signoff` is PASS.
 
 Scan capture is timed in the `shift` mode, which holds `test_mode` at 1 and leaves `scan_en` free, so capture needs no mode of its own. Two groups of paths are timed in that mode alone, and run 68 reports them on the release layout at SS and FF (`make capture-timing`, `runs/capture_timing.rst`). `scan_en` reaches 10,925 endpoints, every scan enable, clock-gate test enable and macro enable among them, with at least +4,162.0 ps of setup and +36.4 ps of hold. The bypassed `core_rst_n` reaches the 976 registers that it resets and the 12 macro enables with at least +5,264.5 ps of setup and +61.6 ps of hold. No endpoint of either group is untimed.
 
@@ -117,7 +120,7 @@ The flow closes at the 1,250 MHz grade. It takes the core period and the core po
 
 ## Testing
 
-Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage through the sign-off command at the 1,250 MHz grade, the lock check of the standard grade, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included), the flow through global placement at 800 ps with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points of both configurations with the grid just built. It took 16 minutes on a clean clone of commit 2e254b5 with an empty home folder, 10 steps passed, while other runs shared the machine. It prints each step's start and result as it goes.
+Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage through the sign-off command at the 1,250 MHz grade, the lock check of the standard grade, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included), the flow through global placement at 800 ps with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points of both configurations with the grid just built. It took 16 minutes on a clean clone of commit 2e254b5 with an empty home folder, 10 steps passed, while other runs used the machine. It prints each step's start and result as it goes.
 
 ## Contents
 
