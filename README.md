@@ -69,7 +69,7 @@ What stays open or unchecked:
 
 * Control mutants: 18 of 20, against release 1.2's 20 of 20. The RTL changes moved the draw. Mutant 109 (the BIST's operation count) is now caught by the BIST length bench. Mutants 105 (the config capture register also clocked on a write) and 108 (the state write buffer kept full while the macro is free) change nothing at the ports at 4 lanes: the capture register is read only after the next read has loaded it, and the write buffer loses a word only when its bank is busy in two cycles in a row, which 4 lanes never do. Both stay as listed misses. The bars of the sign-off command (26 of 30, 14 of 20) pass.
 * The SRAM macros have typical-only timing views and no layout. Macro paths, power and IR drop are estimates, and the SRAM cells are empty in the GDS (`doc/integration.rst`).
-* The scan test leaves 5,779 faults AU and 1,120 ND. 5,695 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 932 ND faults stop a scan enable, and the chain test does not reveal them, and 188 searches aborted. The 6,024 single-pulse patterns are not compacted after generation. Transition and at-speed faults, IDDQ and the macros' own cells are not tested.
+* The scan test leaves 5,779 faults AU and 1,120 ND. 5,695 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 932 ND faults stop a scan enable in a way that the chain test does not reveal, and 188 searches aborted. The 6,024 single-pulse patterns are not compacted after generation. Transition and at-speed faults, IDDQ and the macros' own cells are not tested.
 * Hold at FF ends at +5.4 ps against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
 * Four mutants outside control logic survive, because no run at 4 lanes can observe their change (`runs/mutants.rst`), and one RTL line is not covered (a split-word loop that 4 lanes never reach).
 * The placed timing reached -16.9 ps (2.1% of the period) only with setup repaired on ideal clocks at placement. Without that repair the worst placed path stayed between -134 and -146 ps, on unbuffered fan-outs of the macro data selects.
