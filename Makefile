@@ -8,15 +8,15 @@ SHELL := /bin/bash
 
 .DELETE_ON_ERROR:
 .PHONY: all libs synth floorplan place stitch cts route final gds views layout views-check views-case-truncated \
-  chain-table pin-table spare-table ci-flow equivalence picture layout-script versions clean-flow FORCE
+  pin-positions chain-table pin-table spare-table bump-table ci-flow equivalence picture layout-script versions clean-flow FORCE
 
 $(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
 export FLOW_HOME DESIGN LANES PLATFORM_DIR BUILD RTL_FILES SYNTH_SDC SDC_FILE SDC_READ_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export SYNTH_EFFORT DONT_USE SIZED_FLOPS CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
-export DIE_AREA CORE_AREA PIN_POSITIONS UTILIZATION_LIMIT PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES
+export VARIANT DIE_AREA CORE_AREA PIN_POSITIONS UTILIZATION_LIMIT PIN_CHANNEL BUS_CHANNEL_MIN MACRO_NAMES MACRO_ORDER STAGE_GUIDE STAGE_PORT_CELLS
 export TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET PLACE_DENSITY PLACE_THREADS PLACE_SEED FLOP_SLEW_TARGET
+export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET M9_EXTEND PLACE_DENSITY PLACE_THREADS PLACE_SEED FLOP_SLEW_TARGET
 export SPARE_MIX SPARE_TIE SPARE_GRID_GROUPS SPARE_LANE_GROUPS SPARE_CROSSBAR_GROUPS SPARE_CONFIG_GROUPS
 export SCAN_FAB_CHAINS SCAN_PORT_BUFFER CORNER HOLD_CORNER CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
@@ -61,7 +61,7 @@ $(BUILD)/libs/corners.done: $(BUILD)/libs/corners.sha
 # Synthesize
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/inputs.sha: $(BUILD)/libs/done FORCE
-	@STAMP_SETTINGS='$(GRADE_SETTINGS) $(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)' scripts/content_stamp.sh $@ \
+	@STAMP_SETTINGS='$(SYNTH_GRADE_SETTINGS) $(LANES) $(DONT_USE) $(SYNTH_EFFORT) $(LIB_SETS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)' scripts/content_stamp.sh $@ \
 	  $(BUILD)/libs/done $(RTL_FILES) $(SYNTH_SDC) $(SDC_INPUTS) tools/synth.tcl
 # The sources are copied first, so that the equivalence check reads exactly
 # the RTL that the netlist was built from.
@@ -69,7 +69,7 @@ SYNTH_RTL = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(words $(RTL_FILES)) source files, LANES=$(LANES)"
 	rm -rf $(BUILD)/synth/rtl && mkdir -p $(BUILD)/synth/rtl && cp $(RTL_FILES) $(BUILD)/synth/rtl/
-	SYNTH_DIR=$(BUILD)/synth RTL_FILES='$(SYNTH_RTL)' scripts/run_stage.sh synth $(synth_command)
+	$(SYNTH_GRADE_SETTINGS) SYNTH_DIR=$(BUILD)/synth RTL_FILES='$(SYNTH_RTL)' scripts/run_stage.sh synth $(synth_command)
 	@test -s $@
 
 # Run a layout stage, which reads the one before and saves its own database
@@ -85,16 +85,16 @@ endef
 # of the stage before, its settings, its other scripts and, for a stage with
 # its own thread count, its command
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/$(DESIGN).v,\
-  $(DIE_AREA) $(CORE_AREA) $(UTILIZATION_LIMIT) $(PIN_CHANNEL) \
+  $(DIE_AREA) $(CORE_AREA) $(UTILIZATION_LIMIT) $(PIN_CHANNEL) $(MACRO_ORDER) $(STAGE_GUIDE) $(STAGE_PORT_CELLS) \
   $(BUS_CHANNEL_MIN) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(PIN_POSITIONS)))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb,$(BUILD)/floorplan/inputs.sha,,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb,$(BUILD)/scan_swap/inputs.sha,\
-  $(BUMP_PITCH) $(BUMP_PAD) $(M9_PAIR_OFFSET),scripts/power_sources.tcl))
+  $(BUMP_PITCH) $(BUMP_PAD) $(M9_PAIR_OFFSET) $(M9_EXTEND),scripts/power_sources.tcl))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/$(DESIGN).odb,$(BUILD)/pdn/inputs.sha,$(PLACE_DENSITY) $(PLACE_SEED),))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/$(DESIGN).odb,$(BUILD)/global_place/inputs.sha,\
   $(SCAN_FAB_CHAINS) $(SCAN_PORT_BUFFER),))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/$(DESIGN).odb,$(BUILD)/scan_stitch/inputs.sha,\
-  $(FLOP_SLEW_TARGET) $(SETUP_MARGIN) $(SPARE_MIX) $(SPARE_TIE) $(SPARE_GRID_GROUPS) $(SPARE_LANE_GROUPS) $(SPARE_CROSSBAR_GROUPS) $(SPARE_CONFIG_GROUPS),\
+  $(FLOP_SLEW_TARGET) $(SETUP_MARGIN) $(STAGE_PORT_CELLS) $(SPARE_MIX) $(SPARE_TIE) $(SPARE_GRID_GROUPS) $(SPARE_LANE_GROUPS) $(SPARE_CROSSBAR_GROUPS) $(SPARE_CONFIG_GROUPS),\
   flow/spares.tcl))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb $(BUILD)/libs/corners.done,$(BUILD)/place/inputs.sha $(BUILD)/libs/corners.done,\
   $(HOLD_CORNER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_LEAF_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),\
@@ -134,7 +134,7 @@ OTHER_GRADE := $(filter-out $(FLOW_GRADE),$(SIGNOFF_CONFIGS))
 SDC_DIR := $(dir $(SDC_FILE))
 VIEW_SDC_INPUTS := $(wildcard $(SDC_DIR)*.sdc $(SDC_DIR)*.tcl)
 FLOW_GRADE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(FLOW_GRADE)_$(corner).lib)
-OTHER_GRADE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(OTHER_GRADE)_$(corner).lib)
+OTHER_GRADE_LIBS := $(if $(OTHER_GRADE),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(OTHER_GRADE)_$(corner).lib))
 VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(MODES),$(VIEWS)/$(grade)_$(mode).sdc))
 views: $(FLOW_GRADE_LIBS) $(OTHER_GRADE_LIBS) $(VIEW_SDCS)
 $(VIEWS)/constraints/done: $(VIEW_SDC_INPUTS) scripts/view_constraints.tcl
@@ -150,10 +150,12 @@ $(FLOW_GRADE_LIBS): $(VIEWS)/$(FLOW_GRADE)_%.lib: $(call VIEW_INPUTS,$(FLOW_GRAD
 	@echo "views: $(FLOW_GRADE) at $*, with the parasitics"
 	$(call write_view,$(FLOW_GRADE),$*,1)
 	@test -s $@
+ifneq ($(OTHER_GRADE),)
 $(OTHER_GRADE_LIBS): $(VIEWS)/$(OTHER_GRADE)_%.lib: $(VIEWS)/$(FLOW_GRADE)_%.lib $(call VIEW_INPUTS,$(OTHER_GRADE))
 	@echo "views: $(OTHER_GRADE) at $*"
 	$(call write_view,$(OTHER_GRADE),$*,0)
 	@test -s $@
+endif
 
 # Write each grade's constraints of one mode
 define view_sdc_rule
@@ -202,23 +204,33 @@ views-check: views $(RELEASE_DIR)/$(DESIGN).gds
 	echo "views: $$failed of $(words $(VIEW_FILES)) views failed" | tee -a $(VIEWS)/readback.log; \
 	test $$failed -eq 0
 
-# The read-back must fail on a copy of a view that was cut short
+# The read-back must fail on a copy of a view that was cut short: the
+# typical Liberty of the variant's last grade
+TRUNCATED_VIEW := $(lastword $(VIEW_GRADES))_TT.lib
 views-case-truncated:
-	tclsh tests/cases/truncated_view.tcl $(VIEWS)/$(DESIGN)_TT.lib $(BUILD)/checks/truncated_view/$(DESIGN)_TT.lib
-	@if $(call read_view,$(BUILD)/checks/truncated_view/$(DESIGN)_TT.lib,$(BUILD)/checks/truncated_view.log); then \
+	tclsh tests/cases/truncated_view.tcl $(VIEWS)/$(TRUNCATED_VIEW) $(BUILD)/checks/truncated_view/$(TRUNCATED_VIEW)
+	@if $(call read_view,$(BUILD)/checks/truncated_view/$(TRUNCATED_VIEW),$(BUILD)/checks/truncated_view.log); then \
 	    echo "views: the read-back passed a truncated Liberty"; exit 1; \
 	fi
-	grep "^views: $(DESIGN)_TT.lib FAIL" $(BUILD)/checks/truncated_view.log
+	grep "^views: $(TRUNCATED_VIEW) FAIL" $(BUILD)/checks/truncated_view.log
+
+# Draw a variant's pin table from the standard's, where the variant gives
+# its geometry
+pin-positions:
+	@test -n "$(PIN_GEOMETRY)" || { echo "pin-positions: the $(VARIANT) variant's table is not drawn from another"; exit 1; }
+	python3 scripts/variant_pins.py flow/variants/standard_pins.tsv $(PIN_POSITIONS) $(PIN_GEOMETRY)
 
 # Write the generated tables of the documents: the scan chains from the
-# chain list of the final layout, the pins from the abstract and the spare
-# cells from the final DEF
+# chain list of the final layout, the pins from the abstract, the spare
+# cells from the final DEF and the bumps from the power grid
 chain-table:
-	python3 scripts/chain_table.py $(SCAN_CHAINS) doc/scan_chains.rst
+	python3 scripts/chain_table.py $(SCAN_CHAINS) doc/scan_chains$(DOC_SUFFIX).rst '$(DOC_TITLE) scan chains'
 pin-table:
-	python3 scripts/pin_table.py $(VIEWS)/$(DESIGN).lef doc/pins.rst
+	python3 scripts/pin_table.py $(VIEWS)/$(DESIGN).lef doc/pins$(DOC_SUFFIX).rst '$(DOC_TITLE) pins'
 spare-table:
-	python3 scripts/spare_table.py $(BUILD)/final/$(DESIGN).def doc/spare_cells.rst
+	python3 scripts/spare_table.py $(BUILD)/final/$(DESIGN).def doc/spare_cells$(DOC_SUFFIX).rst '$(DOC_TITLE) spare cells'
+bump-table:
+	python3 scripts/bump_table.py $(BUILD)/pdn/bumps.tsv doc/bumps$(DOC_SUFFIX).rst '$(DOC_TITLE) bumps'
 
 # Check the flow through global placement
 ci-flow: $(BUILD)/global_place/$(DESIGN).odb

@@ -2,8 +2,13 @@
 
 set def_file $::env(PLACED_DEF)
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : ""}]
-set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
-set max_utilization 50.0
+set routed_def [expr {[info exists ::env(ROUTED_DEF)] ? $::env(ROUTED_DEF) : ""}]
+# The shared settings and the variant's, which come later and win
+set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk flow/variants/standard.mk"}]
+# Starting-utilization ceiling of each outline that the specification fixes,
+# die width x height in um: the standard's bar sized its outline, and the
+# compact derivative's slot fixes its outline and with it the ceiling.
+set ceilings {304.56x203.04 50.0 272.16x181.44 63.0}
 set max_slvt_share 28.0
 set channel_min 8.0
 set channel_max 10.0
@@ -61,8 +66,13 @@ foreach inst [$block getInsts] {
 
 # Flow settings
 set settings [dict create]
-if {[file readable $flow_config]} {
-    set channel [open $flow_config]
+set unread {}
+foreach config_file $flow_config {
+    if {![file readable $config_file]} {
+        lappend unread $config_file
+        continue
+    }
+    set channel [open $config_file]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*([^#]*)} $line -> name value]} {
             dict set settings $name [string trim $value]
@@ -70,6 +80,7 @@ if {[file readable $flow_config]} {
     }
     close $channel
 }
+result settings_read [expr {![llength $unread]}] "flow settings read from $flow_config, [llength $unread] unreadable [join $unread]"
 proc setting {name} {
     global settings
     if {[dict exists $settings $name]} {
@@ -136,6 +147,15 @@ set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 result outline [expr {[llength $fixed_die] && $placed_die eq $fixed_die && $placed_core eq $fixed_core}] \
     "die [box_text $placed_die] and core [box_text $placed_core] um in $def_file, fixed die [box_text $fixed_die] and core [box_text $fixed_core]"
 
+# The ceiling of this outline
+set outline_key [format "%.2fx%.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+set max_utilization 0.0
+if {[dict exists $ceilings $outline_key]} {
+    set max_utilization [dict get $ceilings $outline_key]
+}
+result utilization_ceiling [expr {$max_utilization > 0}] \
+    "outline $outline_key um, starting-utilization ceiling [format %.0f $max_utilization]% (outlines with a ceiling: [dict keys $ceilings])"
+
 # Starting utilization
 # This is read from the floorplan stage's DEF, before the scan swap and any
 # repair, so every flop is counted as its scan twin.
@@ -184,7 +204,7 @@ result start_utilization $start_ok \
     [format "%.2f%% of the fixed core at the floorplan (%d cells as scan twins, taps and macros, %d unknown masters), at most %.0f%%" \
         $start_utilization $start_cells [llength [lsort -unique $unknown]] $max_utilization]
 
-# Utilization
+# Utilization at placement, before the clock tree
 set used 0.0
 foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -192,7 +212,47 @@ foreach inst [concat $cells $macros] {
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 result utilization [expr {$utilization <= $max_utilization}] \
-    [format "%.2f%% of the core after placement (cells, taps and macros), at most %.0f%%" $utilization $max_utilization]
+    [format "%.2f%% of the core after placement, before the clock tree (cells, taps and macros), at most %.0f%%" $utilization $max_utilization]
+
+# Routed utilization, reported beside the ceiling: the clock tree, hold and
+# timing repair come after the placement that the ceiling judges. Fill cells
+# are left out.
+if {$routed_def ne ""} {
+    set routed_area 0.0
+    set routed_cells 0
+    set routed_unknown {}
+    set routed_ok 0
+    if {[file readable $routed_def]} {
+        puts "check: reading $routed_def"
+        set channel [open $routed_def]
+        set in_components 0
+        set db [ord::get_db]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^COMPONENTS } $line]} {
+                set in_components 1
+            } elseif {[regexp {^END COMPONENTS} $line]} {
+                set routed_ok 1
+                break
+            } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+                if {[string match FILLER* $master_name]} continue
+                set master [$db findMaster $master_name]
+                if {$master eq "NULL"} {
+                    lappend routed_unknown $master_name
+                    continue
+                }
+                set routed_area [expr {$routed_area + double([$master getWidth]) * [$master getHeight]}]
+                incr routed_cells
+            }
+        }
+        close $channel
+    }
+    set routed_utilization [expr {100.0 * $routed_area / (double([$core dx]) * [$core dy])}]
+    result routed_utilization [expr {$routed_ok && $routed_cells && ![llength $routed_unknown]}] \
+        [format "%.2f%% of the core routed (%d cells, taps and macros without fill, %d unknown masters) in '%s', reported beside the ceiling of %.0f%% at placement" \
+            $routed_utilization $routed_cells [llength [lsort -unique $routed_unknown]] $routed_def $max_utilization]
+} else {
+    puts "check: routed utilization not read, no routed layout given"
+}
 
 # Macro set
 set configs 0

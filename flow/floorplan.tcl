@@ -141,13 +141,20 @@ if {$bus_channel < $env(BUS_CHANNEL_MIN)} {
     error [format "floorplan: bus channel %.3f um, less than %s um" $bus_channel $env(BUS_CHANNEL_MIN)]
 }
 
+# Each bank is a row of three macros, from the core's edge towards the
+# centre in the variant's order
+set macro_order $env(MACRO_ORDER)
+if {[lsort $macro_order] ne {config state status}} {
+    error "floorplan: MACRO_ORDER '$macro_order' must name config, state and status once each"
+}
+
 set report [open $out_dir/floorplan.rpt w]
 foreach bank {0 1 2 3} {
     set y [expr {$bank < 2 ? $south_y : $north_y}]
     if {$bank % 2 == 0} {
         # Mirror a west bank so that its pins face east
         set x $core_x0
-        foreach table {state status config} {
+        foreach table $macro_order {
             set inst [dict get $banks $bank $table]
             set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
@@ -159,7 +166,7 @@ foreach bank {0 1 2 3} {
     } else {
         # Keep an east bank upright, with its pins on the west edge
         set x $core_x1
-        foreach table {state status config} {
+        foreach table $macro_order {
             set inst [dict get $banks $bank $table]
             set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
             set x [snap [expr {$x - $width}] $core_x0 $site_width down]
@@ -211,14 +218,62 @@ foreach inst [$block getInsts] {
     }
     dict lappend members capture_${bank}_$table $inst
 }
+# A variant with STAGE_PORT_CELLS set also guides the cells between the
+# stage registers and the bus's output ports with the registers, since the
+# legalizer keeps cells outside a guide out of it, and a gap too narrow for
+# more than the registers' guide would put those cells far from both.
+if {$env(STAGE_PORT_CELLS) ne ""} {
+    set port_cells 0
+    foreach bterm [$block getBTerms] {
+        if {![string match fab_out_data* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[regexp {bus_pipeline\.stage2} [$inst getName]]} {
+            continue
+        }
+        set from_stage 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set source [[$iterm getNet] getFirstOutput]
+            if {$source eq "NULL" || ![regexp {bus_pipeline\.stage2} [[$source getInst] getName]]} {
+                set from_stage 0
+            }
+        }
+        if {$from_stage} {
+            dict lappend members bus_stage2 $inst
+            incr port_cells
+        }
+    }
+    puts "floorplan: $port_cells cells between stage 2 and the output ports guided with it"
+}
 foreach bank {0 1 2 3} {
     foreach table {config status state} {
         set members_of [expr {[dict exists $members capture_${bank}_$table] ? [dict get $members capture_${bank}_$table] : {}}]
         guide capture_${bank}_$table [dict get $channels $bank $table] $members_of
     }
 }
+# The variant gives the stage registers' guides: the bus channel west and
+# east of the banks' pin channels (channel), or only the outer part of it,
+# this many um from the core's edge (ends:WIDTH)
+set stage_guide $env(STAGE_GUIDE)
+if {$stage_guide eq "channel"} {
+    set stage_west $bus_west
+    set stage_east $bus_east
+} elseif {[regexp {^ends:([0-9.]+)$} $stage_guide -> stage_width] && $stage_width > 0} {
+    set stage_west [expr {min($bus_west, $core_x0 + $stage_width)}]
+    set stage_east [expr {max($bus_east, $core_x1 - $stage_width)}]
+} else {
+    error "floorplan: STAGE_GUIDE '$stage_guide' is neither channel nor ends:WIDTH"
+}
 foreach stage {1 2} {
-    set box [expr {$stage == 1 ? [list $core_x0 $bus_low $bus_west $bus_high] : [list $bus_east $bus_low $core_x1 $bus_high]}]
+    set box [expr {$stage == 1 ? [list $core_x0 $bus_low $stage_west $bus_high] : [list $stage_east $bus_low $core_x1 $bus_high]}]
     set members_of [expr {[dict exists $members bus_stage$stage] ? [dict get $members bus_stage$stage] : {}}]
     guide bus_stage$stage $box $members_of
 }

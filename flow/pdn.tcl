@@ -49,6 +49,31 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # Build and check the grid
 pdngen
+
+# A variant whose top row of bumps lies past the last M8 strap extends every
+# M9 strap north to the die's edge, so that each strap reaches its bump's
+# centre and the feed points under its pad. The extension is a strap piece of
+# its own on the same net, beyond the last via.
+if {$env(M9_EXTEND) eq "north"} {
+    set die_top [[$block getDieArea] yMax]
+    set pieces {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box yMax] < $die_top} {
+                    lappend pieces [list $swire [$box getTechLayer] [$box xMin] [$box yMax] [$box xMax]]
+                }
+            }
+        }
+    }
+    foreach piece $pieces {
+        lassign $piece swire layer x0 y0 x1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $die_top STRIPE
+    }
+    puts "pdn: [llength $pieces] M9 straps extended north to the die's edge"
+} elseif {$env(M9_EXTEND) ne ""} {
+    error "pdn: M9_EXTEND '$env(M9_EXTEND)' is neither empty nor north"
+}
 check_power_grid -net VDD -dont_require_terminals -error_file $out_dir/VDD.rpt
 check_power_grid -net VSS -dont_require_terminals -error_file $out_dir/VSS.rpt
 

@@ -19,6 +19,7 @@ foreach clock [all_clocks] {
     }
 }
 set buffered 0
+set guided 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
         continue
@@ -45,9 +46,18 @@ foreach bterm [$block getBTerms] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered_net
+    # A variant with STAGE_PORT_CELLS set puts the buffer into the placement
+    # guide of its loads, where they all lie in one
+    if {$env(STAGE_PORT_CELLS) ne ""} {
+        set groups [lsort -unique [lmap iterm $loads { [$iterm getInst] getGroup }]]
+        if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+            [lindex $groups 0] addInst $buffer
+            incr guided
+        }
+    }
     incr buffered
 }
-puts "place: $buffered input ports buffered"
+puts "place: $buffered input ports buffered, $guided of them guided with their loads"
 
 # Size up the scan flops that drive long nets. Repair buffers such a net and
 # leaves its flop, and the bank capture registers and bus stages all drive

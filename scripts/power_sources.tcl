@@ -1,8 +1,15 @@
-# Bump feed points on the M9 straps
+# Bump feed points on the M9 straps, and the bump list
 
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
+set die_x0 [expr {[$die xMin] / double($dbu)}]
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set core_box [$block getCoreArea]
+set core_x0 [expr {[$core_box xMin] / double($dbu)}]
+set core_y0 [expr {[$core_box yMin] / double($dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($dbu)}]
+set core_y1 [expr {[$core_box yMax] / double($dbu)}]
 set bump_pitch $env(BUMP_PITCH)
 set half_pad [expr {$env(BUMP_PAD) / 2.0}]
 
@@ -20,15 +27,40 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# Take three points on each strap of the bump's own net under its pad. Square (i, j)
-# holds a VDD bump where i + j is even and a VSS bump where it is odd.
+# Join the pieces of each strap that touch end to end
+foreach net_name {VDD VSS} {
+    set joined {}
+    foreach strap [lsort -real -index 0 [lsort -real -index 1 [dict get $straps $net_name]]] {
+        lassign $strap x0 y0 x1 y1
+        set last [lindex $joined end]
+        if {[llength $last] && [lindex $last 0] == $x0 && [lindex $last 2] == $x1 && $y0 <= [lindex $last 3]} {
+            lset joined end 3 [expr {max([lindex $last 3], $y1)}]
+        } else {
+            lappend joined $strap
+        }
+    }
+    dict set straps $net_name $joined
+}
+
+# Every bump of the checkerboard, anchored at the die's lower-left corner,
+# whose centre lies in the core feeds the grid. Square (i, j) holds a VDD bump
+# where i + j is even and a VSS bump where it is odd. Take three points on each
+# strap of the bump's own net under its pad: the centre and 3/4 of the half
+# pad to the south and north. A strap that stops short of one of them fails
+# the grid, since a point moved onto the strap's end would credit the bump
+# where its pad does not feed.
 set points [dict create VDD {} VSS {}]
-set bumps 0
-for {set i 0} {($i + 0.5) * $bump_pitch < $die_width} {incr i} {
-    for {set j 0} {($j + 0.5) * $bump_pitch < $die_height} {incr j} {
+set bump_rows {}
+set bumps [dict create VDD 0 VSS 0]
+set short {}
+for {set i 0} {($i + 0.5) * $bump_pitch < $die_x1} {incr i} {
+    for {set j 0} {($j + 0.5) * $bump_pitch < $die_y1} {incr j} {
+        set x [expr {$die_x0 + ($i + 0.5) * $bump_pitch}]
+        set y [expr {$die_y0 + ($j + 0.5) * $bump_pitch}]
+        if {$x <= $core_x0 || $x >= $core_x1 || $y <= $core_y0 || $y >= $core_y1} {
+            continue
+        }
         set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-        set x [expr {($i + 0.5) * $bump_pitch}]
-        set y [expr {($j + 0.5) * $bump_pitch}]
         set found 0
         foreach strap [dict get $straps $net_name] {
             lassign $strap x0 y0 x1 y1
@@ -37,7 +69,12 @@ for {set i 0} {($i + 0.5) * $bump_pitch < $die_width} {incr i} {
             }
             set strap_x [expr {($x0 + $x1) / 2}]
             foreach offset [list -$half_pad 0 $half_pad] {
-                set point_y [expr {min(max($y + 0.75 * $offset, $y0), $y1)}]
+                set point_y [expr {$y + 0.75 * $offset}]
+                if {$point_y < $y0 || $point_y > $y1} {
+                    lappend short [format "%s bump at %.1f %.1f: the strap at x %.3f spans y %.3f to %.3f, short of the point at y %.3f" \
+                        $net_name $x $y $strap_x $y0 $y1 $point_y]
+                    continue
+                }
                 dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
             }
             set found 1
@@ -45,8 +82,19 @@ for {set i 0} {($i + 0.5) * $bump_pitch < $die_width} {incr i} {
         if {!$found} {
             error "power_sources: no $net_name strap under the bump at $x $y"
         }
-        incr bumps
+        dict incr bumps $net_name
+        # The pad's overhang past each die edge, 0 where it lies inside
+        set overhang [lmap value [list [expr {$die_x0 - ($x - $half_pad)}] [expr {($x + $half_pad) - $die_x1}] \
+            [expr {$die_y0 - ($y - $half_pad)}] [expr {($y + $half_pad) - $die_y1}]] { expr {max(0.0, $value)} }]
+        lappend bump_rows [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $net_name $x $y \
+            [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}] {*}$overhang]
     }
+}
+if {[llength $short]} {
+    foreach line $short {
+        puts "power_sources: $line"
+    }
+    error "power_sources: [llength $short] feed points lie past the end of their strap"
 }
 
 # Write TOML lines for the power table of the sign-off configuration
@@ -56,4 +104,15 @@ foreach net_name {VDD VSS} {
     puts $toml "sources.$net_name = \[\n    [join [dict get $points $net_name] ",\n    "],\n\]"
 }
 close $toml
-puts "power_sources: $bumps bumps, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS points in $out_dir/power_sources.toml"
+
+# Write the bump list: net, centre, pad and its overhang past the die's west,
+# east, south and north edges, in um
+set list [open $out_dir/bumps.tsv w]
+puts $list "# Generated by scripts/power_sources.tcl from the power grid of the pdn stage"
+puts $list "net\tx_um\ty_um\tpad_x0_um\tpad_y0_um\tpad_x1_um\tpad_y1_um\tover_west_um\tover_east_um\tover_south_um\tover_north_um"
+foreach row $bump_rows {
+    puts $list $row
+}
+close $list
+puts "power_sources: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps in the core,\
+    [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS points in $out_dir/power_sources.toml"
