@@ -1,17 +1,19 @@
 # Sign-off
 #
-# One layout is signed off at two speed grades: signoff/sncp_1250.toml at
-# 1,250 MHz (core_clk 800 ps), which the flow closes at, and signoff/sncp.toml
-# at the standard grade (912 ps). Each configuration gets the sign-off
-# command, the clock tree check at its grade and the IR maps of its run. The
-# checks of the layout itself (scan, four-state, BIST, floorplan, spares and
-# views) run once, with the 1,250 MHz configuration. CONFIG selects one for
-# the targets below.
+# Two layouts of one netlist are signed off. The standard variant is signed
+# off at two speed grades: signoff/sncp_1250.toml at 1,250 MHz (core_clk
+# 800 ps), which its flow closes at, and signoff/sncp.toml at the standard
+# grade (912 ps). The compact derivative is signed off at the standard grade
+# by signoff/sncp_compact.toml. Each configuration gets the sign-off command,
+# the clock tree check at its grade and the IR maps of its run. The checks of
+# a layout itself (scan, four-state, BIST, floorplan, spares and views) run
+# once a layout, with the configuration of its FLOW_GRADE. VARIANT and CONFIG
+# select one for the targets below.
 
-SIGNOFF_CONFIGS := sncp sncp_1250
-CONFIG ?= sncp_1250
-# Both configurations run side by side, at this thread count each
-SIGNOFF_JOBS := 7
+# SIGNOFF_CONFIGS, the configurations of the variant, comes with its settings
+CONFIG ?= $(FLOW_GRADE)
+# Thread count of one configuration's sign-off run
+SIGNOFF_JOBS ?= 7
 SIGNOFF_OUT = $(BUILD)/signoff/$(CONFIG)
 CHECKS_OUT = $(BUILD)/signoff-checks/$(CONFIG)
 # Each run's figures are recorded in runs/signoff.csv under its
@@ -41,7 +43,8 @@ LAYOUT_STEPS := signoff-scan-shift:scan_shift signoff-case-broken-chain: \
   signoff-four-state:four_state signoff-case-unreset-output: \
   signoff-four-state-workload:four_state_workload signoff-case-unreset-control: \
   signoff-bist:bist_netlist signoff-case-stuck-write: \
-  signoff-floorplan:floorplan signoff-case-small-die: \
+  signoff-floorplan:floorplan signoff-case-small-die: signoff-case-over-utilization: \
+  $(if $(M9_EXTEND),signoff-case-short-strap:) \
   signoff-spares:spares signoff-case-moved-spare: \
   views-check:views views-case-truncated:
 ECO_STEPS := signoff-case-unlisted-spare: signoff-case-miswired-spare:
@@ -54,51 +57,62 @@ SIGNOFF_STEPS := $(GRADE_STEPS) $(if $(filter $(FLOW_GRADE),$(CONFIG)),$(LAYOUT_
 # Modes of the clock-path slew measurement: all of them once the constraints set a limit
 CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/null),bist shift)
 
-.PHONY: signoff signoff-both signoff-checks signoff-verdict \
+.PHONY: signoff signoff-checks signoff-verdict \
   $(foreach step,$(GRADE_STEPS) $(LAYOUT_STEPS) $(ECO_STEPS),$(firstword $(subst :, ,$(step))))
 
-# Install the plotting package of the IR maps, build the layout to GDS, the
-# synthesized netlist and the views of both grades, judge both grades, then
-# make and simulate the scan test of the same layout. The summary is PASS
-# only where both grades and every step of the scan test pass.
+# Every configuration with the variant whose layout it signs off, and the
+# folder of the summary, which no variant's build owns
+SIGNOFF_VARIANTS := standard compact
+SIGNOFF_TABLE := sncp:standard sncp_1250:standard sncp_compact:compact
+SUMMARY_DIR := build/signoff
+# Three configurations run side by side, at this thread count each
+SIGNOFF_ALL_JOBS := 5
+
+# Install the plotting package of the IR maps, build both layouts side by
+# side to GDS with their synthesized netlists and views, judge every
+# configuration side by side, then make and simulate the scan test of each
+# layout, side by side. The summary is PASS only where every configuration
+# and every step of both scan tests pass.
 signoff:
 	python3 -m pip install --quiet matplotlib
-	$(MAKE) --no-print-directory layout
-	@$(MAKE) --no-print-directory signoff-both; \
-	$(MAKE) --no-print-directory signoff-test 2>&1 | tee $(BUILD)/signoff/test.steps.log; \
-	grades=$$(grep -o "signoff: both grades \(PASS\|OPEN\|FAIL\)$$" $(BUILD)/signoff/both.log | tail -n 1); \
-	grades=$${grades#signoff: both grades }; \
-	scan=$$(grep -o "signoff: scan test \(PASS\|OPEN\|FAIL\)$$" $(BUILD)/signoff/test.steps.log | tail -n 1); \
-	scan=$${scan#signoff: scan test }; \
-	overall=FAIL; \
-	if [ "$$grades" = PASS ] && [ "$$scan" = PASS ]; then overall=PASS; \
-	elif [ -n "$$grades" ] && [ -n "$$scan" ] && [ "$$grades" != FAIL ] && [ "$$scan" != FAIL ]; then overall=OPEN; fi; \
-	echo "signoff: both grades $${grades:-FAIL (no result line)}, scan test $${scan:-FAIL (no result line)}"; \
-	echo "signoff: $$overall"; \
-	test $$overall != FAIL
-
-# Run the steps of both configurations side by side, each line marked with
-# its configuration, and sum up: PASS only where both pass, OPEN where a
-# configuration is open on listed rows alone, FAIL otherwise
-signoff-both:
-	@mkdir -p $(BUILD)/signoff
-	@for config in $(SIGNOFF_CONFIGS); do \
-	    ( $(MAKE) --no-print-directory signoff-checks CONFIG=$$config 2>&1 | sed -u "s/^/[$$config] /" \
-	      | tee $(BUILD)/signoff/$$config.steps.log ) & \
+	@mkdir -p $(SUMMARY_DIR)
+	@for variant in $(SIGNOFF_VARIANTS); do \
+	    ( $(MAKE) --no-print-directory layout VARIANT=$$variant > $(SUMMARY_DIR)/layout_$$variant.log 2>&1; \
+	      echo $$? > $(SUMMARY_DIR)/layout_$$variant.status ) & \
 	done; \
 	wait; \
-	overall=PASS; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    result=$$(grep -o "signoff: \(PASS\|OPEN\|FAIL\)$$" $(BUILD)/signoff/$$config.steps.log | tail -n 1); \
-	    result=$${result#signoff: }; \
-	    echo "signoff: $$config $${result:-FAIL (no result line)}"; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    echo "signoff: layout of $$variant exit $$(cat $(SUMMARY_DIR)/layout_$$variant.status), see $(SUMMARY_DIR)/layout_$$variant.log"; \
+	done
+	@for entry in $(SIGNOFF_TABLE); do \
+	    config=$${entry%%:*}; variant=$${entry#*:}; \
+	    ( $(MAKE) --no-print-directory signoff-checks VARIANT=$$variant CONFIG=$$config SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) 2>&1 \
+	      | sed -u "s/^/[$$config] /" | tee $(SUMMARY_DIR)/$$config.steps.log ) & \
+	done; \
+	wait
+	@for variant in $(SIGNOFF_VARIANTS); do \
+	    ( $(MAKE) --no-print-directory signoff-test VARIANT=$$variant 2>&1 \
+	      | sed -u "s/^/[test $$variant] /" | tee $(SUMMARY_DIR)/test_$$variant.steps.log ) & \
+	done; \
+	wait
+	@overall=PASS; \
+	for entry in $(SIGNOFF_TABLE) $(addprefix test:,$(SIGNOFF_VARIANTS)); do \
+	    case $$entry in \
+	        test:*) name="scan test $${entry#test:}"; log=$(SUMMARY_DIR)/test_$${entry#test:}.steps.log; \
+	                pattern="signoff: scan test \(PASS\|OPEN\|FAIL\)$$"; prefix="signoff: scan test " ;; \
+	        *) name=$${entry%%:*}; log=$(SUMMARY_DIR)/$${entry%%:*}.steps.log; \
+	           pattern="signoff: \(PASS\|OPEN\|FAIL\)$$"; prefix="signoff: " ;; \
+	    esac; \
+	    result=$$(grep -o "$$pattern" $$log 2>/dev/null | tail -n 1); \
+	    result=$${result#$$prefix}; \
+	    echo "signoff: $$name $${result:-FAIL (no result line)}"; \
 	    case "$$result" in \
 	        PASS) ;; \
 	        OPEN) [ $$overall = PASS ] && overall=OPEN ;; \
 	        *) overall=FAIL ;; \
 	    esac; \
 	done; \
-	echo "signoff: both grades $$overall" | tee $(BUILD)/signoff/both.log; \
+	echo "signoff: $$overall" | tee $(SUMMARY_DIR)/summary.log; \
 	test $$overall != FAIL
 
 # Run every step of one configuration and count it as passed, open (failed
@@ -270,16 +284,41 @@ signoff-case-truncated-ir:
 
 # Floorplan and scan targets, on the placed layout and on the floorplan
 # stage's DEF, which gives the starting utilization against the fixed outline
+FLOORPLAN_CHECK = FLOW_CONFIG='flow/config.mk $(VARIANT_FILE)' $(STA_TOOL) checks/floorplan_check.tcl
+
 signoff-floorplan:
-	PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(STA_TOOL) checks/floorplan_check.tcl
+	PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) ROUTED_DEF=$(FINAL_DEF) $(FLOORPLAN_CHECK)
 
 signoff-case-small-die:
 	tclsh tests/cases/small_die.tcl $(FLOORPLAN_DEF) $(CHECKS_OUT)/cases/small_die.def
-	@if PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(CHECKS_OUT)/cases/small_die.def $(STA_TOOL) checks/floorplan_check.tcl \
+	@if PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(CHECKS_OUT)/cases/small_die.def $(FLOORPLAN_CHECK) \
 	    > $(CHECKS_OUT)/small_die.log 2>&1; then \
 	    echo "signoff: the floorplan check passed a die one step smaller than the outline"; exit 1; \
 	fi
 	grep "^FAIL floorplan_outline" $(CHECKS_OUT)/small_die.log
+
+# The same check must fail on a copy of the floorplan with 4 points of the
+# core more in cells, which puts either outline over its ceiling
+signoff-case-over-utilization:
+	tclsh tests/cases/over_utilization.tcl $(FLOORPLAN_DEF) $(CHECKS_OUT)/cases/over_utilization.def 4
+	@if PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(CHECKS_OUT)/cases/over_utilization.def $(FLOORPLAN_CHECK) \
+	    > $(CHECKS_OUT)/over_utilization.log 2>&1; then \
+	    echo "signoff: the floorplan check passed a floorplan over the utilization ceiling"; exit 1; \
+	fi
+	grep "^FAIL start_utilization" $(CHECKS_OUT)/over_utilization.log
+
+# The feed-point script must fail on the variant's power grid with the M9
+# straps ending where the grid would end them, short of the top row of bumps
+SHORT_STRAP_DIR = $(CHECKS_OUT)/cases/short_strap
+signoff-case-short-strap:
+	@rm -rf $(SHORT_STRAP_DIR) && mkdir -p $(SHORT_STRAP_DIR)
+	ln -s $(abspath $(BUILD)/scan_swap) $(SHORT_STRAP_DIR)/scan_swap
+	@if BUILD=$(SHORT_STRAP_DIR) M9_EXTEND= $(call layout_command,flow/pdn.tcl,$(SHORT_STRAP_DIR)/pdn.log) \
+	    > $(CHECKS_OUT)/short_strap.log 2>&1; then \
+	    echo "signoff: the feed-point script passed straps that stop short of their bumps"; exit 1; \
+	fi
+	grep "^power_sources: VDD bump at 75.0 175.0: the strap at x 71.000 spans .*, short of the point at y 175.000" $(CHECKS_OUT)/short_strap.log
+	grep "feed points lie past the end of their strap" $(CHECKS_OUT)/short_strap.log
 
 # Spare cells of the final layout: all there, unchanged and in place, the
 # used ones wired as the change table gives, the others tied and open
