@@ -6,7 +6,7 @@
 
 ATPG_OUT := $(BUILD)/atpg
 ATPG_NETLIST = $(RELEASE_DIR)/$(DESIGN)_logic.v
-ATPG_THREADS := 8
+ATPG_THREADS ?= 8
 ATPG_SEED := 1
 ATPG_OPTIONS := --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
 ATPG_SOURCES := dft/atpg.py dft/netlist.py dft/model.py dft/stil.py dft/engine.cpp dft/sncp.json

@@ -45,6 +45,7 @@ LAYOUT_STEPS := signoff-scan-shift:scan_shift signoff-case-broken-chain: \
   signoff-bist:bist_netlist signoff-case-stuck-write: \
   signoff-floorplan:floorplan signoff-case-small-die: signoff-case-over-utilization: \
   $(if $(M9_EXTEND),signoff-case-short-strap:) \
+  $(if $(BUS_M6_BUDGET),signoff-m6-use:m6_use signoff-case-long-m6:) \
   signoff-spares:spares signoff-case-moved-spare: \
   views-check:views views-case-truncated:
 ECO_STEPS := signoff-case-unlisted-spare: signoff-case-miswired-spare:
@@ -319,6 +320,25 @@ signoff-case-short-strap:
 	fi
 	grep "^power_sources: VDD bump at 75.0 175.0: the strap at x 71.000 spans .*, short of the point at y 175.000" $(CHECKS_OUT)/short_strap.log
 	grep "feed points lie past the end of their strap" $(CHECKS_OUT)/short_strap.log
+
+# M6 use over each macro of the bank rows at global route, against the bus's
+# budget and the free tracks
+GLOBAL_ROUTE_DEF := $(BUILD)/global_route/$(DESIGN).def
+GLOBAL_ROUTE_GUIDE := $(BUILD)/global_route/$(DESIGN).guide
+signoff-m6-use:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/m6_use.py $(GLOBAL_ROUTE_DEF) $(GLOBAL_ROUTE_GUIDE) $(CHECKS_OUT)/m6_use.tsv $(BUS_M6_BUDGET)
+
+# The same count must fail on a copy of the guides with every M6 guide run
+# across the whole die
+signoff-case-long-m6:
+	@mkdir -p $(CHECKS_OUT)/cases
+	awk '$$5 == "M6" { $$1 = 0; $$3 = 999999999 } { print }' $(GLOBAL_ROUTE_GUIDE) > $(CHECKS_OUT)/cases/long_m6.guide
+	@if python3 scripts/m6_use.py $(GLOBAL_ROUTE_DEF) $(CHECKS_OUT)/cases/long_m6.guide $(CHECKS_OUT)/cases/long_m6.tsv \
+	    $(BUS_M6_BUDGET) > $(CHECKS_OUT)/long_m6.log 2>&1; then \
+	    echo "signoff: the M6 count passed guides that cross every macro"; exit 1; \
+	fi
+	grep "^m6 use: [0-9]* bus nets, 12 macros over" $(CHECKS_OUT)/long_m6.log
 
 # Spare cells of the final layout: all there, unchanged and in place, the
 # used ones wired as the change table gives, the others tied and open

@@ -21,6 +21,9 @@ MACRO_ORDER := state status config
 PIN_CHANNEL := 8.0
 BUS_CHANNEL_MIN := 8.88
 STAGE_GUIDE := channel
+# At most this many bus nets may cross any macro of a bank row on M6 at
+# global route, which keeps a config macro below 75% of its free M6 tracks
+BUS_M6_BUDGET := 300
 # The bus's port cells, the input buffers and the output inverters, join the
 # stage guides: the gap holds no other cells beside the registers, and the
 # legalizer would move them up to 180 um, to the slivers above and below the
@@ -45,3 +48,8 @@ M9_EXTEND := north
 # Generated tables of the documents: file name suffix and title
 DOC_SUFFIX := _compact
 DOC_TITLE := socotra-sncp compact
+
+# Thread count of the scan test's generator, pinned so that a run repeats
+# exactly. The two variants' scan tests run side by side in make signoff, on
+# 8 and 7 of the 15 cores.
+ATPG_THREADS := 7

@@ -21,6 +21,8 @@ BUS_CHANNEL_MIN := 20.0
 # The bus stage registers fill the bus channel west and east of the banks'
 # pin channels
 STAGE_GUIDE := channel
+# The bus channel holds the bus, so no M6 budget over the banks is set
+BUS_M6_BUDGET :=
 # The port cells of the bus stand outside the stage guides, in the centre
 # column or the channel beside them, which the 20 um channel leaves room for
 STAGE_PORT_CELLS :=
