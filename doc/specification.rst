@@ -355,7 +355,7 @@ After these changes the placed design missed setup by 16.9 ps at 800 ps, with se
 Floorplan
 ---------
 
-The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. The RTL was frozen at commit 547be7a, and the rule gives a die of 304.56 x 203.04 um (die_area_um2 61,837.9, exactly 3:2) on that RTL, the same die as on commit 6730a9c. The die and the core are fixed settings of the floorplan stage (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``), and the floorplan script stops when the starting utilization on them is over 50%, with every flop counted as its scan twin and the taps as placed. The floorplan check fails when the floorplan or the placed layout has another die, or when that utilization is over 50%. The figures in this section come from the placed run of commit 6730a9c at 4 lanes.
+The die is a rectangle of exactly 3:2 with its long side east-west. Its core is the smallest one at which the starting utilization, that is scan-inserted cells, taps and macros over the core area on the placed database before the clock tree, is at most 50%. The outline is fixed at RTL freeze. The RTL was frozen at commit 547be7a, and the rule gives a die of 304.56 x 203.04 um (die_area_um2 61,837.9, exactly 3:2) on that RTL, the same die as on commit 6730a9c. The die and the core are fixed settings of the floorplan stage (``DIE_AREA`` and ``CORE_AREA`` in ``flow/variants/standard.mk``), and the floorplan script stops when the starting utilization on them is over 50%, with every flop counted as its scan twin and the taps as placed. The floorplan check fails when the floorplan or the placed layout has another die, or when that utilization is over 50%. The figures in this section come from the placed run of commit 6730a9c at 4 lanes.
 
 The die was sized in steps of 15 sites by 2 rows (0.81 x 0.54 um), the smallest step that keeps 3:2 on whole sites and rows. The core lies 1.08 um (20 sites, 4 rows) inside the die on every side, so its own ratio is 1.505:1. The outline was chosen as the smallest step at which the starting area A is at most 50% of the core and the bus channel is at least 20 um high, with
 
@@ -454,7 +454,7 @@ Pins
      - M5, M7
      - anywhere on the edge, 2 um from the corners
 
-The bus pins stay near the channel so that the bus crosses the macros on M6 only for a short way. Spreading the egress pins over the whole centre column keeps the crossbar and the queues from crowding toward one spot of the north edge. Release 1.0 placed the pins by these rules. From release 1.1 on, the floorplan places every pin with the layer and shape that it had in release 1.0, from ``flow/pin_positions.tsv``, which ``scripts/pin_positions.py`` wrote from that floorplan, so that a changed netlist cannot move a pin. Their positions are listed in *socotra-sncp pins*.
+The bus pins stay near the channel so that the bus crosses the macros on M6 only for a short way. Spreading the egress pins over the whole centre column keeps the crossbar and the queues from crowding toward one spot of the north edge. Release 1.0 placed the pins by these rules. From release 1.1 on, the floorplan places every pin with the layer and shape that it had in release 1.0, from ``flow/variants/standard_pins.tsv``, which ``scripts/pin_positions.py`` wrote from that floorplan, so that a changed netlist cannot move a pin. Their positions are listed in *socotra-sncp pins*.
 
 Power grid
 ----------
@@ -657,6 +657,239 @@ Each sequence is justified backwards: the operations of the last macro pulse are
 
 The patterns are written in STIL (``build/atpg/patterns.stil``), with the chain test first. Every capture pattern is simulated on the final netlist with the flops loaded directly, and the chain test, every multi-pulse pattern and a capture pattern on every chain run serially through the chains. Both simulations must match the generator's expected values, and only the generator's X bits are masked.
 
+Compact derivative
+------------------
+
+A second chip of the family has a slot of 80% of the standard outline's area for the selector. The compact derivative fills it with the same design: the same RTL at 4 lanes, the same synthesized netlist, constraints, port names, clocks, modes and scan chains, laid out anew and signed off at the standard grade (912 ps) by ``signoff/sncp_compact.toml``. The layout comes from the variant ``compact`` (``flow/variants/compact.mk``), which gives the outline, the macro places, the pins, the bumps and the floorplan settings, and builds in ``build/compact``. Every other script and setting is shared with the standard variant, whose layout is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - standard
+     - compact
+   * - die, exactly 3:2
+     - 304.56 x 203.04 um, 61,837.9 um2
+     - 272.16 x 181.44 um (5,040 sites by 672 rows), 49,380.7 um2
+   * - core, 1.08 um inside the die
+     - 302.40 x 200.88 um
+     - 270.00 x 179.28 um, 48,405.6 um2
+   * - starting-utilization ceiling
+     - 50%
+     - 63%
+   * - grades
+     - 912 and 800 ps
+     - 912 ps
+   * - bumps
+     - 24
+     - 20
+   * - bus channel
+     - 30.48 um, at least 20 um
+     - 8.88 um, at least 8.88 um
+   * - pin channels
+     - 9 um
+     - 8 um
+
+The slot fixes the outline, and with it the starting utilization. The same scan cells, taps and macros (about 29,200 um2) take 60.3% of the compact core at the floorplan and 61.4% after placement, before the clock tree, and no exactly 3:2 outline inside the slot comes down to 50%. The derivative's ceiling is therefore 63% at placement before the clock tree, which leaves 1.6 points for a different buffering. The floorplan stage stops above it, and the floorplan check fails above it and reports the routed utilization beside it. The check takes the ceiling from the outline, so the standard outline keeps its 50% and no setting can raise either.
+
+Arrangement
+~~~~~~~~~~~
+
+The macros stand upright as in the standard block, mirrored (MY) in the west and unrotated (R0) in the east, with the pin edges facing the centre. A turned macro would put its M4 pins on an edge that runs along M4 and its M4 supply stripes beside the M5 straps that must cross them, and two banks of turned macros stacked in a column need 181.4 um of the 179.28 um core. Each bank row stands on M4 track origins as in the standard: the south row at y 2.16 um, the north row moved down by whole rows from the core's top to y 95.04 um. The gap between the rows is 8.88 um (y from 86.16 to 95.04 um, 25 rows after the 1 um cut around the macros), and it is the variant's bus channel and its minimum.
+
+.. list-table:: Macro positions of the compact derivative (lower-left corners, um)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - bank
+     - state
+     - status
+     - config
+   * - 0
+     - 1.080, 2.160
+     - 25.812, 2.160
+     - 50.544, 2.160
+   * - 1
+     - 254.340, 2.160
+     - 229.608, 2.160
+     - 188.352, 2.160
+   * - 2
+     - 1.080, 95.040
+     - 25.812, 95.040
+     - 50.544, 95.040
+   * - 3
+     - 254.340, 95.040
+     - 229.608, 95.040
+     - 188.352, 95.040
+
+With 8 um pin channels the centre column is 88.55 um wide (x from 91.80 to 180.35 um), against 114.85 um in the standard block. The bus stage registers stand at the gap's two ends, stage 1 west and stage 2 east of the config channels, and the bus's port cells, the input buffers of ``fab_in_data`` and the inverters that drive ``fab_out_data``, stand in the same placement regions. The legalizer keeps every other cell out of a placement region, and in the first placement it moved those port cells up to 180 um, into the rows above and below the banks and into the centre column.
+
+The arrangement was chosen among three at placement and global route (*Compact derivative floorplan*, runs 75 to 77). The macro order in a bank stays as in the standard, because the config macro with its 256-bit read bus must stand next to the centre column.
+
+.. list-table:: Arrangements at global route (flow figures at SS, 912 ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - 9 um pin channels
+     - 8 um pin channels (chosen)
+     - 8 um, stage registers within 60 um of the edges
+   * - worst setup, all paths
+     - +40.3 ps
+     - +47.9 ps
+     - -60.0 ps
+   * - worst bus path
+     - +94.2 ps
+     - +141.4 ps
+     - +113.1 ps
+   * - worst path into a bank
+     - +74.3 ps (bank 3)
+     - +81.9 ps (bank 1)
+     - -70.5 ps (bank 1)
+   * - die above what detailed routing can fill
+     - 19%, at most 142%
+     - 17%, at most 144%
+     - 21%, at most 152%
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - wire length
+     - 1,230,438 um
+     - 1,229,976 um
+     - 1,387,149 um
+   * - M6 over the busiest config macro
+     - 638 of 1,133 tracks
+     - 643 of 1,133
+     - 684 of 1,133
+
+The 8 um channels give the centre column 6 um more than 9 um channels, and the narrower capture regions still hold their registers (a config channel's registers and multiplexers take about 128 um2 of 672 um2). Holding the stage registers to the outer 60 um of each gap end lengthened the bus and crowded the bank paths.
+
+Bus over the banks
+~~~~~~~~~~~~~~~~~~
+
+The gap holds about 300 horizontal tracks on M4 and M6 after the straps, so at least 215 bus bits cross a bank row on M6, the only horizontal signal layer over a macro. The config macros already carry about 530 wires of the status and state tables on M6. The budget for the bus is at most 300 bus nets over any macro of either bank row, which keeps a config macro below 75% of its 1,133 free M6 tracks. ``scripts/m6_use.py`` counts the nets whose M6 guide crosses the vertical line through each macro's centre, from the global route, and fails above the budget or above the free tracks.
+
+.. list-table:: M6 use over the bank rows at global route (run 78)
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - row
+     - macro
+     - bus nets
+     - other nets
+     - used of 1,133
+     - share
+   * - south
+     - bank 0 state
+     - 97
+     - 0
+     - 97
+     - 8.6%
+   * - south
+     - bank 0 status
+     - 83
+     - 281
+     - 364
+     - 32.1%
+   * - south
+     - bank 0 config
+     - 34
+     - 564
+     - 598
+     - 52.8%
+   * - south
+     - bank 1 config
+     - 72
+     - 530
+     - 602
+     - 53.1%
+   * - south
+     - bank 1 status
+     - 116
+     - 257
+     - 373
+     - 32.9%
+   * - south
+     - bank 1 state
+     - 154
+     - 0
+     - 154
+     - 13.6%
+   * - north
+     - bank 2 state
+     - 87
+     - 0
+     - 87
+     - 7.7%
+   * - north
+     - bank 2 status
+     - 92
+     - 265
+     - 357
+     - 31.5%
+   * - north
+     - bank 2 config
+     - 116
+     - 540
+     - 656
+     - 57.9%
+   * - north
+     - bank 3 config
+     - 95
+     - 530
+     - 625
+     - 55.2%
+   * - north
+     - bank 3 status
+     - 112
+     - 261
+     - 373
+     - 32.9%
+   * - north
+     - bank 3 state
+     - 146
+     - 0
+     - 146
+     - 12.9%
+
+The bus nets include the wires from the ports beside the banks to the stage registers and the buffered wires between the stages.
+
+Pins and bumps
+~~~~~~~~~~~~~~
+
+Every pin keeps its edge and its order along the edge. ``scripts/variant_pins.py`` draws the compact table (``flow/variants/compact_pins.tsv``) from the standard one, and the floorplan places every pin from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - edge
+     - pins
+     - layers
+     - placement
+   * - north
+     - ``eg_valid``, ``eg_data``, ``eg_ready`` (544)
+     - M5
+     - in port order over the centre column, x from 95.86 to 176.30 um, on average 0.148 um apart
+   * - west
+     - ``fab_in_data`` (512)
+     - M4, M6
+     - in the standard's order from south to north: 90 M4 and 56 M6 pins in the gap, the other 366 on M6 beside the banks, y from 58.88 to 122.30 um
+   * - east
+     - ``fab_out_data`` (512)
+     - M4, M6
+     - as on the west edge
+   * - south
+     - all other pins (303)
+     - M5, M7
+     - at the standard's offsets from the middle of the centre column, the scan inputs at their share of the die's width
+
+The bus pins take every second track of their layer (0.096 um on M4, 0.128 um on M6) and no M6 track of the supply straps. Their positions are listed in *socotra-sncp compact pins*.
+
+The bumps form the standard's 50 um checkerboard anchored at the die's lower-left corner. The 20 bumps whose centre lies in the core feed the grid, 10 for each net, in 5 columns and 4 rows. The top row, at y 175 um, lies past the last VDD M8 strap (173.9 um), so the power grid stage extends every M9 strap north to the die's edge, and each strap reaches its bump's centre and the feed points 6 um to either side. The feed-point script fails when a point lies past the end of its strap, rather than moving it onto the end. The pads of the top row overhang the die's north edge by 1.56 um. *socotra-sncp compact bumps* lists every bump with its pad and overhang, and ``signoff/sncp_compact.toml`` carries the 60 feed points of its own grid.
+
 Targets
 -------
 
@@ -680,8 +913,11 @@ Targets
      - at most 28% of instances
      - project floorplan check
    * - utilization
-     - at most 50% of the fixed outline before the clock tree
+     - at most 50% of the fixed outline before the clock tree, 63% in the compact derivative's outline
      - project floorplan check
+   * - bus over the banks (compact derivative)
+     - at most 300 bus nets on M6 over any macro, and no macro's M6 tracks over-used, at global route
+     - ``scripts/m6_use.py``
    * - pass
      - at most 1,280 cycles at the peak (FIGURE ``pass_cycles``)
      - testbench goal

@@ -159,6 +159,19 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     copy without history: both grades
     SIGNOFF PASS, scan test PASS at
     98.15% (signoff_release21)
+74  Compact derivative, first            global -154.5   -1,307.6 -28.8     0          not run 49,381 um2, 62.32%
+    arrangement, bus port cells outside   route
+    the gap (compact_floorplan)
+75  Port cells with the stage registers,  global +40.3    0        +0.4      0          not run 49,381 um2, 61.82%
+    9 um pin channels                     route
+    (compact_floorplan)
+76  8 um pin channels                     global +47.9    0        +3.2      0          not run 49,381 um2, 61.90%
+    (compact_floorplan)                   route
+77  Run 76, stage registers within 60 um  global -60.0    -68.4    -2.1      0          not run 49,381 um2, 61.95%
+    of the edges (compact_floorplan)      route
+78  Run 76 as committed (e0b8a0c), M9     routed +55.6    0        +8.1      0          0       49,381 um2, 61.92%
+    straps extended north
+    (compact_floorplan)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -213,6 +226,11 @@ extracted wires of the final stage and the FF hold. Run 61 is release
 at 800 ps (``sncp_1250``) with the standard grade's setup in the change
 column; its row gives sign-off's worst slacks at 800 ps. Run 67 is the
 release run of the same layout, byte for byte (``signoff_release20.rst``).
+
+Runs 74 to 78 lay the same netlist out as the compact derivative, in the
+272.16 x 181.44 um outline, at 912 ps (``compact_floorplan.rst``). Their
+slacks are the flow's at 912 ps, at global route for runs 74 to 77 and on
+the extracted wires of the final stage for run 78, with the FF hold.
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

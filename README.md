@@ -92,35 +92,36 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 
 ## Building
 
-The flow closes at the 1,250 MHz grade. It takes the core period and the core port budgets from the `func` mode of `signoff/sncp_1250.toml`, and the constraints in `constraints/` read them as variables.
+The block has two layouts of one netlist, each from a variant in `flow/variants/`: `standard`, the release 1.0 outline closed at the 1,250 MHz grade, and `compact`, the derivative in the 272.16 x 181.44 um outline of the 80% slot, closed and signed off at the standard grade. `VARIANT` selects one (`standard` unless given), and each builds in `build/VARIANT/`. Synthesis takes the core period and the core port budgets from the `func` mode of `signoff/sncp_1250.toml` in both, and each variant's layout stages take those of its own grade (`signoff/sncp_1250.toml` or `signoff/sncp_compact.toml`). The constraints in `constraints/` read them as variables.
 
 | Command | Result |
 |---|---|
-| `make synth` | synthesized netlist in `build/synth/` |
-| `make floorplan` | floorplan, scan flops and power grid in `build/pdn/` |
-| `make place` | scan chains stitched, placed database in `build/place/` |
-| `make cts` | clock tree, chains restitched by clock arrival, timing repair, in `build/cts/` |
-| `make route` | global and detailed routing, then the timing ECO on the extracted wires (`build/route_eco/`) |
-| `make final` | fill and the final database, DEF and netlist in `build/final/` |
-| `make layout` | the GDS, the synthesized netlist and the hand-off views of both grades (LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per grade and mode) in `build/views/` |
-| `make views-check` | every view read back once, one line a view in `build/views/readback.log` |
-| `make capture-timing` | the capture paths of scan test in the `shift` mode at SS and FF, from the final layout and its SPEF, in `build/checks/capture_timing/` |
-| `make atpg` | the stuck-at scan test of the final layout in `build/atpg/`: patterns in STIL, the chain list with polarities, every fault with its class, and the coverage report |
+| `make synth` | synthesized netlist in `build/VARIANT/synth/` |
+| `make floorplan` | floorplan, scan flops and power grid in `build/VARIANT/pdn/`, with the bump list and the feed points |
+| `make place` | scan chains stitched, placed database in `build/VARIANT/place/` |
+| `make cts` | clock tree, chains restitched by clock arrival, timing repair, in `build/VARIANT/cts/` |
+| `make route` | global and detailed routing, then the timing ECO on the extracted wires (`build/VARIANT/route_eco/`) |
+| `make final` | fill and the final database, DEF and netlist in `build/VARIANT/final/` |
+| `make layout` | the GDS, the synthesized netlist and the hand-off views of the variant's grades (LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per grade and mode) in `build/VARIANT/views/` |
+| `make views-check` | every view read back once, one line a view in `build/VARIANT/views/readback.log` |
+| `make capture-timing` | the capture paths of scan test in the `shift` mode at SS and FF, from the final layout and its SPEF, in `build/VARIANT/checks/capture_timing/` |
+| `make atpg` | the stuck-at scan test of the final layout in `build/VARIANT/atpg/`: patterns in STIL, the chain list with polarities, every fault with its class, and the coverage report |
 | `make atpg-coverage` | the test coverage held to its goal of 98% |
-| `make patterns-sim` | every pattern simulated on the final netlist with the flops loaded directly, a sample run through the chains, and 50 detected faults forced one at a time, in `build/checks/patterns_sim/` |
-| `make atpg-tests` | the test generator on its small circuits made by hand, in `build/atpg_tests/` |
-| `make eco ECO_TABLE=FILE` | a metal-only ECO on the final database by a change table, in `build/eco/final/` (no such change in this release) |
-| `make chain-table`, `make pin-table`, `make spare-table` | the generated tables `doc/scan_chains.rst`, `doc/pins.rst` and `doc/spare_cells.rst` from the final layout |
+| `make patterns-sim` | every pattern simulated on the final netlist with the flops loaded directly, a sample run through the chains, and 50 detected faults forced one at a time, in `build/VARIANT/checks/patterns_sim/` |
+| `make atpg-tests` | the test generator on its small circuits made by hand, in `build/VARIANT/atpg_tests/` |
+| `make eco ECO_TABLE=FILE` | a metal-only ECO on the final database by a change table, in `build/VARIANT/eco/final/` (no such change in this release) |
+| `make chain-table`, `make pin-table`, `make spare-table`, `make bump-table` | the generated tables `doc/scan_chains.rst`, `doc/pins.rst`, `doc/spare_cells.rst` and `doc/bumps.rst` from the final layout, with `_compact` before the suffix for the derivative |
+| `make pin-positions VARIANT=compact` | the derivative's pin table drawn again from the standard one |
 | `make picture` | picture of a stage (`PICTURE_STAGE=final`) |
 | `make equivalence` | proof that the netlist of the last stage equals the RTL |
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
-| `make signoff` | every stage from a clean checkout, then the sign-off command on `signoff/sncp.toml` and `signoff/sncp_1250.toml` side by side at 7 threads each, and the project's own checks, then the scan test and its simulations; the summary is PASS only where both grades and the scan test pass |
+| `make signoff` | both layouts side by side from a clean checkout, then the sign-off command on `signoff/sncp.toml`, `signoff/sncp_1250.toml` and `signoff/sncp_compact.toml` side by side at 5 threads each with the project's own checks, then both layouts' scan tests and their simulations side by side; the summary is PASS only where every configuration and both scan tests pass |
 
-`build/` holds every output and is never committed. `make signoff` runs outside CI. It records each configuration's figures in `runs/signoff.csv` under its name; `make signoff SIGNOFF_RECORD=` compares them with the committed rows instead. `make signoff-checks CONFIG=sncp` (or `sncp_1250`) runs one configuration's steps alone.
+`build/` holds every output and is never committed. `make signoff` runs outside CI. It records each configuration's figures in `runs/signoff.csv` under its name; `make signoff SIGNOFF_RECORD=` compares them with the committed rows instead. `make signoff-checks VARIANT=standard CONFIG=sncp` (or `sncp_1250`, or `VARIANT=compact CONFIG=sncp_compact`) runs one configuration's steps alone, and `make signoff-test VARIANT=...` one layout's scan test.
 
 ## Testing
 
-Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage through the sign-off command at the 1,250 MHz grade, the lock check of the standard grade, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included), the flow through global placement at 800 ps with its checks, the equivalence check, the early sign-off on the placed DEF, the floorplan and scan check (and the same check on a copy with one macro turned, which must fail), and a comparison of the bump feed points of both configurations with the grid just built. It took 16 minutes on a clean clone of commit 2e254b5 with an empty home folder, 10 steps passed, while other runs used the machine. It prints each step's start and result as it goes.
+Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage once through the sign-off command at the 1,250 MHz grade, since the RTL is shared, then the lock checks of the standard grade and of the compact derivative, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included) and the equivalence check. Each variant's flow through global placement with its checks and its early sign-off on the placed DEF run side by side, each on half of the cores, and then each variant's floorplan and scan check (and the standard's on a copy with one macro turned, which must fail). Each configuration's bump feed points are compared with its own variant's grid, and the compact grid must fail against a copy of its configuration that carries the standard's list. CI took 14 minutes on a clean clone of commit e0b8a0c with an empty home folder, 11 steps passed, while a detailed route ran on the machine. It prints each step's start and result as it goes.
 
 ## Contents
 
