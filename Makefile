@@ -20,7 +20,7 @@ export BUMP_PITCH BUMP_PAD M9_PAIR_OFFSET M9_EXTEND PLACE_DENSITY PLACE_THREADS 
 export SPARE_MIX SPARE_TIE SPARE_GRID_GROUPS SPARE_LANE_GROUPS SPARE_CROSSBAR_GROUPS SPARE_CONFIG_GROUPS
 export SCAN_FAB_CHAINS SCAN_PORT_BUFFER CORNER HOLD_CORNER CELL_LIBS_SS CELL_LIBS_TT CELL_LIBS_FF
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
-export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS FILL_CELLS RELEASE_DIR
+export ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS SLEW_SPLIT_BUFFER FILL_CELLS RELEASE_DIR
 
 all: place
 
@@ -104,7 +104,7 @@ $(eval $(call layout_stage,global_route,$(BUILD)/cts/$(DESIGN).odb,$(BUILD)/cts/
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route/$(DESIGN).odb,$(BUILD)/global_route/inputs.sha,\
   $(ROUTE_THREADS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/route_violations.tcl,route_command))
 $(eval $(call layout_stage,route_eco,$(BUILD)/detailed_route/$(DESIGN).odb,$(BUILD)/detailed_route/inputs.sha,\
-  $(ROUTE_THREADS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS),\
+  $(ROUTE_THREADS) $(ROUTE_SIGNAL_LAYERS) $(ROUTE_CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(SLEW_SPLIT_BUFFER),\
   scripts/stage_summary.tcl scripts/clock_slew.tcl scripts/extract_timing.tcl scripts/route_violations.tcl $(HOLD_HOOK),route_command))
 $(eval $(call layout_stage,final,$(BUILD)/route_eco/$(DESIGN).odb,$(BUILD)/route_eco/inputs.sha,\
   $(FILL_CELLS),scripts/stage_summary.tcl scripts/extract_timing.tcl scripts/clock_slew.tcl scripts/scan_chains.tcl))

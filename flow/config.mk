@@ -144,6 +144,9 @@ HOLD_MARGIN := 8
 ROUTE_THREADS := 8
 ROUTE_SIGNAL_LAYERS := M2-M7
 ROUTE_CLOCK_LAYERS := M4-M7
+# A net that repair leaves over the slew limit gets one of these in each
+# placement region of its loads
+SLEW_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
               FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 

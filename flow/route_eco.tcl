@@ -21,6 +21,68 @@ set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAY
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+
+# Split each net that repair leaves over the slew limit by the placement
+# regions of its loads, with a buffer inside each region. The legalizer keeps
+# repair buffers out of the regions, so where regions fill every row beside
+# the loads, as in the compact derivative's gap and channels, a buffer can
+# stand 70 um from its loads.
+report_check_types -max_slew -violators > $out_dir/slew_before_split.rpt
+set report [open $out_dir/slew_before_split.rpt]
+set violating {}
+foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name term_name]} {
+        lappend violating $inst_name $term_name
+    }
+}
+close $report
+set split_nets {}
+if {[llength $violating]} {
+    set insts [dict create]
+    foreach inst [$block getInsts] {
+        dict set insts [string map {\\ {}} [$inst getName]] $inst
+    }
+    foreach {inst_name term_name} $violating {
+        if {![dict exists $insts $inst_name]} {
+            error "route_eco: no instance $inst_name for a slew violation"
+        }
+        set net [[[dict get $insts $inst_name] findITerm $term_name] getNet]
+        if {$net ne "NULL" && [lsearch -exact $split_nets $net] < 0} {
+            lappend split_nets $net
+        }
+    }
+}
+set split_buffers 0
+foreach net $split_nets {
+    set by_group [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getGroup] eq "NULL"} {
+            continue
+        }
+        dict lappend by_group [[[$iterm getInst] getGroup] getName] $iterm
+    }
+    dict for {group_name iterms} $by_group {
+        if {[llength $iterms] < 2} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
+        set buffer [insert_buffer -buffer_cell $env(SLEW_SPLIT_BUFFER) -load_pins [get_pins $pins] -location $location \
+            -buffer_name slew_split -net_name slew_split]
+        [$block findGroup $group_name] addInst [$block findInst [get_full_name $buffer]]
+        incr split_buffers
+    }
+}
+puts "route_eco: [expr {[llength $violating] / 2}] pins over the slew limit after repair, [llength $split_nets] nets split with $split_buffers buffers in the regions of their loads"
+
 source $env(HOLD_HOOK)
 detailed_placement
 global_route -end_incremental
