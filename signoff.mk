@@ -61,19 +61,30 @@ CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/n
 .PHONY: signoff signoff-checks signoff-verdict \
   $(foreach step,$(GRADE_STEPS) $(LAYOUT_STEPS) $(ECO_STEPS),$(firstword $(subst :, ,$(step))))
 
-# Every configuration with the variant whose layout it signs off, and the
-# folder of the summary, which no variant's build owns
+# Every configuration with the variant whose layout it signs off, in two
+# waves, and the folder of the summary, which no variant's build owns. Two
+# sign-off runs side by side fill the cores and half the memory, so the
+# first wave holds the two configurations with a layout's own checks and the
+# second the standard grade, beside the two scan tests one after the other.
 SIGNOFF_VARIANTS := standard compact
-SIGNOFF_TABLE := sncp:standard sncp_1250:standard sncp_compact:compact
+SIGNOFF_FIRST := sncp_1250:standard sncp_compact:compact
+SIGNOFF_SECOND := sncp:standard
+SIGNOFF_TABLE := $(SIGNOFF_FIRST) $(SIGNOFF_SECOND)
 SUMMARY_DIR := build/signoff
-# Three configurations run side by side, at this thread count each
-SIGNOFF_ALL_JOBS := 5
+
+# Run the steps of each configuration in a list side by side, each line
+# marked with its configuration: $(call signoff_wave,ENTRIES)
+signoff_wave = for entry in $(1); do \
+	    config=$${entry%%:*}; variant=$${entry\#*:}; \
+	    ( $(MAKE) --no-print-directory signoff-checks VARIANT=$$variant CONFIG=$$config 2>&1 \
+	      | sed -u "s/^/[$$config] /" | tee $(SUMMARY_DIR)/$$config.steps.log ) & \
+	done
 
 # Install the plotting package of the IR maps, build both layouts side by
-# side to GDS with their synthesized netlists and views, judge every
-# configuration side by side, then make and simulate the scan test of each
-# layout, side by side. The summary is PASS only where every configuration
-# and every step of both scan tests pass.
+# side to GDS with their synthesized netlists and views, judge the
+# configurations in their two waves, the second beside both layouts' scan
+# tests. The summary is PASS only where every configuration and every step
+# of both scan tests pass.
 signoff:
 	python3 -m pip install --quiet matplotlib
 	@mkdir -p $(SUMMARY_DIR)
@@ -85,15 +96,12 @@ signoff:
 	for variant in $(SIGNOFF_VARIANTS); do \
 	    echo "signoff: layout of $$variant exit $$(cat $(SUMMARY_DIR)/layout_$$variant.status), see $(SUMMARY_DIR)/layout_$$variant.log"; \
 	done
-	@for entry in $(SIGNOFF_TABLE); do \
-	    config=$${entry%%:*}; variant=$${entry#*:}; \
-	    ( $(MAKE) --no-print-directory signoff-checks VARIANT=$$variant CONFIG=$$config SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) 2>&1 \
-	      | sed -u "s/^/[$$config] /" | tee $(SUMMARY_DIR)/$$config.steps.log ) & \
-	done; \
+	@$(call signoff_wave,$(SIGNOFF_FIRST)); \
 	wait
-	@for variant in $(SIGNOFF_VARIANTS); do \
-	    ( $(MAKE) --no-print-directory signoff-test VARIANT=$$variant 2>&1 \
-	      | sed -u "s/^/[test $$variant] /" | tee $(SUMMARY_DIR)/test_$$variant.steps.log ) & \
+	@$(call signoff_wave,$(SIGNOFF_SECOND)); \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    $(MAKE) --no-print-directory signoff-test VARIANT=$$variant 2>&1 \
+	      | sed -u "s/^/[test $$variant] /" | tee $(SUMMARY_DIR)/test_$$variant.steps.log; \
 	done; \
 	wait
 	@overall=PASS; \

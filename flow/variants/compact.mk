@@ -50,6 +50,5 @@ DOC_SUFFIX := _compact
 DOC_TITLE := socotra-sncp compact
 
 # Thread count of the scan test's generator, pinned so that a run repeats
-# exactly. The two variants' scan tests run side by side in make signoff, on
-# 8 and 7 of the 15 cores.
+# exactly, and 7 so that it fits beside a sign-off run
 ATPG_THREADS := 7

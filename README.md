@@ -115,7 +115,7 @@ The block has two layouts of one netlist, each from a variant in `flow/variants/
 | `make picture` | picture of a stage (`PICTURE_STAGE=final`) |
 | `make equivalence` | proof that the netlist of the last stage equals the RTL |
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
-| `make signoff` | both layouts side by side from a clean checkout, then the sign-off command on `signoff/sncp.toml`, `signoff/sncp_1250.toml` and `signoff/sncp_compact.toml` side by side at 5 threads each with the project's own checks, then both layouts' scan tests and their simulations side by side; the summary is PASS only where every configuration and both scan tests pass |
+| `make signoff` | both layouts side by side from a clean checkout, then the sign-off command at 7 threads with the project's own checks on `signoff/sncp_1250.toml` and `signoff/sncp_compact.toml` side by side, then on `signoff/sncp.toml` beside both layouts' scan tests and their simulations, one after the other; the summary is PASS only where every configuration and both scan tests pass |
 
 `build/` holds every output and is never committed. `make signoff` runs outside CI. It records each configuration's figures in `runs/signoff.csv` under its name; `make signoff SIGNOFF_RECORD=` compares them with the committed rows instead. `make signoff-checks VARIANT=standard CONFIG=sncp` (or `sncp_1250`, or `VARIANT=compact CONFIG=sncp_compact`) runs one configuration's steps alone, and `make signoff-test VARIANT=...` one layout's scan test.
 
