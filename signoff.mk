@@ -64,8 +64,9 @@ CLOCK_MODES := func $(if $(shell grep -l -e '-clock_path' constraints/* 2>/dev/n
 # Every configuration with the variant whose layout it signs off, in two
 # waves, and the folder of the summary, which no variant's build owns. Two
 # sign-off runs side by side fill the cores and half the memory, so the
-# first wave holds the two configurations with a layout's own checks and the
-# second the standard grade, beside the two scan tests one after the other.
+# first wave holds the two configurations with a layout's own checks, each
+# started when its layout is built, and the second the standard grade, beside
+# the two scan tests one after the other.
 SIGNOFF_VARIANTS := standard compact
 SIGNOFF_FIRST := sncp_1250:standard sncp_compact:compact
 SIGNOFF_SECOND := sncp:standard
@@ -73,30 +74,30 @@ SIGNOFF_TABLE := $(SIGNOFF_FIRST) $(SIGNOFF_SECOND)
 SUMMARY_DIR := build/signoff
 
 # Run the steps of each configuration in a list side by side, each line
-# marked with its configuration: $(call signoff_wave,ENTRIES)
+# marked with its configuration, for the configurations of one variant where
+# one is given: $(call signoff_wave,ENTRIES[,VARIANT])
 signoff_wave = for entry in $(1); do \
-	    config=$${entry%%:*}; variant=$${entry\#*:}; \
-	    ( $(MAKE) --no-print-directory signoff-checks VARIANT=$$variant CONFIG=$$config 2>&1 \
-	      | sed -u "s/^/[$$config] /" | tee $(SUMMARY_DIR)/$$config.steps.log ) & \
+	    wave_config=$${entry%%:*}; wave_variant=$${entry\#*:}; \
+	    if [ -n "$(2)" ] && [ "$$wave_variant" != "$(2)" ]; then continue; fi; \
+	    ( $(MAKE) --no-print-directory signoff-checks VARIANT=$$wave_variant CONFIG=$$wave_config 2>&1 \
+	      | sed -u "s/^/[$$wave_config] /" | tee $(SUMMARY_DIR)/$$wave_config.steps.log ) & \
 	done
 
-# Install the plotting package of the IR maps, build both layouts side by
-# side to GDS with their synthesized netlists and views, judge the
-# configurations in their two waves, the second beside both layouts' scan
-# tests. The summary is PASS only where every configuration and every step
-# of both scan tests pass.
+# Install the plotting package of the IR maps, then build each layout to GDS
+# with its synthesized netlist and views and go on with its configurations
+# of the first wave, both layouts side by side. The second wave follows,
+# beside both layouts' scan tests. The summary is PASS only where every
+# configuration and every step of both scan tests pass.
 signoff:
 	python3 -m pip install --quiet matplotlib
 	@mkdir -p $(SUMMARY_DIR)
 	@for variant in $(SIGNOFF_VARIANTS); do \
 	    ( $(MAKE) --no-print-directory layout VARIANT=$$variant > $(SUMMARY_DIR)/layout_$$variant.log 2>&1; \
-	      echo $$? > $(SUMMARY_DIR)/layout_$$variant.status ) & \
+	      status=$$?; echo $$status > $(SUMMARY_DIR)/layout_$$variant.status; \
+	      echo "signoff: layout of $$variant exit $$status at $$(date +%H:%M:%S), see $(SUMMARY_DIR)/layout_$$variant.log"; \
+	      $(call signoff_wave,$(SIGNOFF_FIRST),$$variant); \
+	      wait ) & \
 	done; \
-	wait; \
-	for variant in $(SIGNOFF_VARIANTS); do \
-	    echo "signoff: layout of $$variant exit $$(cat $(SUMMARY_DIR)/layout_$$variant.status), see $(SUMMARY_DIR)/layout_$$variant.log"; \
-	done
-	@$(call signoff_wave,$(SIGNOFF_FIRST)); \
 	wait
 	@$(call signoff_wave,$(SIGNOFF_SECOND)); \
 	for variant in $(SIGNOFF_VARIANTS); do \
