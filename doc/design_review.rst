@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, and the review of release 2.1's scan test added T1 to T5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades.
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, the review of release 2.1's scan test added T1 to T5, and the review of the compact derivative's plan added C1 to C5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades. The findings C1 to C5 are covered by the compact derivative's floorplan runs (74 to 78), its sign-off (run 80, SIGNOFF PASS with every own step) and CI on a clean clone with both variants.
 
 .. list-table::
    :header-rows: 1
@@ -264,4 +264,34 @@ Findings R1 to R15 come from a review of the plan before design work, which work
      - serious
      - The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free. The documents name the two groups that only this mode times.
      - ``make capture-timing`` (run 68): 10,925 and 990 endpoints at SS and FF, none untimed
+     - closed
+   * - C1
+     - Turned macros and banks as columns cannot be built: two banks of turned macros stacked in a column need 181.4 um of the 179.28 um core, a turned macro's M4 supply stripes run beside the M5 straps and meet none or up to nine, and its M4 pins sit on an edge that runs along M4.
+     - serious
+     - The macros stay upright, MY in the west and R0 in the east, in two bank rows on M4 track origins. The arrangement is varied within that scheme.
+     - the derivative's floorplan check (orientation, halos, pin edges), the power grid checks of its sign-off, and the detailed route of the chosen arrangement with every macro pin connected (run 78)
+     - closed
+   * - C2
+     - Upright rows on M4 track origins leave a gap of 8.88 um, against the flow's 20 um bus-channel minimum. The gap has about 300 horizontal tracks, so at least 215 bus bits cross the bank rows on M6, where each config macro already carries about 530 of 1,125 free tracks.
+     - serious
+     - The variant's bus-channel minimum is the gap. Bus pins beside the banks are on M6 and M4 pins only in the gap, in the standard order, and the specification states the bus's M6 budget over each bank row (300 nets at any macro).
+     - ``signoff-m6-use`` against the budget at global route, with its case of guides that cross every macro; the bus's worst paths at placement and global route (runs 75 to 78) and after routing; the sign-off's routing and DRC checks
+     - closed
+   * - C3
+     - The standard's 50% starting-utilization bar stops the derivative at about 61%, and no exactly 3:2 outline in the slot reaches 50%. Raising the setting silently would relax a target.
+     - serious
+     - The slot fixes the derivative's outline, and its own ceiling is 63% at placement before the clock tree, with its reason in the specification and the variant's settings. The floorplan check takes the ceiling from the outline, so the standard keeps 50%.
+     - the floorplan check of each variant reports starting and routed utilization, and ``signoff-case-over-utilization`` fails each variant's check with 4 points more of the core in cells
+     - closed
+   * - C4
+     - CI and the build know one outline, so the derivative's correct feed points fail the comparison with the standard grid, or the derivative lands unchecked, and both variants would write the same build folders.
+     - serious
+     - Each variant builds in its own folder with its own grid, and each configuration's feed points are compared with its own variant's grid. CI runs the derivative's flow through global placement, its early sign-off and its floorplan check beside the standard's, on separate cores.
+     - CI on a clean clone with both variants; ``ci-power-sources-other`` fails the compact grid against the standard's list
+     - closed
+   * - C5
+     - The VDD bumps at (75, 175) and (175, 175) sit past the end of their M9 straps, which stop at the last VDD M8 strap (173.9 um), and the feed-point script moved their points onto the strap end.
+     - serious
+     - The power grid stage extends the M9 straps north to the die's edge. The feed-point script fails when a point lies past the end of its strap, and the bump list states each pad's overhang.
+     - ``signoff-case-short-strap`` (the grid without the extension fails, 7 points short), the derivative's sign-off IR drop with 20 bumps and its IR maps
      - closed

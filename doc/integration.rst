@@ -3,7 +3,7 @@ socotra-sncp integration
 
 socotra-sncp is one flat hard block of 304.56 x 203.04 um that sits between the framers' status stream, the config channel of the control processor and the 16 connection-memory banks of the switch fabric. The 512-bit fabric bus passes through it from west to east on the fabric clock. The ports, packets and registers are specified in *socotra-sncp interface* and the construction in *socotra-sncp specification*.
 
-This is release 2.0, a new layout of release 1.2's function (with the freeze and clear-freeze commands and the ``REVISION`` register) for two speed grades: the standard grade with ``core_clk`` at 912 ps and a 1,250 MHz grade at 800 ps. One layout, closed at 800 ps, serves both, with the same outline, pins, supply and test modes as before. The figures below come from the release's sign-off run (67 of the run table, tag ``v2.0``), which ended SIGNOFF PASS at both grades (see `What was checked and what was not`_). The pins stand where release 1.0 placed them.
+This is release 3.0. It holds release 1.2's function (with the freeze and clear-freeze commands and the ``REVISION`` register) in two layouts of one netlist. The standard block, release 2.0's layout, is unchanged: one layout closed at 800 ps serves the standard grade with ``core_clk`` at 912 ps and the 1,250 MHz grade at 800 ps. The compact derivative, ``sncp_compact``, is the same block in the 272.16 x 181.44 um outline of a smaller slot, signed off at the standard grade only, and `Compact derivative`_ gives what differs for it. The figures below are the standard block's, from release 2.0's sign-off run (67 of the run table, tag ``v2.0``), which run 73 repeats on the same layout (see `What was checked and what was not`_). The pins stand where release 1.0 placed them.
 
 Placing the block
 -----------------
@@ -401,10 +401,98 @@ Release 1.2 made the first metal-only fix with these spares on release 1.1's lay
 4. Run ``make eco ECO_TABLE=FILE``. ``flow/eco.tcl`` connects the pins on the final database, takes the wires off every changed net and routes them again with the flow's router settings, stops if any cell was added, removed, resized or moved, and writes the result to ``build/eco/final``. With ``ECO_TABLE`` set, the views, the project's checks and ``make signoff-spares`` read that layout, and the spare check expects exactly the listed connections.
 5. Sign the change off with a configuration of its own, with the same locked limits, a ``[frozen]`` table on the release's final DEF and the four cell figures as goals, as release 1.2.1 did (``v1.2.1``).
 
+Compact derivative
+------------------
+
+``sncp_compact`` is the same block in the 272.16 x 181.44 um outline of the
+80% slot: the same netlist, ports, clocks, modes, scan chains and test, laid
+out anew and signed off at the standard grade only (912 ps). Everything in
+the sections above holds for it except what this section gives. Its views
+are built by ``make layout VARIANT=compact`` into ``build/compact/`` and
+read back by ``make views-check VARIANT=compact``.
+
+Place it unrotated with its lower-left corner on a corner of the bump
+checkerboard whose upper-right square holds a VDD bump, as the standard
+block. Its core lies 1.08 um inside the outline, as in the standard block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - ports
+     - pins
+     - edge
+     - layers
+   * - ``eg_valid``, ``eg_data``, ``eg_ready``
+     - 544
+     - north
+     - M5, in port order from west to east over x 95.9 to 176.3 um
+   * - ``fab_out_data``
+     - 512
+     - east
+     - M4 in the gap between the bank rows (y 86.16 to 95.04 um) and M6 beside it, y 58.9 to 122.3 um
+   * - ``fab_in_data``
+     - 512
+     - west
+     - the same as ``fab_out_data``
+   * - clocks, reset, ``frame_pulse``, ``status_*``, ``cfg_in_*``, ``cfg_out_*``, test ports
+     - 303
+     - south
+     - M5 and M7, about the middle of the edge (x 111.7 to 140.6 um), the scan inputs spread over the edge
+
+Every pin keeps its order along its edge from the standard block, so a chip
+that routes to one routes to the other in the same order. The positions are
+listed in *socotra-sncp compact pins*. The bus pins lie closer together than
+in the standard block (0.096 um on M4 and 0.128 um on M6), and 366 of each
+bus's pins stand beside the banks on M6.
+
+The clocks and port budgets are those of the standard grade (see
+`Clocks`_). The register clock latency of the derivative's tree:
+
+.. list-table:: Register clock latency of the compact derivative (ps, run 80)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``core_clk``, 9,609 registers, min / mean / max
+     - ``fab_clk``, 1,024 registers, min / mean / max
+     - ``core_clk`` at the 12 SRAM macros, min / mean / max
+   * - SS 0.63 V 100 C
+     - 289.5 / 312.3 / 343.5
+     - 198.4 / 203.9 / 212.7
+     - 300.4 / 310.9 / 322.2
+   * - TT 0.7 V 25 C
+     - 211.7 / 227.8 / 250.7
+     - 144.1 / 148.2 / 154.9
+     - 212.2 / 225.8 / 235.4
+   * - FF 0.77 V 0 C
+     - 166.5 / 180.1 / 198.8
+     - 114.2 / 118.0 / 123.6
+     - 163.9 / 178.1 / 186.3
+
+Supply. 20 bumps fall on the derivative, 10 for each net, in five columns
+(x 25 to 225 um) and four rows (y 25 to 175 um). The M9 straps stand 4 um
+west (VDD) and east (VSS) of each bump column at x 21 to 221 and 29 to
+229 um, and run north to the die's edge, so the top row's pads, which
+overhang the north edge by 1.56 um, land on their straps. *socotra-sncp
+compact bumps* lists every bump with its pad and overhang. At the peak workload the derivative takes 53.6 mW at the standard grade, 26.9 mW of it in the macros, and its worst static IR drop is 12.70 mV (1.81%) on VDD and 11.90 mV (1.70%) on VSS, with each bump held ideal at three points on its strap (run 80, estimates as for the standard block).
+
+The views are named after the configuration: ``sncp_compact_SS.lib``,
+``sncp_compact_TT.lib`` and ``sncp_compact_FF.lib``, ``sncp_compact_func.sdc``,
+``sncp_compact_bist.sdc`` and ``sncp_compact_shift.sdc``, with the LEF,
+netlist, SPEF and GDS named ``sncp`` as in the standard block, in
+``build/compact/views/`` and ``build/compact/final/``.
+
+Scan and manufacturing test. The chains hold the same flops in the order of
+the derivative's placement, with the same lengths and the same inverted
+chains (6, 11 and 15). *socotra-sncp compact scan chains* lists them.
+``make atpg VARIANT=compact`` makes the derivative's own patterns from its
+final netlist, with the protocol of `Manufacturing test`_. On run 80's layout it holds 392,292 faults, a chain test of three loads and 6,387 capture patterns (6,059 with one pulse, 227 with three and 101 with four), with a test coverage of 98.52% and a fault coverage of 93.06%, and takes 4,410,539 cycles, 44.1 ms at 100 MHz. The derivative's patterns apply to the derivative alone, since its chains order the flops differently.
+
 What was checked and what was not
 ---------------------------------
 
-The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. Every stuck-at pattern passes on the final netlist with the flops loaded directly, and the chain test and every multi-pulse pattern pass when shifted through the chains (`Manufacturing test`_). All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The following were not checked.
+The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. Every stuck-at pattern passes on the final netlist with the flops loaded directly, and the chain test and every multi-pulse pattern pass when shifted through the chains (`Manufacturing test`_). All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The compact derivative passed the same checks on its own layout, with its own patterns and views (run 80). The following were not checked.
 
 * No chip-level timing was run with the Liberty models. They were read back, but they were not compared with flat timing of the netlist at a chip level.
 * The SRAM macros have the kit's typical-only views, with a 10% derate in place of slow and fast corners. The timing of the macro paths, the Liberty models, and the power and drop figures above are estimates until the real memories' views replace them.

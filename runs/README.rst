@@ -172,6 +172,14 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 78  Run 76 as committed (e0b8a0c), M9     routed +55.6    0        +8.1      0          0       49,381 um2, 61.92%
     straps extended north
     (compact_floorplan)
+79  Sign-off of run 78: slew 2.4 ps      routed +55.6    0        +8.1      0          not run 49,381 um2, 61.92%
+    over on 6 stage 2 scan enables,
+    stopped (signoff_compact)
+80  Run 78 with the slew split in the     routed +64.7    0        +5.9      0          0       49,381 um2, 61.92%
+    routing ECO (ce2d652): sncp_compact
+    SIGNOFF PASS, own steps and scan
+    test PASS at 98.52%
+    (signoff_compact)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -230,7 +238,8 @@ release run of the same layout, byte for byte (``signoff_release20.rst``).
 Runs 74 to 78 lay the same netlist out as the compact derivative, in the
 272.16 x 181.44 um outline, at 912 ps (``compact_floorplan.rst``). Their
 slacks are the flow's at 912 ps, at global route for runs 74 to 77 and on
-the extracted wires of the final stage for run 78, with the FF hold.
+the extracted wires of the final stage for runs 78 and 79, with the FF hold.
+Run 80's row gives sign-off's worst slacks (``signoff_compact.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

@@ -35,3 +35,21 @@ sncp_1250,setup_slack_ns,0.026291
 sncp_1250,synth_cells,38071
 sncp_1250,timed_endpoints,85246
 sncp_1250,wire_length_um,1.14174e+06
+sncp_compact,bench_fab_latency_cycles,2
+sncp_compact,bench_pass_cycles,1032
+sncp_compact,bench_power_from_ns,25297.5
+sncp_compact,bench_power_to_ns,26237.8
+sncp_compact,bench_update_latency_cycles,7
+sncp_compact,cell_area_um2,7337.31
+sncp_compact,core_area_um2,48405.6
+sncp_compact,die_area_um2,49380.7
+sncp_compact,excepted_endpoints,4
+sncp_compact,exceptions,8
+sncp_compact,hold_slack_ns,0.005868
+sncp_compact,max_delays_ns,0.912
+sncp_compact,period_ns,0.912
+sncp_compact,power_mw,53.5505
+sncp_compact,setup_slack_ns,0.064678
+sncp_compact,synth_cells,38071
+sncp_compact,timed_endpoints,85246
+sncp_compact,wire_length_um,1.07415e+06

@@ -1,10 +1,14 @@
 # socotra-sncp
 
-socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch. It evaluates all 4,096 1+1 unidirectional protection groups of the chip once in every OTU4 frame, by the G.873.1 request priority with hold-off, wait-to-restore and external commands, freeze and clear freeze among them, and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the fabric's 512-bit bus through two pipeline stages. The block is one flat ASAP7 hard macro with 12 SRAM macros and 4 evaluation lanes. One layout serves two speed grades: the standard grade with `core_clk` at 912 ps (1.096 GHz) and the 1,250 MHz grade at 800 ps. `fab_clk` runs at 1.0 GHz in both.
+socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch. It evaluates all 4,096 1+1 unidirectional protection groups of the chip once in every OTU4 frame, by the G.873.1 request priority with hold-off, wait-to-restore and external commands, freeze and clear freeze among them, and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the fabric's 512-bit bus through two pipeline stages. The block is one flat ASAP7 hard macro with 12 SRAM macros and 4 evaluation lanes, in two layouts of one netlist. The standard block's layout serves two speed grades: the standard grade with `core_clk` at 912 ps (1.096 GHz) and the 1,250 MHz grade at 800 ps. The compact derivative, `sncp_compact`, fits the 272.16 x 181.44 um slot of a second chip of the family and is signed off at the standard grade. `fab_clk` runs at 1.0 GHz in all of them.
 
 <img src="runs/release.png" width="480" alt="Routed layout: four banks of three SRAM macros at the corners, the bus channel across the middle, the logic in the centre column">
 
-*Routed layout of releases 2.0 and 2.1 (runs 67 and 73, one layout) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
+*Routed layout of the standard block, releases 2.0 to 3.0 (runs 67 and 73, one layout) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
+
+<img src="runs/compact_routed.png" width="430" alt="Routed layout of the compact derivative: the same four banks in a smaller outline, with an 8.88 um gap between the bank rows">
+
+*Routed layout of the compact derivative (run 80), drawn at the same scale. The bank rows leave an 8.88 um gap for the bus's stage registers, and most bus wires cross the banks on M6.*
 
 ## Releases
 
@@ -22,38 +26,41 @@ Each tag builds only its own release. Run its `make signoff` in a folder that ho
 
 ## Results
 
-Every figure comes from run 73 of the run table in `runs/README.rst`: `make signoff` on a copy of the tagged commit's tree (`v2.1`) without version history and with an empty build (`runs/signoff_release21.rst`). Its layout is release 2.0's, the same final DEF as in run 67. One layout is judged at both grades, side by side. `sncp` is the standard grade with its locked limits and the release's goals. `sncp_1250` is the 1,250 MHz grade with its own locked limits and no goal beyond them.
+The standard block's figures come from run 73 of the run table in `runs/README.rst` (`runs/signoff_release21.rst`), on the layout that release 3.0 keeps: the standard variant's final DEF is the same file as in runs 67 and 73. The compact derivative's come from run 80 (`runs/signoff_compact.rst`), the full sign-off of its layout with every own step. `sncp` is the standard grade with its locked limits and the release goals, `sncp_1250` the 1,250 MHz grade with its own locked limits, and `sncp_compact` the derivative at the standard grade with the same limits but its outline, and the same goals.
 
-| Target | Limit | Standard grade, `sncp` (912 ps) | 1,250 MHz grade, `sncp_1250` (800 ps) |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed |
-| Own checks | all pass | clock tree and IR maps passed | scan shift, four-state, BIST, clock tree, IR maps, floorplan and scan, spares and views passed |
-| Setup, `func` and `bist`, SS 0.63 V 100 C | at least 0, 30 ps uncertainty, 5% OCV | +105.0 ps; TT +214.8, FF +265.3 | +26.3 ps in `func`, +34.3 ps in `bist`; TT +163.3, FF +226.4 |
-| Setup, `shift` | at least 0 | +4.21 ns | +4.21 ns |
-| Hold, every mode, SS, TT and FF | at least 0, 8 ps uncertainty | +5.4 ps at FF, +7.0 at TT, +15.1 at SS | the same |
-| Equivalence, gate-level runs | final netlist equal to the RTL; every bench run on both netlists | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | the same |
-| Slew, capacitance, fanout | Liberty's limits | no pin over in any mode | the same |
-| Clock tree | clock-pin slew, port registers near the mean | slew 43.1 ps, port registers 32.3 ps from the mean, skew 56.9 ps, latency 332.9 ps at SS | the same tree, judged against the 800 ps limits |
-| Static IR drop | 2.4% per rail over the peak window | 10.83 mV (1.55%), estimate | 11.17 mV (1.60%) at 800 ps, estimate |
-| Power at the workload | at most 55.9 mW at the standard grade | 53.91 mW, 26.78 mW of it in the macros (estimate) | 56.53 mW at 800 ps, 26.84 mW in the macros (estimate); no goal |
-| Cell area | at most 7,700 um2 | 7,429.0 um2 | the same layout |
-| Placed cells | at most 49,000, about 48,000 planned | 46,961, spare cells and their ties included (taps, fill and macros left out) | the same layout |
-| SLVT share | at most 28% of instances | 3.7% routed | the same layout |
-| Starting utilization | at most 50% of the fixed outline | 48.91% at placement, 49.54% routed | the same layout |
-| Outline and pins | 3:2, fixed at RTL freeze; pins as in release 1.0 | 304.56 x 203.04 um, 61,837.9 um2 | the same layout |
-| Pass length (`pass_cycles`) | at most 1,280 cycles | 1,032 | 1,032 (about 1,460 cycles in a frame at 800 ps) |
-| Update latency (`update_latency_cycles`) | at most 9 cycles | 7 | 7 |
-| Bus latency (`fab_latency_cycles`) | exactly 2 fab cycles | 2 on every beat | 2 on every beat |
-| Routing, DRC, LVS | no violation, M1 to M7 for signals, M8 and M9 power only | 0 router violations, DRC 3 of 3 and LVS 7 of 7 | the same |
-| Stuck-at scan test | test coverage at least 98%, by the classes of the specification | 98.15% (fault coverage 92.85%): 3 chain test loads and 6,344 capture patterns, 43.8 ms at 100 MHz | the same patterns |
-| Pattern simulation | every pattern passes on the final netlist, every bad input fails | 6,344 of 6,344 loaded directly, the chain test and 321 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail | the same |
-| Mutants and coverage | no lower than release 1.2 (26 of 30 and 20 of 20; 99.9% and 100%) | 26 of 30, **18 of 20** in control logic (open, see Status); 99.9% of lines, 100% of branches | the same |
+| Target | Limit | Standard block, `sncp` (912 ps) | Standard block, `sncp_1250` (800 ps) | Compact derivative, `sncp_compact` (912 ps) |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed |
+| Own checks | all pass | clock tree and IR maps passed | scan shift, four-state, BIST, clock tree, IR maps, floorplan and scan, spares and views passed | the same as `sncp_1250`, and the bus's M6 use over the banks |
+| Outline | 3:2, the standard fixed at RTL freeze, the derivative by its slot | 304.56 x 203.04 um, 61,837.9 um2 | the same layout | 272.16 x 181.44 um, 49,380.7 um2 |
+| Setup, `func` and `bist`, SS 0.63 V 100 C | at least 0, 30 ps uncertainty, 5% OCV | +105.0 ps; TT +214.8, FF +265.3 | +26.3 ps in `func`, +34.3 ps in `bist`; TT +163.3, FF +226.4 | +64.7 ps; TT +221.9, FF +289.6 |
+| Setup, `shift` | at least 0 | +4.21 ns | +4.21 ns | +3.74 ns |
+| Hold, every mode, SS, TT and FF | at least 0, 8 ps uncertainty | +5.4 ps at FF, +7.0 at TT, +15.1 at SS | the same | +5.9 ps at FF and TT, +7.4 at SS |
+| Equivalence, gate-level runs | final netlist equal to the RTL; every bench run on both netlists | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | the same | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 |
+| Slew, capacitance, fanout | Liberty's limits | no pin over in any mode | the same | no pin over in any mode |
+| Clock tree | clock-pin slew, port registers near the mean | slew 43.1 ps, port registers 32.3 ps from the mean, skew 56.9 ps, latency 332.9 ps at SS | the same tree, judged against the 800 ps limits | slew 58.3 ps, port registers 31.3 ps from the mean, skew 51.5 ps, latency 305.5 ps at SS |
+| Static IR drop | 2.4% per rail over the peak window | 10.83 mV (1.55%), 24 bumps, estimate | 11.17 mV (1.60%) at 800 ps, estimate | 12.70 mV (1.81%), 20 bumps, estimate |
+| Power at the workload | at most 55.9 mW at the standard grade | 53.91 mW, 26.78 mW of it in the macros (estimate) | 56.53 mW at 800 ps, 26.84 mW in the macros (estimate); no goal | 53.55 mW, 26.86 mW in the macros (estimate) |
+| Cell area | at most 7,700 um2 | 7,429.0 um2 | the same layout | 7,337.3 um2 |
+| Placed cells | at most 49,000, about 48,000 planned | 46,961, spare cells and their ties included (taps, fill and macros left out) | the same layout | 46,280 |
+| SLVT share | at most 28% of instances | 3.7% routed | the same layout | 0.5% routed |
+| Starting utilization | at most 50% of the standard outline, 63% of the derivative's, before the clock tree | 48.91% at placement, 49.54% routed | the same layout | 60.27% at the floorplan, 61.35% at placement, 61.92% routed |
+| Bus over the banks | at most 300 bus nets on M6 over any macro at global route | not applicable (30.48 um bus channel) | the same | at most 154 bus nets, 656 of 1,133 tracks over the busiest config macro |
+| Pass length (`pass_cycles`) | at most 1,280 cycles | 1,032 | 1,032 (about 1,460 cycles in a frame at 800 ps) | 1,032 |
+| Update latency (`update_latency_cycles`) | at most 9 cycles | 7 | 7 | 7 |
+| Bus latency (`fab_latency_cycles`) | exactly 2 fab cycles | 2 on every beat | 2 on every beat | 2 on every beat |
+| Routing, DRC, LVS | no violation, M1 to M7 for signals, M8 and M9 power only | 0 router violations, DRC 3 of 3 and LVS 7 of 7 | the same | 0 router violations, DRC 3 of 3 and LVS 7 of 7 |
+| Stuck-at scan test | test coverage at least 98%, by the classes of the specification | 98.15% (fault coverage 92.85%): 3 chain test loads and 6,344 capture patterns, 43.8 ms at 100 MHz | the same patterns | 98.52% (fault coverage 93.06%): 3 chain test loads and 6,387 capture patterns, 44.1 ms at 100 MHz |
+| Pattern simulation | every pattern passes on the final netlist, every bad input fails | 6,344 of 6,344 loaded directly, the chain test and 321 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail | the same | 6,387 of 6,387 loaded directly, the chain test and 329 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail |
+| Mutants and coverage | no lower than release 2.1 (26 of 30 and 18 of 20; 99.9% and 100%) | 26 of 30, **18 of 20** in control logic (open, see Status); 99.9% of lines, 100% of branches | the same | the same |
 
-Against release 1.2.1 (run 60), the faster grade costs 113.9 um2 of cell area (+1.6%), 1,066 placed cells (+2.3%) and 0.08 mW at the standard grade (53.91 against 53.83 mW).
+The derivative costs nothing in area or power against the standard block: the same netlist lays out in 7,337.3 um2 of cells (92 um2 less) and 681 fewer placed cells, at 53.55 mW against 53.91, because its wires are 6% shorter (1,074,150 um against 1,141,740). Its detailed routing takes 16.5 minutes against about one.
 
-The IR maps of the release, at the 1,250 MHz grade with its higher power, are `runs/signoff_ir_VDD.png` and `runs/signoff_ir_VSS.png` (VDD 11.17 mV, VSS 9.40 mV). At the standard grade the rails drop 10.83 and 8.91 mV.
+The IR maps of the standard block, at the 1,250 MHz grade with its higher power, are `runs/signoff_ir_VDD.png` and `runs/signoff_ir_VSS.png` (VDD 11.17 mV, VSS 9.40 mV), and those of the derivative `runs/compact_ir_VDD.png` and `runs/compact_ir_VSS.png` (VDD 12.70 mV, VSS 11.90 mV).
 
 ## Status
+
+Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and the standard variant's final DEF is still the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off (run 80) passed with every own step, and its own scan test reaches 98.52%.
 
 Release 2.0 is the commit tagged `v2.0`. It holds release 1.2's function, freeze and clear freeze included, in `rtl/`, `model/`, `tb/` and `design.json`, laid out anew and closed at 800 ps. Five RTL changes shortened the paths that placement named at 800 ps without changing any cycle that the bench measures (*socotra-sncp specification*, section Speed grades, and `runs/timing_1250.rst`). One set of constraints serves both grades, with the core period and the core port budgets as variables that each configuration sets for its modes.
 
@@ -66,6 +73,10 @@ Release 2.1 adds the stuck-at scan test of release 2.0's layout, which it leaves
 Release 1.1's power goal of 53.0 mW retired with release 1.1's layout. The standard grade's goal is release 1.0's figure, 55.9 mW.
 
 What stays open or unchecked:
+
+* The compact derivative's detailed routing takes 16.5 minutes against about one for the standard block, because its gap meets the config macros' pin channels where the router's last violations cluster. Its sign-off run 80 is on run 78's layout with the routing ECO stage's slew split: the first sign-off of run 78 (run 79) failed slew on 6 scan enable pins of stage 2 (at most 322.4 ps against 320), and it was stopped when the layout under it changed.
+* The derivative's bus pins stand closer than the standard's and 366 of each bus's 512 pins lie beside the banks on M6, so a chip routes the bus onto M6 near the block's west and east edges.
+* The derivative is signed off at the standard grade only. Its layout was not judged at 800 ps.
 
 * Control mutants: 18 of 20, against release 1.2's 20 of 20. The RTL changes moved the draw. Mutant 109 (the BIST's operation count) is now caught by the BIST length bench. Mutants 105 (the config capture register also clocked on a write) and 108 (the state write buffer kept full while the macro is free) change nothing at the ports at 4 lanes: the capture register is read only after the next read has loaded it, and the write buffer loses a word only when its bank is busy in two cycles in a row, which 4 lanes never do. Both stay as listed misses. The bars of the sign-off command (26 of 30, 14 of 20) pass.
 * The SRAM macros have typical-only timing views and no layout. Macro paths, power and IR drop are estimates, and the SRAM cells are empty in the GDS (`doc/integration.rst`).
