@@ -137,6 +137,17 @@ and 14 DI. Bad inputs, each of which failed:
     atpg coverage: FAIL test coverage 96.05% (goal 98.00%), fault coverage 90.73%
     atpg: error: chain 3: chain test load disagrees with the polarity of position 0
 
+Capture timing
+--------------
+
+``make capture-timing VARIANT=compact`` on the same layout timed the two
+groups that only the ``shift`` mode times, at SS and FF::
+
+    capture paths: SS scan_enable setup +3697.2 ps at u_bus_pipeline.stage1[87]$_DFF_P_/SE, 10925 endpoints timed, 0 untimed
+    capture paths: FF scan_enable hold +44.9 ps at u_selector.g_lane[0].u_lane.input_config[30]$_DFF_P_/SE, 10925 endpoints timed, 0 untimed
+    capture paths: SS bypassed_reset setup +5219.9 ps at u_cfg_registers.packet_errors[12]$_DFFE_PP_/D, 990 endpoints timed, 0 untimed
+    capture paths: FF bypassed_reset hold +10.6 ps at u_reset_sync.u_sync.stage1$_DFF_P_/D, 990 endpoints timed, 0 untimed
+
 Run 79
 ------
 
@@ -166,7 +177,6 @@ Not run
 * The derivative at 800 ps. It is signed off at the standard grade only.
 * Chip-level timing with the derivative's Liberty views, and flat timing of
   a chip around it.
-* The capture-timing report (``make capture-timing``) on the derivative.
 * Transition and at-speed faults, IDDQ and the macros' own cells, as for the
   standard block.
 * A detailed route of the arrangements of runs 74, 75 and 77.

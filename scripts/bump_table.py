@@ -30,8 +30,8 @@ lines = [
     f"The block takes {len(bumps)} bumps, {counts['VDD']} VDD and {counts['VSS']} VSS, on a checkerboard"
     " anchored at its lower-left corner. A bump is listed where its centre lies in the core. Positions are"
     " in um from the lower-left corner of the block, and each pad is 16 um square. The overhang is how far"
-    " the pad reaches past the die's edge on that side, 0 where it lies on the die."
-    f" {len(overhanging)} pads overhang the die.",
+    " the pad reaches past the die's edge on that side, 0 where it lies on the die. "
+    + (f"The pads of {len(overhanging)} bumps overhang the die." if overhanging else "No pad overhangs the die."),
     "",
     ".. list-table::",
     "   :header-rows: 1",
