@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan place stitch cts route final gds views layout views-check views-case-truncated \
+.PHONY: all libs synth floorplan place stitch cts route final gds views layout layout-standard layout-compact views-check views-case-truncated \
   pin-positions chain-table pin-table spare-table bump-table ci-flow equivalence picture layout-script versions clean-flow FORCE
 
 $(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
@@ -169,8 +169,12 @@ endef
 $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(MODES),$(eval $(call view_sdc_rule,$(grade),$(mode)))))
 
 # Build the layout to its GDS, the synthesized netlist, which is the
-# reference for equivalence, and the views of both grades
+# reference for equivalence, and the views of the variant's grades
 layout: synth $(BUILD)/final/$(DESIGN).gds views
+
+# Build one variant's layout by name
+layout-standard layout-compact:
+	$(MAKE) --no-print-directory layout VARIANT=$(@:layout-%=%)
 
 # Read every view back, the timing and netlist views in the timer and the
 # GDS in the layout viewer, with one result line each in readback.log

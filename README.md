@@ -77,11 +77,10 @@ What stays open or unchecked:
 * The compact derivative's detailed routing takes 16.5 minutes against about one for the standard block, because its gap meets the config macros' pin channels where the router's last violations cluster. Its sign-off run 80 is on run 78's layout with the routing ECO stage's slew split: the first sign-off of run 78 (run 79) failed slew on 6 scan enable pins of stage 2 (at most 322.4 ps against 320), and it was stopped when the layout under it changed.
 * The derivative's bus pins stand closer than the standard's and 366 of each bus's 512 pins lie beside the banks on M6, so a chip routes the bus onto M6 near the block's west and east edges.
 * The derivative is signed off at the standard grade only. Its layout was not judged at 800 ps.
-
 * Control mutants: 18 of 20, against release 1.2's 20 of 20. The RTL changes moved the draw. Mutant 109 (the BIST's operation count) is now caught by the BIST length bench. Mutants 105 (the config capture register also clocked on a write) and 108 (the state write buffer kept full while the macro is free) change nothing at the ports at 4 lanes: the capture register is read only after the next read has loaded it, and the write buffer loses a word only when its bank is busy in two cycles in a row, which 4 lanes never do. Both stay as listed misses. The bars of the sign-off command (26 of 30, 14 of 20) pass.
 * The SRAM macros have typical-only timing views and no layout. Macro paths, power and IR drop are estimates, and the SRAM cells are empty in the GDS (`doc/integration.rst`).
-* The scan test leaves 5,779 faults AU and 1,120 ND. 5,695 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 932 ND faults stop a scan enable in a way that the chain test does not reveal, and 188 searches aborted. The 6,024 single-pulse patterns are not compacted after generation. Transition and at-speed faults, IDDQ and the macros' own cells are not tested.
-* Hold at FF ends at +5.4 ps against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
+* The standard block's scan test leaves 5,779 faults AU and 1,120 ND. 5,695 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 932 ND faults stop a scan enable in a way that the chain test does not reveal, and 188 searches aborted. The derivative's leaves 4,451 AU (4,397 behind a macro) and 1,042 ND (856 scan enables, 186 aborted). Neither test's single-pulse patterns are compacted after generation. Transition and at-speed faults, IDDQ and the macros' own cells are not tested.
+* Hold at FF ends at +5.4 ps in the standard block and +5.9 ps in the derivative against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
 * Four mutants outside control logic survive, because no run at 4 lanes can observe their change (`runs/mutants.rst`), and one RTL line is not covered (a split-word loop that 4 lanes never reach).
 * The placed timing reached -16.9 ps (2.1% of the period) only with setup repaired on ideal clocks at placement. Without that repair the worst placed path stayed between -134 and -146 ps, on unbuffered fan-outs of the macro data selects.
 
@@ -113,7 +112,7 @@ The block has two layouts of one netlist, each from a variant in `flow/variants/
 | `make cts` | clock tree, chains restitched by clock arrival, timing repair, in `build/VARIANT/cts/` |
 | `make route` | global and detailed routing, then the timing ECO on the extracted wires (`build/VARIANT/route_eco/`) |
 | `make final` | fill and the final database, DEF and netlist in `build/VARIANT/final/` |
-| `make layout` | the GDS, the synthesized netlist and the hand-off views of the variant's grades (LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per grade and mode) in `build/VARIANT/views/` |
+| `make layout`, or `make layout-standard` and `make layout-compact` | the GDS, the synthesized netlist and the hand-off views of the variant's grades (LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per grade and mode) in `build/VARIANT/views/` |
 | `make views-check` | every view read back once, one line a view in `build/VARIANT/views/readback.log` |
 | `make capture-timing` | the capture paths of scan test in the `shift` mode at SS and FF, from the final layout and its SPEF, in `build/VARIANT/checks/capture_timing/` |
 | `make atpg` | the stuck-at scan test of the final layout in `build/VARIANT/atpg/`: patterns in STIL, the chain list with polarities, every fault with its class, and the coverage report |
