@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, the review of release 2.1's scan test added T1 to T5, and the review of the compact derivative's plan added C1 to C5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades. The findings C1 to C5 are covered by the compact derivative's floorplan runs (74 to 78), its sign-off (run 80, SIGNOFF PASS with every own step) and CI on a clean clone with both variants.
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, the review of release 2.1's scan test added T1 to T5, and the review of the compact derivative's plan added C1 to C5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades. The findings C1 to C5 are covered by the compact derivative's floorplan runs (74 to 78), its sign-off (run 80, SIGNOFF PASS with every own step, repeated in the release run 81) and CI on a clean clone with both variants.
 
 .. list-table::
    :header-rows: 1

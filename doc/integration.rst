@@ -3,7 +3,7 @@ socotra-sncp integration
 
 socotra-sncp is one flat hard block of 304.56 x 203.04 um that sits between the framers' status stream, the config channel of the control processor and the 16 connection-memory banks of the switch fabric. The 512-bit fabric bus passes through it from west to east on the fabric clock. The ports, packets and registers are specified in *socotra-sncp interface* and the construction in *socotra-sncp specification*.
 
-This is release 3.0. It holds release 1.2's function (with the freeze and clear-freeze commands and the ``REVISION`` register) in two layouts of one netlist. The standard block, release 2.0's layout, is unchanged: one layout closed at 800 ps serves the standard grade with ``core_clk`` at 912 ps and the 1,250 MHz grade at 800 ps. The compact derivative, ``sncp_compact``, is the same block in the 272.16 x 181.44 um outline of a smaller slot, signed off at the standard grade only, and `Compact derivative`_ gives what differs for it. The figures below are the standard block's, from release 2.0's sign-off run (67 of the run table, tag ``v2.0``), which run 73 repeats on the same layout (see `What was checked and what was not`_). The pins stand where release 1.0 placed them.
+This is release 3.0. It holds release 1.2's function (with the freeze and clear-freeze commands and the ``REVISION`` register) in two layouts of one netlist. The standard block, release 2.0's layout, is unchanged: one layout closed at 800 ps serves the standard grade with ``core_clk`` at 912 ps and the 1,250 MHz grade at 800 ps. The compact derivative, ``sncp_compact``, is the same block in the 272.16 x 181.44 um outline of a smaller slot, signed off at the standard grade only, and `Compact derivative`_ gives what differs for it. The figures below are the standard block's, from release 2.0's sign-off run (67 of the run table, tag ``v2.0``), which runs 73 and 81 repeat on the same layout (see `What was checked and what was not`_). The pins stand where release 1.0 placed them.
 
 Placing the block
 -----------------
@@ -492,7 +492,7 @@ final netlist, with the protocol of `Manufacturing test`_. On run 80's layout it
 What was checked and what was not
 ---------------------------------
 
-The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. Every stuck-at pattern passes on the final netlist with the flops loaded directly, and the chain test and every multi-pulse pattern pass when shifted through the chains (`Manufacturing test`_). All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The compact derivative passed the same checks on its own layout, with its own patterns and views (run 80). The following were not checked.
+The scan shift simulation passes through all 16 chains of the final netlist, and capture is timed as described under `Scan`_. Every stuck-at pattern passes on the final netlist with the flops loaded directly, and the chain test and every multi-pulse pattern pass when shifted through the chains (`Manufacturing test`_). All views of both grades read back (``make views-check``), and the Liberty, LEF and netlist views agree on 1,871 pins. The compact derivative passed the same checks on its own layout, with its own patterns and views (runs 80 and 81). The following were not checked.
 
 * No chip-level timing was run with the Liberty models. They were read back, but they were not compared with flat timing of the netlist at a chip level.
 * The SRAM macros have the kit's typical-only views, with a 10% derate in place of slow and fast corners. The timing of the macro paths, the Liberty models, and the power and drop figures above are estimates until the real memories' views replace them.

@@ -180,6 +180,11 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     SIGNOFF PASS, own steps and scan
     test PASS at 98.52%
     (signoff_compact)
+81  Release 3.0 (v3.0, bf28546) from a    routed +64.7    0        +5.9      0          0       49,381 um2, 61.92%
+    copy without history: sncp_1250,
+    sncp_compact and sncp SIGNOFF PASS,
+    both scan tests PASS
+    (signoff_release30)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -239,7 +244,9 @@ Runs 74 to 78 lay the same netlist out as the compact derivative, in the
 272.16 x 181.44 um outline, at 912 ps (``compact_floorplan.rst``). Their
 slacks are the flow's at 912 ps, at global route for runs 74 to 77 and on
 the extracted wires of the final stage for runs 78 and 79, with the FF hold.
-Run 80's row gives sign-off's worst slacks (``signoff_compact.rst``).
+Run 80's row gives sign-off's worst slacks (``signoff_compact.rst``), and
+run 81's the derivative's in the release run, in which the standard layout
+repeats run 73's figures (``signoff_release30.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

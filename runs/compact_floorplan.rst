@@ -97,7 +97,7 @@ before the extension was cut to the north, had also routed in detail with no
 violation, in 11 minutes. Its violations clustered, until its last passes,
 where the gap meets the config macros' pin channels (x 180 to 210 and 70 to
 90 um, y 70 to 95 um), on M2, M4 and M6. The floorplan check reads a starting
-utilization of 60.27% at the floorplan, 61.35% at placement and 61.92%
+utilization of 60.27% at the floorplan, 61.34% at placement and 61.92%
 routed.
 
 The M6 use over the banks at global route, against the bus's budget of 300

@@ -8,7 +8,7 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 
 <img src="runs/compact_routed.png" width="430" alt="Routed layout of the compact derivative: the same four banks in a smaller outline, with an 8.88 um gap between the bank rows">
 
-*Routed layout of the compact derivative (run 80), drawn at the same scale. The bank rows leave an 8.88 um gap for the bus's stage registers, and most bus wires cross the banks on M6.*
+*Routed layout of the compact derivative (runs 80 and 81, one layout), drawn at the same scale. The bank rows leave an 8.88 um gap for the bus's stage registers, and most bus wires cross the banks on M6.*
 
 ## Releases
 
@@ -20,13 +20,14 @@ socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch
 | 1.2.1 (`v1.2.1`) | a8bc9cf | release 1.2 in the ECO form: release 1.1's design frozen, the change as patches in `eco/` | `make signoff` on `git archive v1.2.1`, without history | run 60: the release (`sncp_eco`) SIGNOFF PASS, release 1.1's layout OPEN on its power goal |
 | 2.0 (`v2.0`) | 68fe5ec, with its records in the commit that follows | the same function as 1.2 in a new layout closed at 800 ps, signed off at the standard and the 1,250 MHz grade | `make signoff` on `git archive v2.0`, without history | run 67: `sncp` and `sncp_1250` SIGNOFF PASS |
 | 2.1 (`v2.1`) | 0d602dd, with its records in the commit that follows | the stuck-at scan test of release 2.0's layout, which is unchanged: fault list and classes, patterns in STIL, their simulation on the final netlist, and the capture paths reported in the `shift` mode | `make signoff` on `git archive v2.1`, without history | run 73: `sncp` and `sncp_1250` SIGNOFF PASS, scan test PASS |
+| 3.0 (`v3.0`) | bf28546, with its records in the commits that follow | the compact derivative `sncp_compact` in a 272.16 x 181.44 um outline beside the unchanged standard block: layout variants, the derivative's floorplan, power grid, sign-off at 912 ps, scan test and views | `make signoff` on `git archive v3.0`, without history | run 81: `sncp_1250`, `sncp_compact` and `sncp` SIGNOFF PASS, both scan tests PASS |
 
 
 Each tag builds only its own release. Run its `make signoff` in a folder that holds the tag's tree and an empty `build/`.
 
 ## Results
 
-The standard block's figures come from run 73 of the run table in `runs/README.rst` (`runs/signoff_release21.rst`), on the layout that release 3.0 keeps: the standard variant's final DEF is the same file as in runs 67 and 73. The compact derivative's come from run 80 (`runs/signoff_compact.rst`), the full sign-off of its layout with every own step. `sncp` is the standard grade with its locked limits and the release goals, `sncp_1250` the 1,250 MHz grade with its own locked limits, and `sncp_compact` the derivative at the standard grade with the same limits but its outline, and the same goals.
+Every figure comes from run 81 of the run table in `runs/README.rst`: `make signoff` on a copy of the tagged commit's tree (`v3.0`) without version history and with an empty build (`runs/signoff_release30.rst`). The standard variant's final DEF is the same file as in runs 67 and 73 and the derivative's the same as in run 80, and every figure of those runs repeats (`runs/signoff_release21.rst`, `runs/signoff_compact.rst`). `sncp` is the standard grade with its locked limits and the release goals, `sncp_1250` the 1,250 MHz grade with its own locked limits, and `sncp_compact` the derivative at the standard grade with the same limits but its outline, and the same goals.
 
 | Target | Limit | Standard block, `sncp` (912 ps) | Standard block, `sncp_1250` (800 ps) | Compact derivative, `sncp_compact` (912 ps) |
 |---|---|---|---|---|
@@ -44,7 +45,7 @@ The standard block's figures come from run 73 of the run table in `runs/README.r
 | Cell area | at most 7,700 um2 | 7,429.0 um2 | the same layout | 7,337.3 um2 |
 | Placed cells | at most 49,000, about 48,000 planned | 46,961, spare cells and their ties included (taps, fill and macros left out) | the same layout | 46,280 |
 | SLVT share | at most 28% of instances | 3.7% routed | the same layout | 0.5% routed |
-| Starting utilization | at most 50% of the standard outline, 63% of the derivative's, before the clock tree | 48.91% at placement, 49.54% routed | the same layout | 60.27% at the floorplan, 61.35% at placement, 61.92% routed |
+| Starting utilization | at most 50% of the standard outline, 63% of the derivative's, before the clock tree | 48.91% at placement, 49.54% routed | the same layout | 60.27% at the floorplan, 61.34% at placement, 61.92% routed |
 | Bus over the banks | at most 300 bus nets on M6 over any macro at global route | not applicable (30.48 um bus channel) | the same | at most 154 bus nets, 656 of 1,133 tracks over the busiest config macro |
 | Pass length (`pass_cycles`) | at most 1,280 cycles | 1,032 | 1,032 (about 1,460 cycles in a frame at 800 ps) | 1,032 |
 | Update latency (`update_latency_cycles`) | at most 9 cycles | 7 | 7 | 7 |
@@ -60,7 +61,7 @@ The IR maps of the standard block, at the 1,250 MHz grade with its higher power,
 
 ## Status
 
-Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and the standard variant's final DEF is still the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off (run 80) passed with every own step, and its own scan test reaches 98.52%.
+Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and the standard variant's final DEF is still the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off passed with every own step (run 80), and its own scan test reaches 98.52%. In the release run 81 all three configurations are signed off with SIGNOFF PASS and both scan tests pass, and the summary of `make signoff` is PASS.
 
 Release 2.0 is the commit tagged `v2.0`. It holds release 1.2's function, freeze and clear freeze included, in `rtl/`, `model/`, `tb/` and `design.json`, laid out anew and closed at 800 ps. Five RTL changes shortened the paths that placement named at 800 ps without changing any cycle that the bench measures (*socotra-sncp specification*, section Speed grades, and `runs/timing_1250.rst`). One set of constraints serves both grades, with the core period and the core port budgets as variables that each configuration sets for its modes.
 
@@ -131,7 +132,7 @@ The block has two layouts of one netlist, each from a variant in `flow/variants/
 
 ## Testing
 
-Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage once through the sign-off command at the 1,250 MHz grade, since the RTL is shared, then the lock checks of the standard grade and of the compact derivative, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included) and the equivalence check. Each variant's flow through global placement with its checks and its early sign-off on the placed DEF run side by side, each on half of the cores, and then each variant's floorplan and scan check (and the standard's on a copy with one macro turned, which must fail). Each configuration's bump feed points are compared with its own variant's grid, and the compact grid must fail against a copy of its configuration that carries the standard's list. CI took 14 minutes on a clean clone of commit e0b8a0c with an empty home folder, 11 steps passed, while a detailed route ran on the machine. It prints each step's start and result as it goes.
+Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage once through the sign-off command at the 1,250 MHz grade, since the RTL is shared, then the lock checks of the standard grade and of the compact derivative, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included) and the equivalence check. Each variant's flow through global placement with its checks and its early sign-off on the placed DEF run side by side, each on half of the cores, and then each variant's floorplan and scan check (and the standard's on a copy with one macro turned, which must fail). Each configuration's bump feed points are compared with its own variant's grid, and the compact grid must fail against a copy of its configuration that carries the standard's list. CI took 15 minutes on a clean clone of commit 33084f0 with an empty home folder, 11 steps passed, while the release run's second wave ran on the machine (14 minutes on e0b8a0c beside a detailed route). It prints each step's start and result as it goes.
 
 ## Contents
 
