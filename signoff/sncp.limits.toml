@@ -33,39 +33,52 @@ modes = ["func", "bist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# At-speed capture: launch to capture at each clock's functional period
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["atspeed"]
+period_ns = 0.912
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["atspeed"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.clock]]
 name = ["core_clk", "fab_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Port budgets in functional and BIST modes
+# Port budgets in functional, BIST and at-speed capture modes
 [[timing.port]]
 name = ["status_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["cfg_in_*", "cfg_out_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["frame_pulse"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["eg_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["fab_in_*", "fab_out_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 

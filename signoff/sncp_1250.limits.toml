@@ -36,40 +36,54 @@ modes = ["func", "bist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# At-speed capture: launch to capture at each clock's functional period
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["atspeed"]
+period_ns = 0.800
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["fab_clk"]
+modes = ["atspeed"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.clock]]
 name = ["core_clk", "fab_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Port budgets in functional and BIST modes. The core_clk budgets are the
-# standard grade's scaled by 0.800 / 0.912; the fabric bus keeps its own.
+# Port budgets in functional, BIST and at-speed capture modes. The core_clk
+# budgets are the standard grade's scaled by 0.800 / 0.912; the fabric bus
+# keeps its own.
 [[timing.port]]
 name = ["status_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.395]
 output_ns = [0.0, 0.395]
 
 [[timing.port]]
 name = ["cfg_in_*", "cfg_out_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["frame_pulse"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["eg_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.315]
 output_ns = [0.0, 0.315]
 
 [[timing.port]]
 name = ["fab_in_*", "fab_out_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "atspeed"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
