@@ -131,7 +131,7 @@ At the peak workload, a fiber-cut mass switch with all ports streaming, the bloc
 Timing modes
 ------------
 
-The block is timed in three modes, each with an SDC view.
+The block is timed in four modes, each with an SDC view.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,10 @@ The block is timed in three modes, each with an SDC view.
      - both at speed
      - ``scan_en`` 0, ``test_mode`` 0, the macro inputs on the BIST side
      - memory BIST at speed
+   * - ``atspeed``
+     - both at speed
+     - ``test_mode`` 1, ``scan_en`` 0, ``core_rst_n`` 1
+     - the launch-to-capture interval of the transition-delay test, with the functional port budgets. Its paths are the functional mode's without the reset paths.
    * - ``shift``
      - both at 10 ns (100 MHz)
      - ``test_mode`` 1. ``scan_en`` is left free.

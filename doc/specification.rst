@@ -287,6 +287,10 @@ The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchron
      - both at speed
      - ``scan_en`` 0, ``test_mode`` 0, macro inputs from the BIST side
      - at-speed memory BIST, started by a config packet
+   * - ``atspeed``
+     - both at speed
+     - ``test_mode`` 1, ``scan_en`` 0, ``core_rst_n`` 1
+     - launch to capture of the transition-delay test
    * - ``shift``
      - both at 10 ns (100 MHz)
      - ``test_mode`` 1, with ``scan_en`` left free
@@ -294,7 +298,9 @@ The minimum reset of 16 cycles covers the synchronizer (2 cycles), the asynchron
 
 The functional mode holds nothing on the ``bist_active`` register, so both sides of the macro input multiplexers and their select are timed at speed. The BIST mode holds it at 1. The shift mode leaves ``scan_en`` free under its 40% port budget, so both sides of every scan multiplexer are timed at the shift clock, and capture, which pulses both clocks at 10 ns with ``scan_en`` low, needs no mode of its own. Two groups of paths are timed in this mode alone: ``scan_en`` to every SE pin, clock-gate test enable and macro enable, and the bypassed ``core_rst_n`` to every register that it resets and to the macro enables. ``make capture-timing`` reports both at SS and FF and fails if one of their endpoints has no timed path. Clock gates are integrated clock-gate cells, behind ``sncp_clock_gate`` or inferred by synthesis, and every one has its test enable on ``scan_en``. Synthesis ties the test enable of the gates that it infers low, and the scan swap connects it to ``scan_en``.
 
-The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. The flow closes at the faster grade, 800 ps, so every repair also covers the standard grade, whose period and port budgets are all longer. Setup is repaired to a target of 15 ps at SS after placement with ideal clocks, after the clock tree, on the global routes and once more on the extracted wires of the routed layout, in a routing ECO stage of its own. On one layout at 800 ps, sign-off read setup 10.6 ps above the flow's last figure. Hold is repaired to 8 ps at SS and FF, and only at the ends that miss it. The last hold repair runs on the extracted wires of the routed layout, and sign-off has read FF hold up to 3.1 ps below the flow's figure.
+The at-speed mode times the interval from the launch pulse to the capture pulse of the transition-delay test (see `At-speed test`_) at the grade's periods, with the functional port budgets, because the chip's own at-speed patterns launch and capture through the ports. ``test_mode`` high bypasses the reset synchronizer, and with ``core_rst_n`` held inactive the core reset is constant. Its paths are therefore the functional mode's without the reset paths from the synchronizer. ``scan_en`` stays low between the two fast pulses, so its paths keep their timing in the shift mode.
+
+The layout flow repairs under constraints of its own (``constraints/layout.sdc``): the functional mode with ``scan_en`` free, so that repair sees its buffer tree and hold paths, and with its setup at speed left to the shift mode. One set of repairs therefore covers every mode. The flow closes at the faster grade, 800 ps, so every repair also covers the standard grade, whose period and port budgets are all longer. The at-speed mode needs no repair mode of its own. It differs from the repair constraints only by holding ``test_mode``, ``scan_en`` and ``core_rst_n`` constant, which removes paths and adds none, so each of its paths is repaired there at the same periods and budgets. Setup is repaired to a target of 15 ps at SS after placement with ideal clocks, after the clock tree, on the global routes and once more on the extracted wires of the routed layout, in a routing ECO stage of its own. On one layout at 800 ps, sign-off read setup 10.6 ps above the flow's last figure. Hold is repaired to 8 ps at SS and FF, and only at the ends that miss it. The last hold repair runs on the extracted wires of the routed layout, and sign-off has read FF hold up to 3.1 ps below the flow's figure.
 
 Speed grades
 ------------
