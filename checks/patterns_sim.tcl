@@ -1,9 +1,10 @@
 #!/usr/bin/env tclsh
-# Stuck-at pattern simulation of the final netlist
+# Scan pattern simulation of the final netlist
 
 set usage "usage: patterns_sim.tcl -netlist NETLIST -stil STIL -chains CHAINS_TSV -out FOLDER\
- ?-faults FAULTS_TSV? ?-runs direct,serial,faults? ?-stuck NET=0|1? ?-sample 50? ?-seed 1? ?-limit SECONDS?"
-set options [dict create -runs direct,serial,faults -faults {} -stuck {} -sample 50 -seed 1 -limit 14400]
+ ?-model stuck-at|transition? ?-faults FAULTS_TSV? ?-runs direct,serial,faults? ?-stuck NET=0|1? ?-sample 50?\
+ ?-seed 1? ?-limit SECONDS?"
+set options [dict create -model stuck-at -runs direct,serial,faults -faults {} -stuck {} -sample 50 -seed 1 -limit 14400]
 if {[llength $argv] % 2} {
     puts stderr $usage
     exit 2
@@ -81,6 +82,10 @@ proc own_net {text instance pin net outputs} {
     set start [string first " [verilog_name $instance]" $text]
     if {[verilog_name $instance] eq $instance} {
         set start [string first " $instance " $text]
+    }
+    # The netlist escapes some names that need no escape, such as those with a $
+    if {$start < 0} {
+        set start [string first " \\$instance " $text]
     }
     if {$start < 0 || ![regexp {\A\s*\S+\s*\(} [string range $text $start $start+400]]} {
         fail_now "instance $instance is not in the netlist"
@@ -170,11 +175,19 @@ proc direct_inputs {text flop_list} {
     return [add_declarations [join $output "\n"] $assigns]
 }
 
-# Draw faults of class DT and DI without replacement from a fixed seed
-proc sample_faults {fault_list count seed} {
+# Draw faults without replacement from a fixed seed: of class DT and DI for
+# stuck-at faults, and of class DT for transition faults
+proc sample_faults {fault_list count seed model} {
+    set value_column [expr {$model eq "transition" ? "transition" : "stuck"}]
+    set values [expr {$model eq "transition" ? {rise fall} : {0 1}}]
+    set drawn [expr {$model eq "transition" ? {DT} : {DT DI}}]
+    set names [list instance pin $value_column class pattern]
+    if {$model eq "transition"} {
+        lappend names kind
+    }
     set channel [open $fault_list]
     set header [split [gets $channel] "\t"]
-    foreach name {instance pin stuck class pattern} {
+    foreach name $names {
         set column($name) [lsearch -exact $header $name]
         if {$column($name) < 0} {
             close $channel
@@ -185,14 +198,16 @@ proc sample_faults {fault_list count seed} {
     set rows 0
     set minus_one 0
     set line_number 1
+    set kind -
     while {[gets $channel line] >= 0} {
         incr line_number
         if {$line eq ""} continue
         set fields [split $line "\t"]
-        foreach name {instance pin stuck class pattern} {
+        foreach name $names {
             set $name [lindex $fields $column($name)]
         }
-        if {[llength $fields] != [llength $header] || $stuck ni {0 1} || $class ni {DT DI TI UU RE AU ND}
+        set value [lindex $fields $column($value_column)]
+        if {[llength $fields] != [llength $header] || $value ni $values || $class ni {DT DI TI UU RE AU ND}
             || !($class eq "DT" && [regexp {^[1-9][0-9]*$} $pattern] || $class eq "DI" && $pattern eq "0"
                  || $class ni {DT DI} && $pattern in {- -1})} {
             close $channel
@@ -202,12 +217,12 @@ proc sample_faults {fault_list count seed} {
         if {$pattern eq "-1"} {
             incr minus_one
         }
-        if {$class in {DT DI}} {
-            lappend candidates [list $instance $pin $stuck $class $pattern]
+        if {$class in $drawn} {
+            lappend candidates [list $instance $pin $value $class $pattern $kind]
         }
     }
     close $channel
-    puts "patterns sim: $rows faults in $fault_list, [llength $candidates] of them DT or DI"
+    puts "patterns sim: $rows faults in $fault_list, [llength $candidates] of them [join $drawn { or }]"
     if {$minus_one} {
         puts "patterns sim: $minus_one undetected faults give the pattern -1 where '-' is due"
     }
@@ -268,16 +283,26 @@ proc assign_driven {text net} {
     return $text
 }
 
-# Write the run's own include: the direct load, the faults and the stuck net
-proc run_include {name direct faults targets stuck_net stuck_value} {
+# Write the run's own include: the direct load, the faults and the stuck net.
+# A stuck-at fault is forced to its value for the whole pattern. A transition
+# fault is held at the value that its net has when the bench forces it, just
+# before the launch edge, or for a slow-to-fall clock just after it, since a
+# clock net is low before every rising edge.
+proc run_include {name direct faults targets stuck_net stuck_value model} {
     set lines [list "localparam FAULTS = [llength $faults];"]
     foreach {task action} {force_fault force release_fault release} {
         lappend lines "" "task $task;" "    input integer index;" "    case (index)"
         set index 0
         foreach fault $faults {
-            lassign $fault instance pin stuck
+            lassign $fault instance pin value
             set target dut.[dict get $targets "$instance $pin"]
-            lappend lines "        $index: [expr {$action eq "force" ? "force $target = 1'b$stuck" : "release $target"}];"
+            if {$action eq "release"} {
+                lappend lines "        $index: release $target;"
+            } elseif {$model eq "transition"} {
+                lappend lines "        $index: begin fault_value = $target; force $target = fault_value; end"
+            } else {
+                lappend lines "        $index: force $target = 1'b$value;"
+            }
             incr index
         }
         lappend lines "        default: ;" "    endcase" "endtask"
@@ -285,20 +310,41 @@ proc run_include {name direct faults targets stuck_net stuck_value} {
     lappend lines "" "function \[8*200-1:0\] fault_name;" "    input integer index;" "    case (index)"
     set index 0
     foreach fault $faults {
-        lassign $fault instance pin stuck class pattern
+        lassign $fault instance pin value class pattern
         set where [expr {$class eq "DI" ? "the chain test" : "pattern $pattern"}]
-        lappend lines "        $index: fault_name = \"$instance/$pin stuck-at-$stuck ($class, $where)\";"
+        set what [expr {$model eq "transition" ? "slow-to-$value" : "stuck-at-$value"}]
+        lappend lines "        $index: fault_name = \"$instance/$pin $what ($class, $where)\";"
         incr index
     }
     lappend lines "        default: fault_name = \"?\";" "    endcase" "endfunction"
     lappend lines "" "function integer fault_pattern;" "    input integer index;" "    case (index)"
     set index 0
     foreach fault $faults {
-        lassign $fault instance pin stuck class pattern
+        lassign $fault instance pin value class pattern
         lappend lines "        $index: fault_pattern = [expr {$class eq "DI" ? 0 : $pattern}];"
         incr index
     }
     lappend lines "        default: fault_pattern = -1;" "    endcase" "endfunction"
+    lappend lines "" "function fault_initial;" "    input integer index;" "    case (index)"
+    set index 0
+    foreach fault $faults {
+        lassign $fault instance pin value
+        if {$model eq "transition"} {
+            lappend lines "        $index: fault_initial = 1'b[expr {$value eq "rise" ? 0 : 1}];"
+        }
+        incr index
+    }
+    lappend lines "        default: fault_initial = 1'bx;" "    endcase" "endfunction"
+    lappend lines "" "function fault_after_edge;" "    input integer index;" "    case (index)"
+    set index 0
+    foreach fault $faults {
+        lassign $fault instance pin value class pattern kind
+        if {$model eq "transition" && $value eq "fall" && [string match clock* $kind]} {
+            lappend lines "        $index: fault_after_edge = 1'b1;"
+        }
+        incr index
+    }
+    lappend lines "        default: fault_after_edge = 1'b0;" "    endcase" "endfunction"
     lappend lines "" "task load_scan_inputs;" "    input enable;" "    begin"
     if {$direct} {
         lappend lines "        dut.direct_si_value = load_state;" "        dut.direct_si_enable = enable;"
@@ -319,6 +365,10 @@ foreach run $runs {
     if {$run ni {direct serial faults}} {
         fail_now "unknown run '$run', the runs are direct, serial and faults"
     }
+}
+set model [dict get $options -model]
+if {$model ni {stuck-at transition}} {
+    fail_now "unknown fault model '$model', the models are stuck-at and transition"
 }
 set netlist [dict get $options -netlist]
 set stil [dict get $options -stil]
@@ -351,6 +401,12 @@ while {[gets $channel line] >= 0} {
 if {[catch {close $channel}]} {
     fail_now "no vectors from $stil and $chains"
 }
+if {![regexp {localparam TRANSITION = ([01]);} [read_text [file join $vectors patterns_sim_sizes.vh]] -> transition]} {
+    fail_now "the vectors of $stil give no fault model"
+}
+if {$transition != ($model eq "transition")} {
+    fail_now "$stil holds [expr {$transition ? "transition" : "stuck-at"}] patterns, -model gives $model"
+}
 
 # Run each simulation under a wall-time bound, since a zero-delay loop in a
 # netlist never lets time advance
@@ -369,7 +425,7 @@ foreach run $runs {
         set text [direct_inputs [read_text $netlist] [file join $vectors flops.txt]]
     }
     if {$run eq "faults"} {
-        set faults [sample_faults $fault_list [dict get $options -sample] [dict get $options -seed]]
+        set faults [sample_faults $fault_list [dict get $options -sample] [dict get $options -seed] $model]
         lassign [isolate_pins $text $faults] text targets
         puts "patterns sim: [llength $faults] faults drawn with seed [dict get $options -seed],\
  [dict size $targets] pins given a net of their own"
@@ -383,7 +439,7 @@ foreach run $runs {
         puts "patterns sim: wrote $run_netlist"
     }
     run_include [file join $run_folder patterns_sim_run.vh] [expr {$run ne "serial"}] $faults $targets \
-        [expr {$run eq "serial" ? $stuck_net : ""}] $stuck_value
+        [expr {$run eq "serial" ? $stuck_net : ""}] $stuck_value $model
 
     # Write the file list with both include folders
     if {[catch {write_file_list $run_folder $run_netlist checks/patterns_sim_tb.v} list]} {

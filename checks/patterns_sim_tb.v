@@ -1,4 +1,4 @@
-// Stuck-at pattern testbench
+// Scan pattern testbench
 
 `timescale 1ns/1ps
 
@@ -14,6 +14,7 @@ reg fab_clk = 1'b0;
 reg [PI_BITS-1:0] pi_now = {PI_BITS{1'b0}};
 wire [PO_BITS-1:0] po_now;
 reg [FLOPS-1:0] load_state = {FLOPS{1'b0}};
+reg fault_value = 1'bx;
 
 wire core_rst_n;
 wire frame_pulse;
@@ -76,7 +77,8 @@ reg [FLOPS-1:0] direct_load [0:DIRECT_PATTERNS-1];
 reg [PI_BITS-1:0] direct_load_pi [0:DIRECT_PATTERNS-1];
 reg [FLOPS-1:0] direct_state [0:DIRECT_PATTERNS-1];
 reg [FLOPS-1:0] direct_state_mask [0:DIRECT_PATTERNS-1];
-reg [31:0] direct_info [0:DIRECT_PATTERNS-1];
+reg [INFO_BITS-1:0] direct_info [0:DIRECT_PATTERNS-1];
+reg [3:0] direct_launch [0:DIRECT_PATTERNS-1];
 reg [PI_BITS-1:0] direct_pi [0:DIRECT_PATTERNS*SLOTS-1];
 reg [PO_BITS-1:0] direct_po [0:DIRECT_PATTERNS*SLOTS-1];
 reg [PO_BITS-1:0] direct_po_mask [0:DIRECT_PATTERNS*SLOTS-1];
@@ -95,6 +97,8 @@ integer chain_misses [0:CHAINS-1];
 integer failures = 0;
 integer quiet = 0;
 integer counts_file = 0;
+integer delay_fault = -1;
+integer launch_missing = 0;
 reg [8*8-1:0] run_name = "none";
 reg [8*256-1:0] counts_path;
 
@@ -222,16 +226,29 @@ task compare_flops;
     end
 endtask
 
+// Hold the net of the delay fault at its value from before the transition
+task hold_delay;
+    begin
+        force_fault(delay_fault);
+        if (fault_value !== fault_initial(delay_fault))
+            launch_missing = 1;
+    end
+endtask
+
 // One pattern with the flops loaded directly: drive every scan input with its
-// bit and clock once in shift mode, then capture as the STIL does
+// bit and clock once in shift mode, then capture as the STIL does. A delay
+// fault holds its net from the launch edge through the capture edge and is
+// released once the clocks are low again.
 task run_direct;
     input integer index;
-    reg [31:0] info;
+    reg [INFO_BITS-1:0] info;
     integer number;
     integer slot;
+    integer launch;
     begin
         info = direct_info[index];
-        number = info[31:16];
+        number = info[INFO_BITS-1 -: 16];
+        launch = direct_launch[index];
 
         // Load through the scan inputs
         load_state = direct_load[index];
@@ -244,19 +261,29 @@ task run_direct;
         // Capture vector and pulses
         for (slot = 0; slot < info[3:0]; slot = slot + 1) begin
             cycle_start(direct_pi[index * SLOTS + slot]);
-            #4;
+            #1 if (delay_fault >= 0 && slot == launch + 2)
+                release_fault(delay_fault);
+            #3;
             if (slot == 0) begin
                 compare_flops(number, load_state, {FLOPS{1'b1}}, 1);
-                masked = masked + PO_BITS - $countones(direct_po_mask[index * SLOTS]);
+                // Outputs are never strobed in an at-speed capture, so none of them is masked
+                if (!TRANSITION)
+                    masked = masked + PO_BITS - $countones(direct_po_mask[index * SLOTS]);
             end
             compare_outputs(number, direct_po[index * SLOTS + slot], direct_po_mask[index * SLOTS + slot], -1, slot);
-            #1 pulse(info[4 + 2 * slot +: 2]);
-            #5;
+            #0.5 if (delay_fault >= 0 && slot == launch && !fault_after_edge(delay_fault))
+                hold_delay;
+            #0.5 pulse(info[4 + 2 * slot +: 2]);
+            #0.5 if (delay_fault >= 0 && slot == launch && fault_after_edge(delay_fault))
+                hold_delay;
+            #4.5;
         end
 
         // Read the captured state
         cycle_start(pi_now);
-        #4 compare_flops(number, direct_state[index], direct_state_mask[index], 0);
+        #1 if (delay_fault >= 0 && launch + 2 == info[3:0])
+            release_fault(delay_fault);
+        #3 compare_flops(number, direct_state[index], direct_state_mask[index], 0);
         masked = masked + FLOPS - $countones(direct_state_mask[index]);
         #6;
     end
@@ -342,7 +369,7 @@ function integer direct_index;
     begin
         direct_index = -1;
         for (index = 0; index < DIRECT_PATTERNS; index = index + 1)
-            if (direct_info[index][31:16] == number)
+            if (direct_info[index][INFO_BITS-1 -: 16] == number)
                 direct_index = index;
     end
 endfunction
@@ -370,8 +397,9 @@ task read_vectors;
             $readmemh(DIRECT_PI_FILE, direct_pi);
             $readmemh(DIRECT_PO_FILE, direct_po);
             $readmemh(DIRECT_PO_MASK_FILE, direct_po_mask);
+            $readmemh(DIRECT_LAUNCH_FILE, direct_launch);
             if (^{direct_load[DIRECT_PATTERNS-1], direct_load_pi[DIRECT_PATTERNS-1], direct_state[DIRECT_PATTERNS-1],
-                  direct_state_mask[DIRECT_PATTERNS-1], direct_info[DIRECT_PATTERNS-1],
+                  direct_state_mask[DIRECT_PATTERNS-1], direct_info[DIRECT_PATTERNS-1], direct_launch[DIRECT_PATTERNS-1],
                   direct_pi[DIRECT_PATTERNS*SLOTS-1], direct_po[DIRECT_PATTERNS*SLOTS-1],
                   direct_po_mask[DIRECT_PATTERNS*SLOTS-1]} === 1'bx) begin
                 $display("patterns_sim %0s: FAIL, a direct vector file is short", run_name);
@@ -398,11 +426,11 @@ task run_all_direct;
             if (misses > start_misses) begin
                 failed = failed + 1;
                 $display("patterns_sim direct: pattern %0d: %0d mismatches, %0d bits compared, %0d masked",
-                         direct_info[index][31:16], misses - start_misses, compared - start_compared,
+                         direct_info[index][INFO_BITS-1 -: 16], misses - start_misses, compared - start_compared,
                          masked - start_masked);
             end
             if (counts_file != 0)
-                $fdisplay(counts_file, "%0d\t%0d\t%0d\t%0d", direct_info[index][31:16], compared - start_compared,
+                $fdisplay(counts_file, "%0d\t%0d\t%0d\t%0d", direct_info[index][INFO_BITS-1 -: 16], compared - start_compared,
                           masked - start_masked, misses - start_misses);
             if ((index + 1) % PROGRESS_EVERY == 0)
                 $display("patterns_sim direct: %0d of %0d patterns, %0d failed so far", index + 1, DIRECT_PATTERNS, failed);
@@ -470,7 +498,7 @@ task run_faults;
                             before = misses;
                             run_direct(other);
                             if (misses > before)
-                                caught_by = direct_info[other][31:16];
+                                caught_by = direct_info[other][INFO_BITS-1 -: 16];
                         end
                 release_fault(fault);
 
@@ -481,6 +509,72 @@ task run_faults;
                     caught = caught + 1;
                     $display("patterns_sim faults: fault %0d %0s caught by pattern %0d, not by its listed pattern %0d",
                              fault, fault_name(fault), caught_by, number);
+                end else begin
+                    failures = failures + 1;
+                    $display("patterns_sim faults: fault %0d %0s missed", fault, fault_name(fault));
+                end
+            end
+        end
+        if (failures == 0)
+            $display("patterns_sim faults: PASS %0d of %0d faults caught", caught, FAULTS);
+        else
+            $display("patterns_sim faults: FAIL %0d of %0d faults caught, %0d problems", caught, FAULTS, failures);
+    end
+endtask
+
+// Each transition fault is held for one cycle in its detecting pattern
+// alone, which first runs once without the fault. The net must carry the
+// transition's initial value just before the transition, or the pattern
+// launches nothing there.
+task run_delay_faults;
+    integer fault;
+    integer number;
+    integer index;
+    integer before;
+    integer caught;
+    integer good_misses;
+    reg [DIRECT_PATTERNS-1:0] verified;
+    begin
+        caught = 0;
+        verified = {DIRECT_PATTERNS{1'b0}};
+        quiet = 1;
+        for (fault = 0; fault < FAULTS; fault = fault + 1) begin
+            number = fault_pattern(fault);
+            index = direct_index(number);
+            if (index < 0) begin
+                $display("patterns_sim faults: fault %0d %0s: its pattern %0d is not in the STIL", fault, fault_name(fault), number);
+                failures = failures + 1;
+            end else if (direct_launch[index] == 0) begin
+                $display("patterns_sim faults: fault %0d %0s: its pattern %0d has no launch", fault, fault_name(fault), number);
+                failures = failures + 1;
+            end else begin
+                // Fault-free run
+                if (!verified[index]) begin
+                    before = misses;
+                    run_direct(index);
+                    good_misses = misses - before;
+                    verified[index] = 1'b1;
+                    if (good_misses > 0) begin
+                        $display("patterns_sim faults: pattern %0d mismatches %0d bits without a fault", number, good_misses);
+                        failures = failures + 1;
+                    end
+                end
+
+                // Faulty run
+                launch_missing = 0;
+                delay_fault = fault;
+                before = misses;
+                run_direct(index);
+                delay_fault = -1;
+                release_fault(fault);
+
+                if (launch_missing) begin
+                    failures = failures + 1;
+                    $display("patterns_sim faults: fault %0d %0s not launched, the net is %b before the transition, %0d mismatches",
+                             fault, fault_name(fault), fault_value, misses - before);
+                end else if (misses > before) begin
+                    caught = caught + 1;
+                    $display("patterns_sim faults: fault %0d %0s caught, %0d mismatches", fault, fault_name(fault), misses - before);
                 end else begin
                     failures = failures + 1;
                     $display("patterns_sim faults: fault %0d %0s missed", fault, fault_name(fault));
@@ -566,7 +660,10 @@ initial begin
         read_vectors(0);
         read_vectors(1);
         $display("patterns_sim faults: %0d faults", FAULTS);
-        run_faults;
+        if (TRANSITION)
+            run_delay_faults;
+        else
+            run_faults;
     end
     if (counts_file != 0)
         $fclose(counts_file);

@@ -6,9 +6,16 @@ import csv
 def read_patterns(name):
     with open(name) as channel:
         header = channel.readline().split()
-        if header[0] != "patterns":
+        if not header or header[0] != "patterns":
             raise ValueError(f"{name}: no header")
-        sizes = dict(zip(header[0::2], (int(value) for value in header[1::2])))
+        model = "stuck-at"
+        if len(header) > 2 and header[-2] == "model":
+            model = header[-1]
+            header = header[:-2]
+        try:
+            sizes = dict(zip(header[0::2], (int(value) for value in header[1::2])))
+        except ValueError:
+            raise ValueError(f"{name}: cannot read the header {' '.join(header)!r}") from None
         patterns = []
         current = None
         for line in channel:
@@ -23,13 +30,23 @@ def read_patterns(name):
                 current["scan_in"].append(fields[1])
             elif key in ("load", "inputs", "outputs", "state"):
                 current[key] = fields[1]
+            elif key == "launch" and model == "transition" and current is not None and "launch" not in current \
+                    and len(fields) == 2 and fields[1].isdigit():
+                current["launch"] = int(fields[1])
             else:
                 raise ValueError(f"{name}: unread line {line[:40]!r}")
     for pattern in patterns:
         for key, size in (("load", "flops"), ("inputs", "inputs"), ("outputs", "outputs"), ("state", "flops")):
             if len(pattern.get(key, "")) != sizes[size]:
                 raise ValueError(f"{name}: pattern {pattern['number']} has a {key} vector of the wrong length")
-    return sizes, patterns
+        if model == "transition" and pattern["kind"] == "capture":
+            launch = pattern.get("launch")
+            if launch is None or not 1 <= launch < pattern["pulses"]:
+                raise ValueError(f"{name}: pattern {pattern['number']} has {pattern['pulses']} pulses and "
+                                 f"{'no launch' if launch is None else f'launch {launch}'}, a launch and the capture after it are due")
+        elif "launch" in pattern:
+            raise ValueError(f"{name}: chain test pattern {pattern['number']} gives a launch")
+    return sizes, patterns, model
 
 
 def read_chains(name):
@@ -66,9 +83,33 @@ def compress(text):
     return "".join(out)
 
 
+def at_speed_timing(clocks, atspeed_ps):
+    if not atspeed_ps or sorted(atspeed_ps) != sorted(clocks):
+        raise ValueError(f"transition patterns need an at-speed period for each of {', '.join(clocks)}")
+    periods = {}
+    for clock in clocks:
+        period = atspeed_ps[clock]
+        # The launch edge must stay 10 ns after the slow pulse before it,
+        # which rises 5 ns into its own cycle
+        if not isinstance(period, int) or not 100 <= period <= 5000:
+            raise ValueError(f"the at-speed period of {clock} is {period!r}, 100 to 5000 ps are written")
+        periods[clock] = period
+    return periods
+
+
+def nanoseconds(picoseconds):
+    return f"'{picoseconds / 1000:g}ns'"
+
+
 # Write the patterns; the flop order of the pattern file is the traced chain order
-def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, config, check_chain_test):
-    sizes, patterns = read_patterns(patterns_file)
+def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, config, check_chain_test,
+               fault_model="stuck-at", atspeed_ps=None):
+    if fault_model not in ("stuck-at", "transition"):
+        raise ValueError(f"unknown fault model {fault_model!r}")
+    sizes, patterns, file_model = read_patterns(patterns_file)
+    if file_model != fault_model:
+        raise ValueError(f"{patterns_file} holds {file_model} patterns, {fault_model} ones are due")
+    transition = fault_model == "transition"
     chains = read_chains(chain_file)
     traced = [[model.cells[index]["name"] for index in chain["members"]] for chain in model.chains]
     if [[name for name, _ in chain] for chain in chains] != traced:
@@ -85,6 +126,13 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
     held = config.get("held", {})
     scan_enable = config["scan_enable"]
     shift_held = config.get("shift_held", {})
+    if transition:
+        periods = at_speed_timing(clocks, atspeed_ps)
+        # Inputs held only in the at-speed test, such as the reset, keep their values through the capture
+        capture_held = dict(held)
+        capture_held.update(config.get("atspeed_held", {}))
+    else:
+        capture_held = held
 
     def load_strings(pattern):
         strings = []
@@ -126,7 +174,12 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
     cycles = 0
     with open(stil_file, "w") as out:
         out.write("STIL 1.0;\n\n")
-        out.write('Header {\n  Title "stuck-at patterns";\n}\n\n')
+        if transition:
+            out.write(f'Header {{\n  Title "transition-delay patterns, {clocks[0]} {periods[clocks[0]]} ps";\n')
+            intervals = " and ".join(f"{clock} {periods[clock]} ps" for clock in clocks)
+            out.write(f"  Ann {{* launch to capture at speed: {intervals}, all other cycles 10 ns *}}\n}}\n\n")
+        else:
+            out.write('Header {\n  Title "stuck-at patterns";\n}\n\n')
         out.write("Signals {\n")
         for bit in inputs:
             if bit in config["scan_in"]:
@@ -158,7 +211,22 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
         out.write("      \"_clk\" { P { '0ns' D; '5ns' U; } }\n")
         out.write("      \"_pi\" { 01 { '0ns' D/U; } }\n")
         out.write("      \"_po\" { LHX { '0ns' X; '4ns' L/H/X; } }\n")
-        out.write("    }\n  }\n}\n\n")
+        out.write("    }\n  }\n")
+        if transition:
+            # Launch late in a 10 ns cycle and capture at the start of the next,
+            # so that each clock's two rising edges lie its period apart
+            for table in ("launch_cycle", "capture_cycle"):
+                out.write(f"  WaveformTable \"{table}\" {{\n    Period '10ns';\n    Waveforms {{\n")
+                for clock in clocks:
+                    period = periods[clock]
+                    rise = 10000 - period if table == "launch_cycle" else 0
+                    edges = f"'0ns' D; {nanoseconds(rise)} U; {nanoseconds(rise + period // 2)} D;" \
+                        if table == "launch_cycle" else f"'0ns' U; {nanoseconds(period // 2)} D;"
+                    out.write(f"      {quoted(clock)} {{ P {{ {edges} }} }}\n")
+                out.write("      \"_pi\" { 01 { '0ns' D/U; } }\n")
+                out.write("      \"_po\" { X { '0ns' X; } }\n")
+                out.write("    }\n  }\n")
+        out.write("}\n\n")
         out.write('PatternBurst "_burst" { PatList { "_pattern"; } }\n')
         out.write('PatternExec { PatternBurst "_burst"; }\n\n')
         # Every input but the clocks is set for the shift: the enable high, the held ones, the rest low
@@ -185,7 +253,11 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
             chain_number = sum(1 for item in patterns[:patterns.index(pattern)] if item["kind"] == "chain") if pattern["kind"] == "chain" else 0
             label = "chain_test" if pattern["kind"] == "chain" and chain_number == 0 else (
                 f"chain_test_{chain_number + 1}" if pattern["kind"] == "chain" else f"pattern_{pattern['number']}")
-            out.write(f"  Ann {{* {pattern['note']}, {pattern['pulses']} pulses, detects {pattern['detects']} *}}\n")
+            if transition and pattern["kind"] == "capture":
+                out.write(f"  Ann {{* {pattern['note']}, {pattern['pulses']} pulses, launch {pattern['launch']}, "
+                          f"capture {pattern['launch'] + 1} at speed, detects {pattern['detects']} *}}\n")
+            else:
+                out.write(f"  Ann {{* {pattern['note']}, {pattern['pulses']} pulses, detects {pattern['detects']} *}}\n")
             out.write(f"  {quoted(label)}: Call \"load_unload\" {{\n")
             for bit, text in zip(config["scan_in"], load_strings(pattern)):
                 out.write(f"    {quoted(bit)} = {text};\n")
@@ -200,18 +272,30 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
                 for bit in primary:
                     if bit == scan_enable:
                         forced.append("0")
-                    elif bit in held:
-                        forced.append(str(held[bit]))
+                    elif bit in capture_held:
+                        if transition and values[bit] not in ("X", str(capture_held[bit])):
+                            raise ValueError(f"pattern {pattern['number']} sets {bit} to {values[bit]}, "
+                                             f"which the at-speed test holds at {capture_held[bit]}")
+                        forced.append(str(capture_held[bit]))
                     elif values[bit] == "X":
                         forced.append("0")
                     else:
                         forced.append(values[bit])
+                if transition and pattern["outputs"].strip("X"):
+                    raise ValueError(f"pattern {pattern['number']} expects outputs, which the at-speed test never strobes")
                 expect = "".join({"0": "L", "1": "H", "X": "X"}[value] for value in pattern["outputs"])
                 out.write(f"  V {{ \"_clk\" = {'0' * len(clocks)}; \"_pi\" = {''.join(forced)}; \"_po\" = {compress(expect)}; }}\n")
-                for _ in range(pattern["pulses"]):
+                for pulse in range(1, pattern["pulses"] + 1):
+                    if transition and pulse == pattern["launch"]:
+                        out.write('  W "launch_cycle";\n')
+                    elif transition and pulse == pattern["launch"] + 1:
+                        out.write('  W "capture_cycle";\n')
                     out.write(f"  V {{ \"_clk\" = {'P' * len(clocks)}; \"_po\" = \\r{len(outputs)} X ; }}\n")
+                    if transition and pulse == pattern["launch"] + 1:
+                        out.write('  W "test_cycle";\n')
                 cycles += 1 + pattern["pulses"]
-                unknown = pattern["outputs"].count("X") + pattern["state"].count("X")
+                # Outputs are no expected bits of an at-speed pattern, since they are never strobed
+                unknown = pattern["state"].count("X") + (0 if transition else pattern["outputs"].count("X"))
                 masked += unknown
                 max_masked = max(max_masked, unknown)
                 by_pulses[pattern["pulses"]] = by_pulses.get(pattern["pulses"], 0) + 1
@@ -223,5 +307,8 @@ def write_stil(patterns_file, stil_file, chain_file, model, inputs, outputs, con
             out.write(f"    {quoted(bit)} = {compress(text)};\n")
         out.write("  }\n}\n")
         cycles += 1 + length
-    return {"capture": sum(by_pulses.values()), "by_pulses": ", ".join(f"{count} with {pulses} pulse{'s' if pulses > 1 else ''}" for pulses, count in sorted(by_pulses.items())),
-            "masked": masked, "max_masked": max_masked, "cycles": cycles, "length": length}
+    summary = {"capture": sum(by_pulses.values()), "by_pulses": ", ".join(f"{count} with {pulses} pulse{'s' if pulses > 1 else ''}" for pulses, count in sorted(by_pulses.items())),
+               "masked": masked, "max_masked": max_masked, "cycles": cycles, "length": length}
+    if transition:
+        summary["atspeed_ps"] = periods
+    return summary

@@ -10,6 +10,10 @@ import sys
 CLOCKS = ("core_clk", "fab_clk")
 MAX_PULSES = 5
 SLOTS = MAX_PULSES + 1
+# The vector count of a pattern is one hexadecimal digit of its info word
+MAX_VECTORS = 15
+LAUNCH_TABLE = "launch_cycle"
+CAPTURE_TABLE = "capture_cycle"
 NO_SHIFT = 0xFFFF
 NO_PATTERN = 0xFFFF
 
@@ -160,7 +164,7 @@ class Flop:
 
 
 class Step:
-    __slots__ = ("kind", "label", "name", "assignments", "params", "offset", "number", "response")
+    __slots__ = ("kind", "label", "name", "assignments", "params", "offset", "number", "response", "table")
 
     def __init__(self, kind, label, offset):
         self.kind = kind
@@ -171,6 +175,7 @@ class Step:
         self.params = {}
         self.number = None
         self.response = None
+        self.table = None
 
 
 class Pattern:
@@ -179,6 +184,7 @@ class Pattern:
         self.call = call
         self.unload = unload
         self.vectors = []
+        self.launch = 0
 
     def pulses(self):
         return max(len(self.vectors) - 1, 0)
@@ -196,6 +202,8 @@ class Stil:
         self.tables = {}
         self.procedures = {}
         self.table = None
+        self.transition = False
+        self.at_speed = {}
         self.pattern_statements = None
 
     def error(self, offset, message):
@@ -478,9 +486,14 @@ class Stil:
 
     # Check the timing against the cycle that the testbench drives
     def check_timing(self):
-        if len(self.tables) != 1:
-            self.error(0, "%d WaveformTables, the testbench drives one" % len(self.tables))
-        self.table = next(iter(self.tables))
+        at_speed = [name for name in (LAUNCH_TABLE, CAPTURE_TABLE) if name in self.tables]
+        if at_speed and len(at_speed) != 2:
+            self.error(self.tables[at_speed[0]][2], "WaveformTable '%s' without '%s'"
+                       % (at_speed[0], CAPTURE_TABLE if at_speed[0] == LAUNCH_TABLE else LAUNCH_TABLE))
+        others = [name for name in self.tables if name not in at_speed]
+        if len(others) != 1:
+            self.error(0, "%d WaveformTables besides the at-speed ones, the testbench drives one" % len(others))
+        self.table = others[0]
         period, waves, offset = self.tables[self.table]
         if abs(period - 10.0) > 1e-9:
             self.error(offset, "the period is %g ns, the testbench runs at 10 ns" % period)
@@ -507,6 +520,49 @@ class Stil:
         for clock in CLOCKS:
             if self.direction.get(clock) != "In" or "P" not in self.wfcs.get(clock, ""):
                 self.error(0, "no clock '%s' with a pulse waveform P" % clock)
+        if at_speed:
+            self.check_at_speed()
+
+    # The launch cycle raises each clock late and the capture cycle at its
+    # start, so a clock's launch-to-capture interval is 10 ns less its launch
+    # edge. Both cycles keep the inputs and strobe nothing.
+    def check_at_speed(self):
+        self.transition = True
+        launch_period, launch_waves, launch_offset = self.tables[LAUNCH_TABLE]
+        capture_period, capture_waves, capture_offset = self.tables[CAPTURE_TABLE]
+        for name, period, offset in ((LAUNCH_TABLE, launch_period, launch_offset),
+                                     (CAPTURE_TABLE, capture_period, capture_offset)):
+            if abs(period - 10.0) > 1e-9:
+                self.error(offset, "WaveformTable '%s' has a period of %g ns, each at-speed vector takes "
+                           "one 10 ns tester cycle" % (name, period))
+        for signal in self.signals:
+            for name, waves in ((LAUNCH_TABLE, launch_waves), (CAPTURE_TABLE, capture_waves)):
+                shapes = waves.get(signal, {})
+                for character, (wave, where) in shapes.items():
+                    if signal in CLOCKS:
+                        good = character == "P"
+                    elif self.direction[signal] == "In":
+                        good = {"0": ((0.0, "D"),), "1": ((0.0, "U"),)}.get(character) == wave
+                    else:
+                        good = character == "X" and wave == ((0.0, "X"),)
+                    if not good:
+                        self.error(where, "waveform '%s' of '%s' in '%s' is %s: an at-speed cycle pulses the clocks, "
+                                   "holds the inputs and strobes no output"
+                                   % (character, signal, name, " ".join("%gns %s" % edge for edge in wave)))
+        for clock in CLOCKS:
+            if "P" not in launch_waves.get(clock, {}) or "P" not in capture_waves.get(clock, {}):
+                self.error(launch_offset, "clock '%s' has no pulse P in both at-speed cycles" % clock)
+            launch, where = launch_waves[clock]["P"]
+            capture, capture_where = capture_waves[clock]["P"]
+            if len(launch) != 3 or launch[0] != (0.0, "D") or launch[1][1] != "U" or launch[2][1] != "D" \
+                    or not 5.0 <= launch[1][0] < launch[2][0] < 10.0:
+                self.error(where, "the launch pulse of '%s' is %s, a rise from 5 ns on and a fall within the cycle "
+                           "are due, so that it comes 10 ns after a slow pulse"
+                           % (clock, " ".join("%gns %s" % edge for edge in launch)))
+            if len(capture) != 2 or capture[0] != (0.0, "U") or capture[1][1] != "D" or not 0.0 < capture[1][0] < 5.0:
+                self.error(capture_where, "the capture pulse of '%s' is %s, a rise at 0 ns and a fall before 5 ns are due"
+                           % (clock, " ".join("%gns %s" % edge for edge in capture)))
+            self.at_speed[clock] = int(round((10.0 - launch[1][0]) * 1000))
 
 
 def read_chains(path):
@@ -663,12 +719,20 @@ def build_patterns(stil, steps):
     # Group the vectors after each Call into its capture
     patterns = []
     current = None
+    if steps[0].name != stil.table:
+        stil.error(steps[0].offset, "the pattern begins with W '%s', '%s' is due" % (steps[0].name, stil.table))
+    table = stil.table
     for step in steps[1:]:
         if step.kind == "W":
-            if step.name != stil.table:
+            if step.name != stil.table and not stil.transition:
                 stil.error(step.offset, "W names '%s'" % step.name)
+            table = step.name
             continue
+        step.table = table
         if step.kind == "Call":
+            if table != stil.table:
+                stil.error(step.offset, "Call '%s' in the WaveformTable '%s', the load runs in '%s'"
+                           % (step.label, table, stil.table))
             if current is not None:
                 current.unload = step
             if step.label == "end":
@@ -697,13 +761,49 @@ def build_patterns(stil, steps):
         if missing:
             stil.error(pattern.vectors[0].offset, "the capture vector of pattern %d leaves '%s' unassigned"
                        % (pattern.number, missing[0]))
-        if not 1 <= len(clocks) - 1 <= MAX_PULSES:
+        most = MAX_VECTORS - 1 if stil.transition else MAX_PULSES
+        if not 1 <= len(clocks) - 1 <= most:
             stil.error(pattern.call.offset, "pattern %d has %d capture pulses, 1 to %d are read"
-                       % (pattern.number, len(clocks) - 1, MAX_PULSES))
+                       % (pattern.number, len(clocks) - 1, most))
         for vector, pulse in zip(pattern.vectors[1:], clocks[1:]):
             if "P" not in pulse:
                 stil.error(vector.offset, "a vector without a clock pulse after the capture of pattern %d" % pattern.number)
+        if stil.transition:
+            check_launch(stil, pattern, clocks)
     return patterns, length
+
+
+# A transition pattern has one launch vector, with the capture vector right
+# after it, both pulsing both clocks; its inputs hold from the capture vector
+# on and no vector strobes an output
+def check_launch(stil, pattern, clocks):
+    tables = [vector.table for vector in pattern.vectors]
+    if tables[0] != stil.table:
+        stil.error(pattern.vectors[0].offset, "the capture vector of pattern %d runs in '%s'" % (pattern.number, tables[0]))
+    launches = [slot for slot, table in enumerate(tables) if table == LAUNCH_TABLE]
+    captures = [slot for slot, table in enumerate(tables) if table == CAPTURE_TABLE]
+    if len(launches) != 1 or captures != [launches[0] + 1]:
+        stil.error(pattern.call.offset, "pattern %d has %d launch and %d capture vectors, one launch followed by "
+                   "one capture is due" % (pattern.number, len(launches), len(captures)))
+    pattern.launch = launches[0]
+    for slot in (pattern.launch, pattern.launch + 1):
+        if clocks[slot] != "P" * len(CLOCKS):
+            stil.error(pattern.vectors[slot].offset, "the %s vector of pattern %d pulses %s, both clocks are due"
+                       % ("launch" if slot == pattern.launch else "capture", pattern.number, clocks[slot]))
+    inputs = set(stil.groups["_pi"])
+    for slot, vector in enumerate(pattern.vectors):
+        waves = stil.tables[vector.table][1]
+        for signals, data in vector.assignments:
+            for signal, character in zip(signals, data):
+                if slot > 0 and signal in inputs:
+                    stil.error(vector.offset, "pattern %d sets '%s' after its capture vector, the inputs hold "
+                               "to the unload" % (pattern.number, signal))
+                if stil.direction[signal] == "Out" and character != "X":
+                    stil.error(vector.offset, "pattern %d strobes '%s', outputs are never strobed in an at-speed "
+                               "capture" % (pattern.number, signal))
+                if character not in waves.get(signal, {}):
+                    stil.error(vector.offset, "'%s' is no waveform character of '%s' in '%s'"
+                               % (character, signal, vector.table))
 
 
 def vector_clocks(stil, vector):
@@ -779,11 +879,12 @@ def hex_word(bits, width):
 
 
 class Writer:
-    def __init__(self, stil, flops, length, folder):
+    def __init__(self, stil, flops, length, folder, slots):
         self.stil = stil
         self.flops = flops
         self.length = length
         self.folder = folder
+        self.slots = slots
         self.pi_width = len(stil.groups["_pi"])
         self.po_width = len(stil.groups["_po"])
         self.pi_pick = operator.itemgetter(*[stil.index[name] for name in stil.groups["_pi"]])
@@ -900,8 +1001,9 @@ def read_cycles(stil, writer, steps, length):
 
 
 def write_direct(writer, captures, load_inputs, cycles):
-    loads, load_pi, states, masks, info = [], [], [], [], []
+    loads, load_pi, states, masks, info, launches = [], [], [], [], [], []
     slot_pi, slot_po, slot_mask = [], [], []
+    clock_digits = (2 * writer.slots + 3) // 4
     for pattern in captures:
         loads.append(writer.load_word(pattern.call))
         load_pi.append(hex_word(load_inputs[pattern.number], writer.pi_width))
@@ -910,7 +1012,7 @@ def write_direct(writer, captures, load_inputs, cycles):
         masks.append(care)
         vectors = cycles[pattern.number]
         clock_field = 0
-        for slot in range(SLOTS):
+        for slot in range(writer.slots):
             pi, value, care = "", "", ""
             if slot < len(vectors):
                 pi, clocks, value, care = vectors[slot]
@@ -918,7 +1020,8 @@ def write_direct(writer, captures, load_inputs, cycles):
             slot_pi.append(hex_word(pi, writer.pi_width))
             slot_po.append(hex_word(value, writer.po_width))
             slot_mask.append(hex_word(care, writer.po_width))
-        info.append("%04x%03x%x" % (pattern.number, clock_field, len(vectors)))
+        info.append("%04x%0*x%x" % (pattern.number, clock_digits, clock_field, len(vectors)))
+        launches.append("%x" % pattern.launch)
     writer.write("DIRECT_LOAD_FILE", "direct_load.hex", loads)
     writer.write("DIRECT_LOAD_PI_FILE", "direct_load_pi.hex", load_pi)
     writer.write("DIRECT_STATE_FILE", "direct_state.hex", states)
@@ -927,15 +1030,20 @@ def write_direct(writer, captures, load_inputs, cycles):
     writer.write("DIRECT_PI_FILE", "direct_pi.hex", slot_pi)
     writer.write("DIRECT_PO_FILE", "direct_po.hex", slot_po)
     writer.write("DIRECT_PO_MASK_FILE", "direct_po_mask.hex", slot_mask)
-    progress("direct run: %d patterns, %d with more than one pulse"
-             % (len(captures), sum(1 for pattern in captures if pattern.pulses() > 1)))
+    writer.write("DIRECT_LAUNCH_FILE", "direct_launch.hex", launches)
+    single = 2 if writer.stil.transition else 1
+    progress("direct run: %d patterns, %d with more than %s"
+             % (len(captures), sum(1 for pattern in captures if pattern.pulses() > single),
+                "two pulses" if single > 1 else "one pulse"))
 
 
 def select_serial(stil, patterns, choice):
     if choice == "all":
         return list(patterns)
     captures = [pattern for pattern in patterns if pattern.number > 0]
-    chosen = [pattern for pattern in patterns if pattern.number == 0 or pattern is captures[0] or pattern.pulses() > 1]
+    # Every at-speed pattern has two pulses, so only those with more are RAM-sequential
+    single = 2 if stil.transition else 1
+    chosen = [pattern for pattern in patterns if pattern.number == 0 or pattern is captures[0] or pattern.pulses() > single]
 
     # Add a pattern for every chain that the chosen ones never observe
     for chain in stil.chains:
@@ -1018,7 +1126,7 @@ def write_serial(writer, stil, patterns, length, choice):
         eligible = strobed
         if response is not None and kind == SHIFT_CYCLE:
             eligible = max(strobed, sum(1 for chain_length in chain_lengths if shift < chain_length))
-        elif kind == CAPTURE_CYCLE:
+        elif kind == CAPTURE_CYCLE and not stil.transition:
             eligible = writer.po_width
         info_words.append("%x%04x%04x%04x" % ((kind << 2) | writer.clock_bits(state), eligible,
                                               NO_SHIFT if shift is None else shift,
@@ -1053,10 +1161,11 @@ def write_includes(writer, stil, length, captures, serial):
     flops = writer.flops
     outputs = stil.groups["_po"]
     with open(os.path.join(writer.folder, "patterns_sim_sizes.vh"), "w") as handle:
-        for name, value in (("LENGTH", length), ("SLOTS", SLOTS), ("DIRECT_PATTERNS", len(captures)),
+        for name, value in (("LENGTH", length), ("SLOTS", writer.slots), ("DIRECT_PATTERNS", len(captures)),
                             ("SERIAL_CYCLES", cycles), ("SERIAL_FULL", full_cycles), ("SERIAL_PATTERNS", selected),
                             ("CHAIN_TEST_LAST", chain_test_last), ("PI_BITS", writer.pi_width),
-                            ("PO_BITS", writer.po_width), ("FLOPS", len(flops)), ("CHAINS", len(stil.chains))):
+                            ("PO_BITS", writer.po_width), ("FLOPS", len(flops)), ("CHAINS", len(stil.chains)),
+                            ("INFO_BITS", 20 + 4 * ((2 * writer.slots + 3) // 4)), ("TRANSITION", int(stil.transition))):
             handle.write("localparam %s = %d;\n" % (name, value))
         for name, path in sorted(writer.files.items()):
             handle.write("localparam %s = \"%s\";\n" % (name, path))
@@ -1137,11 +1246,22 @@ def main():
         raise InputError("%s: no capture pattern" % options.stil)
     progress("%d chains, %d flops, longest chain %d, %d capture patterns after the chain test"
              % (len(stil.chains), len(flops), length, len(captures)))
+    slots = SLOTS
+    if stil.transition:
+        slots = max(len(pattern.vectors) for pattern in captures)
+        launches = {}
+        for pattern in captures:
+            launches[pattern.launch] = launches.get(pattern.launch, 0) + 1
+        progress("transition patterns, launch to capture %s, launch at pulse %s"
+                 % (" and ".join("%s %d ps" % (clock, stil.at_speed[clock]) for clock in CLOCKS),
+                    ", ".join("%d in %d patterns" % item for item in sorted(launches.items()))))
+    else:
+        progress("stuck-at patterns")
     check_chain_tests(stil, patterns, length)
 
     # Write the vectors of both runs and the includes
     os.makedirs(options.out, exist_ok=True)
-    writer = Writer(stil, flops, length, options.out)
+    writer = Writer(stil, flops, length, options.out, slots)
     load_inputs, cycles = read_cycles(stil, writer, steps, length)
     write_direct(writer, captures, load_inputs, cycles)
     serial = write_serial(writer, stil, patterns, length, options.serial)
