@@ -185,6 +185,9 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
     sncp_compact and sncp SIGNOFF PASS,
     both scan tests PASS
     (signoff_release30)
+82  Mode atspeed on run 81's layouts:     routed +26.3    0        +5.4      0          not run 61,838 um2, 49.54%
+    timing group of all three
+    configurations PASS (atspeed_mode)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -247,6 +250,12 @@ the extracted wires of the final stage for runs 78 and 79, with the FF hold.
 Run 80's row gives sign-off's worst slacks (``signoff_compact.rst``), and
 run 81's the derivative's in the release run, in which the standard layout
 repeats run 73's figures (``signoff_release30.rst``).
+
+Run 82 is the timing group of all three configurations with the new
+``atspeed`` mode on run 81's layouts, without new layout work. Its row gives
+the standard layout's worst slacks over the three configurations, which
+equal the functional mode's; the derivative reads +64.7 ps and +5.9 ps
+(``atspeed_mode.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of
