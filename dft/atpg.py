@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Stuck-at test generation
+# Scan test generation
 
 import argparse
 import hashlib
@@ -18,6 +18,8 @@ from stil import write_stil  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CLASSES = ["DT", "DI", "TI", "UU", "RE", "AU", "ND"]
+KINDS = ["scan input", "scan enable", "scan wiring", "flop output", "flop data", "clock", "logic", "macro pin", "port", "other"]
+CAUSES = {"held_input": "held input"}
 
 
 LOG = []
@@ -113,8 +115,200 @@ def coverage(counts):
     return test, fault
 
 
+# Clock periods of the at-speed pulses, such as core_clk=912,fab_clk=1000
+def atspeed_periods(text, clocks):
+    if text is None:
+        return None
+    periods = {}
+    for item in text.split(","):
+        name, _, value = item.partition("=")
+        if name not in clocks:
+            raise InputError(f"--atspeed-periods names {name!r}, which is not a clock of the configuration")
+        if not value.isdigit() or int(value) <= 0:
+            raise InputError(f"--atspeed-periods gives {name} the period {value!r}, not a whole number of ps")
+        periods[name] = int(value)
+    missing = [clock for clock in clocks if clock not in periods]
+    if missing:
+        raise InputError(f"--atspeed-periods gives no period for {', '.join(missing)}")
+    return periods
+
+
+def patterns_model(name):
+    with open(name) as channel:
+        header = channel.readline().split()
+    return "transition" if header[-2:] == ["model", "transition"] else "stuck-at"
+
+
+# Engine activity file: a header line, then one net index and toggle a line
+def read_activity(name, model):
+    with open(name) as channel:
+        fields = channel.readline().split()
+        if len(fields) % 2 or fields[0] != "pattern":
+            raise InputError(f"{name}: no header")
+        header = {key: int(value) for key, value in zip(fields[0::2], fields[1::2])}
+        toggles = {}
+        for number, line in enumerate(channel, start=2):
+            parts = line.split()
+            if len(parts) != 2 or parts[1] not in ("0", "1"):
+                raise InputError(f"{name}:{number} does not parse: {line.strip()!r}")
+            toggles[int(parts[0])] = int(parts[1])
+    listed = [index for index in range(2, len(model.nets))
+              if index in model.drivers and index not in model.clock_nets]
+    missing = [model.nets[index] for index in listed if index not in toggles]
+    if missing or len(toggles) != len(listed):
+        raise InputError(f"{name} does not give every signal net: {len(toggles)} nets for {len(listed)} "
+                         f"({', '.join(missing[:3]) or 'extra nets'})")
+    return header, [(model.nets[index], toggles[index]) for index in listed]
+
+
+def write_activity(name, header, rows, fill, what):
+    with open(name, "w") as out:
+        out.write(f"# {what} of pattern {header['pattern']}\n")
+        if "cycle" in header:
+            out.write(f"# shift cycle {header['cycle']}\n")
+        out.write(f"# fill {fill}\n")
+        out.write(f"# toggles {header['toggles']}\n")
+        out.write(f"# weighted {header['weighted']}\n")
+        for net, toggled in rows:
+            out.write(f"{net}\t{toggled}\n")
+
+
+def fail(message):
+    print(f"atpg: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def table(out, counts_by_row, first, width=18):
+    out.write(f"{first:<{width}}" + "".join(f"{name:>9}" for name in CLASSES) + f"{'all':>9}{'test %':>9}{'fault %':>9}\n")
+    totals = {name: 0 for name in CLASSES}
+    for row in sorted(counts_by_row):
+        counts = counts_by_row[row]
+        for name in CLASSES:
+            totals[name] += counts[name]
+        row_test, row_fault = coverage(counts)
+        out.write(f"{row:<{width}}" + "".join(f"{counts[name]:>9}" for name in CLASSES)
+                  + f"{sum(counts.values()):>9}{row_test:>9.2f}{row_fault:>9.2f}\n")
+    test, fault = coverage(totals)
+    out.write(f"{'total':<{width}}" + "".join(f"{totals[name]:>9}" for name in CLASSES)
+              + f"{sum(totals.values()):>9}{test:>9.2f}{fault:>9.2f}\n")
+
+
+# Outputs of a transition run
+def transition_outputs(options, model, config, periods, inputs, outputs, chain_file, started):
+    units = unit_of_cells(model, config.get("units", []))
+    rows = []
+    with open(os.path.join(options.out, "faults.txt")) as channel:
+        lines = channel.read().split("\n")
+    index = 0
+    for cell_index, cell in enumerate(model.cells):
+        kind = model.types[cell["type"]]
+        for pin in kind["inputs"] + kind["outputs"]:
+            for edge in ("rise", "fall"):
+                fields = lines[index].split() if index < len(lines) else []
+                index += 1
+                if len(fields) != 4 or fields[0] not in CLASSES or fields[3].replace("_", " ") not in KINDS:
+                    fail(f"unread engine line {index}: {lines[index - 1] if index <= len(lines) else ''!r}")
+                pattern = "-" if fields[2] == "-1" else fields[2]
+                rows.append((cell["name"], pin, edge, fields[0], units[cell_index], pattern, CAUSES.get(fields[1], fields[1]),
+                             fields[3].replace("_", " ")))
+    if any(line.strip() for line in lines[index:]):
+        fail("the engine wrote more faults than the netlist has pins")
+    with open(os.path.join(options.out, "faults.tsv"), "w") as out:
+        out.write("instance\tpin\ttransition\tclass\tunit\tpattern\tcause\tkind\n")
+        for row in rows:
+            out.write("\t".join(str(item) for item in row) + "\n")
+
+    # Count by class, unit, cause and pin kind
+    totals = {name: 0 for name in CLASSES}
+    per_unit = {}
+    per_kind = {}
+    causes = {}
+    for _, _, _, klass, unit, _, cause, kind in rows:
+        totals[klass] += 1
+        per_unit.setdefault(unit, {name: 0 for name in CLASSES})[klass] += 1
+        per_kind.setdefault(kind, {name: 0 for name in CLASSES})[klass] += 1
+        if klass in ("AU", "ND"):
+            causes[(klass, cause)] = causes.get((klass, cause), 0) + 1
+    test, fault = coverage(totals)
+
+    # Switching of the busiest launch-to-capture and shift cycles
+    switching = {}
+    try:
+        for fill in ("random", "adjacent"):
+            header, nets = read_activity(os.path.join(options.out, f"capture_{fill}.txt"), model)
+            write_activity(os.path.join(options.out, f"capture_activity_{fill}.tsv"), header, nets, fill, "launch-to-capture cycle")
+            switching[fill] = {"pattern": header["pattern"], "toggles": header["toggles"], "weighted": header["weighted"]}
+        shutil.copyfile(os.path.join(options.out, f"capture_activity_{options.fill}.tsv"),
+                        os.path.join(options.out, "capture_activity.tsv"))
+        header, nets = read_activity(os.path.join(options.out, "shift.txt"), model)
+        write_activity(os.path.join(options.out, "shift_activity.tsv"), header, nets, options.fill, "shift")
+        shift = {"pattern": header["pattern"], "cycle": header["cycle"], "toggles": header["toggles"], "weighted": header["weighted"]}
+    except (InputError, OSError, KeyError, ValueError) as error:
+        fail(f"activity: {error}")
+
+    # Patterns by pulse count
+    patterns_file = os.path.join(options.out, "patterns.txt")
+    by_pulses = {}
+    with open(patterns_file) as channel:
+        for line in channel:
+            fields = line.split()
+            if fields and fields[0] == "pattern" and fields[2] == "capture":
+                by_pulses[int(fields[3])] = by_pulses.get(int(fields[3]), 0) + 1
+    capture = sum(by_pulses.values())
+    pulses_text = ", ".join(f"{count} with {pulses} pulses" for pulses, count in sorted(by_pulses.items()))
+
+    # The STIL comes last, so that a writer that refuses the patterns leaves the rest
+    stil_file = os.path.join(options.out, "patterns.stil")
+    if os.path.exists(stil_file):
+        os.remove(stil_file)
+    stil_error = None
+    summary_patterns = {"capture": capture, "by_pulses": pulses_text}
+    try:
+        summary_patterns = write_stil(patterns_file, stil_file, options.chains or chain_file, model, inputs, outputs, config, True,
+                                      fault_model="transition", atspeed_ps=periods)
+    except TypeError as error:
+        stil_error = f"the STIL writer does not take transition patterns ({error})"
+    except (ValueError, OSError) as error:
+        stil_error = f"the STIL writer failed: {error}"
+
+    with open(os.path.join(options.out, "coverage.rpt"), "w") as out:
+        out.write(f"Transition-delay faults of {options.netlist}\n\n")
+        table(out, per_unit, "unit")
+        out.write("\nUntested faults by cause\n")
+        for (klass, cause), count in sorted(causes.items(), key=lambda item: (-item[1], item[0])):
+            out.write(f"  {klass} {cause:<12}{count:>9}\n")
+        out.write("\nFaults by pin kind (DI only for pins that serve the scan path alone)\n")
+        table(out, per_kind, "kind")
+        out.write(f"\nPatterns: {capture} capture patterns after the chain test ({pulses_text}), fill {options.fill}\n")
+        out.write("\nSwitching of the busiest launch-to-capture cycle, for the same care bits\n")
+        out.write(f"  {'fill':<10}{'pattern':>9}{'toggles':>10}{'weighted':>10}\n")
+        for fill in ("random", "adjacent"):
+            used = " (used)" if fill == options.fill else ""
+            out.write(f"  {fill:<10}{switching[fill]['pattern']:>9}{switching[fill]['toggles']:>10}{switching[fill]['weighted']:>10}{used}\n")
+        out.write(f"Busiest shift cycle: pattern {shift['pattern']}, cycle {shift['cycle']}, {shift['toggles']} toggles, "
+                  f"{shift['weighted']} weighted\n")
+        if stil_error:
+            out.write(f"Test time at 100 MHz: not known, {stil_error}\n")
+        else:
+            out.write(f"Test time at 100 MHz: {summary_patterns['cycles']} cycles, {summary_patterns['cycles'] * 10e-6:.3f} ms\n")
+    summary = {"faults": sum(totals.values()), "classes": totals, "test_coverage": round(test, 3),
+               "fault_coverage": round(fault, 3), "patterns": summary_patterns,
+               "seconds": round(time.time() - started, 1), "seed": options.seed, "threads": options.threads,
+               "fault_model": "transition", "fill": options.fill, "atspeed_ps": periods,
+               "capture_switching": switching, "shift_switching": shift,
+               "di_by_kind": {kind: counts["DI"] for kind, counts in sorted(per_kind.items())}}
+    if stil_error:
+        summary["stil_error"] = stil_error
+    with open(os.path.join(options.out, "summary.json"), "w") as out:
+        json.dump(summary, out, indent=2)
+    log(f"test coverage {test:.2f}%, fault coverage {fault:.2f}%, {capture} capture patterns, {time.time() - started:.0f} s")
+    write_log(options.out)
+    if stil_error:
+        fail(stil_error)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Stuck-at pattern generation on a scan netlist")
+    parser = argparse.ArgumentParser(description="Stuck-at and transition-delay pattern generation on a scan netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -125,14 +319,27 @@ def main():
     parser.add_argument("--random-patterns", type=int, default=2048)
     parser.add_argument("--backtracks", type=int, default=200)
     parser.add_argument("--max-pulses", type=int, default=5)
-    parser.add_argument("--macro-rounds", type=int, default=2)
+    parser.add_argument("--macro-rounds", type=int, help="rounds of RAM-sequential plans, 2 for stuck-at and 4 for transition")
     parser.add_argument("--proof-seconds", type=int, default=20)
     parser.add_argument("--chains", help="chain list to write the patterns with, instead of the traced one")
     parser.add_argument("--stil-only", metavar="FILE", help="only write the STIL of the patterns in --out to FILE")
     parser.add_argument("--apply")
     parser.add_argument("--engine-cache", default=os.environ.get("ATPG_ENGINE_CACHE", "build/dft"))
+    parser.add_argument("--fault-model", choices=["stuck-at", "transition"], help="stuck-at (the default) or transition")
+    parser.add_argument("--fill", choices=["random", "adjacent"], default="random",
+                        help="fill of the don't-care flops in transition patterns")
+    parser.add_argument("--atspeed-periods", metavar="CLOCK=PS,...", help="periods of the at-speed pulses, for the STIL")
+    parser.add_argument("--phase-seconds", type=int, default=600, help="time limit of each transition search phase")
     options = parser.parse_args()
     started = time.time()
+    transition = options.fault_model == "transition"
+    fault_model = options.fault_model or "stuck-at"
+    if options.macro_rounds is None:
+        options.macro_rounds = 4 if transition else 2
+    if options.fill != "random" and not transition:
+        parser.error("--fill applies to the transition model only")
+    if options.apply and transition:
+        parser.error("--apply simulates stuck-at captures only")
     os.makedirs(options.out, exist_ok=True)
     try:
         with open(options.config) as channel:
@@ -142,6 +349,7 @@ def main():
                 raise InputError(f"configuration has no {key}")
         if len(config["scan_in"]) != len(config["scan_out"]):
             raise InputError("scan_in and scan_out differ in length")
+        periods = atspeed_periods(options.atspeed_periods, config["clocks"])
         log(f"reading {options.netlist}")
         order, ports, instances = read_netlist(options.netlist, options.top)
         wanted = {cell for cell, _, _ in instances} - set(config.get("macros", {}))
@@ -156,9 +364,14 @@ def main():
         inputs = [bit for bit in model.port_order if model.ports[bit] == "input"]
         outputs = [bit for bit in model.port_order if model.ports[bit] == "output"]
         try:
-            write_stil(os.path.join(options.out, "patterns.txt"), options.stil_only, options.chains or os.path.join(options.out, "chains.tsv"),
-                       model, inputs, outputs, config, True)
-        except (ValueError, OSError) as error:
+            patterns_file = os.path.join(options.out, "patterns.txt")
+            found = patterns_model(patterns_file)
+            if options.fault_model and found != fault_model:
+                raise ValueError(f"{patterns_file} holds {found} patterns, not {fault_model} ones")
+            extra = {"fault_model": "transition", "atspeed_ps": periods} if found == "transition" else {}
+            write_stil(patterns_file, options.stil_only, options.chains or os.path.join(options.out, "chains.tsv"),
+                       model, inputs, outputs, config, True, **extra)
+        except (ValueError, OSError, TypeError) as error:
             print(f"atpg: error: {error}", file=sys.stderr)
             sys.exit(1)
         log(f"wrote {options.stil_only}")
@@ -174,12 +387,14 @@ def main():
                 polarity = "inverted" if model.polarity[index] else "true"
                 out.write(f"{number}\t{position}\t{model.cells[index]['name']}\t{clock}\t{polarity}\n")
     model_file = os.path.join(options.out, "model.txt")
-    model.write(model_file)
+    model.write(model_file, transition)
     engine = engine_binary(options.engine_cache)
     command = [engine, "--model", model_file, "--out", options.out, "--threads", str(options.threads),
                "--seed", str(options.seed), "--backtracks", str(options.backtracks),
                "--random-blocks", str(max(0, options.random_patterns // 64)), "--max-pulses", str(options.max_pulses),
                "--macro-rounds", str(options.macro_rounds), "--proof-seconds", str(options.proof_seconds)]
+    if transition:
+        command += ["--fault-model", "transition", "--fill", options.fill, "--phase-seconds", str(options.phase_seconds)]
     inputs = [bit for bit in model.port_order if model.ports[bit] == "input"]
     outputs = [bit for bit in model.port_order if model.ports[bit] == "output"]
     flops = [model.cells[index]["name"] for chain in model.chains for index in chain["members"]]
@@ -239,6 +454,9 @@ def main():
     if result.returncode:
         print(f"atpg: error: the engine exited with {result.returncode}", file=sys.stderr)
         sys.exit(1)
+    if transition:
+        transition_outputs(options, model, config, periods, inputs, outputs, chain_file, started)
+        return
 
     # Fault list with classes and units
     units = unit_of_cells(model, config.get("units", []))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Stuck-at coverage goal
+# Coverage goal of a scan test
 
 import json
 import sys

@@ -1,4 +1,4 @@
-// Stuck-at pattern generator and fault simulator
+// Scan pattern generator and fault simulator
 
 #include <algorithm>
 #include <array>
@@ -38,8 +38,15 @@ enum Class { C_NONE, C_DT, C_DI, C_TI, C_UU, C_RE, C_AU, C_ND };
 static const char *class_name[] = {"--", "DT", "DI", "TI", "UU", "RE", "AU", "ND"};
 
 // Causes of untestable faults
-enum Cause { A_NONE, A_HELD, A_MACRO, A_NONSCAN, A_ABORT, A_PROOF, A_CLOCK, A_SHIFT, A_SCAN_ENABLE };
-static const char *cause_name[] = {"-", "test_mode", "macro", "nonscan", "aborted", "proof", "clock", "shift", "scan_en"};
+enum Cause { A_NONE, A_HELD, A_MACRO, A_NONSCAN, A_ABORT, A_PROOF, A_CLOCK, A_SHIFT, A_SCAN_ENABLE, A_INPUT, A_RESET, A_OUTPUT,
+             A_TIMEOUT, A_STATE };
+static const char *cause_name[] = {"-", "test_mode", "macro", "nonscan", "aborted", "proof", "clock", "shift", "scan_en",
+                                   "held_input", "reset", "output", "time-out", "state"};
+
+// Pin kinds of the transition fault list
+enum PinKind { P_SCAN_INPUT, P_SCAN_ENABLE, P_SCAN_WIRING, P_FLOP_OUTPUT, P_FLOP_DATA, P_CLOCK, P_LOGIC, P_MACRO, P_PORT, P_OTHER };
+static const char *kind_name[] = {"scan_input", "scan_enable", "scan_wiring", "flop_output", "flop_data", "clock", "logic",
+                                  "macro_pin", "port", "other"};
 
 static double now() {
     return chrono::duration<double>(chrono::steady_clock::now().time_since_epoch()).count();
@@ -134,6 +141,20 @@ static vector<int> nonscan_cells;
 static int scan_enable_net = -1;
 static vector<Fault> faults;
 static int max_level = 0;
+
+// Launch-on-capture transition model: a second copy of the logic for the
+// frame between the launch and capture edges, appended after the first
+static bool transition = false;
+static int model_nets = 0;                    // nets of the netlist itself
+static int frame_nets = 0;
+static size_t frame_nodes = 0;
+static vector<int> net2, node2;               // frame-2 copy of a frame-1 net or node
+static vector<int> next2;                     // per cell: frame-2 next state
+static vector<int> order1;                    // frame-1 nodes by level
+static vector<char> reset_input;              // per net: held only in the at-speed test
+static vector<int> chain_polarity;            // per scan flop: stored bit = scan-in bit ^ polarity
+static int select_change = -1, select_reset = -1, select_scan = -1, scan_enable_copy = -1;
+static vector<Fault> faults2;                 // the faults moved into frame 2
 
 // Per-net SCOAP-like costs
 static vector<int> cc0, cc1, co;
@@ -298,6 +319,12 @@ static void read_model(const string &name) {
         for (auto &g : cells[cell].gates) in >> g;
     }
     in >> word;
+    if (word == "polarity") {
+        in >> count;
+        chain_polarity.resize(count);
+        for (auto &p : chain_polarity) in >> p;
+        in >> word;
+    }
     if (word != "end")
         fail("model: end expected");
 }
@@ -356,6 +383,69 @@ static int add_node(const vector<vector<int>> &progs, const vector<int> &in, con
     node.cell = cell;
     nodes.push_back(node);
     return (int)nodes.size() - 1;
+}
+
+// Copy the logic for the frame between the launch and capture edges. The
+// state of frame 2 is the next state of frame 1, the macros' read data and
+// the registers outside the chains are new unknown sources, and each input
+// passes through a multiplexer whose select only a relaxed search sets, so
+// that it holds its value in the protocol and may change in that search
+static void build_second_frame() {
+    auto source = [&](int kind) {
+        int n = new_net();
+        source_kind.resize(net_count, 0);
+        fixed_one.resize(net_count, 0);
+        fixed_zero.resize(net_count, 0);
+        reset_input.resize(net_count, 0);
+        source_kind[n] = kind;
+        return n;
+    };
+    net2.assign(frame_nets, -1);
+    select_change = source(8);
+    select_reset = source(8);
+    select_scan = source(8);
+    fixed_zero[select_change] = fixed_zero[select_reset] = fixed_zero[select_scan] = ALL;
+    for (int n = 0; n < frame_nets; n++) {
+        int kind = source_kind[n];
+        if (kind == 6 || (kind == 7 && n != scan_enable_net)) net2[n] = n;
+        else if (kind == 3) net2[n] = next_net[flop_of_state[n]];
+        else if (kind == 4 || kind == 5) net2[n] = source(kind);
+    }
+    for (int n : input_nets) {
+        int kind = source_kind[n];
+        if (kind != 1 && kind != 2) continue;
+        int changed = source(9);
+        reset_input[changed] = reset_input[n];
+        int held = source(0);
+        net2[n] = held;
+        int select = reset_input[n] ? select_reset : select_change;
+        add_node({{0, 1, T_AND, 0, T_NOT, 2, T_AND, T_OR}}, {select, changed, n}, {held}, -1);
+    }
+    // The scan enable holds 0 too, and may switch in the search that sets it free
+    scan_enable_copy = source(9);
+    int held = source(0);
+    net2[scan_enable_net] = held;
+    add_node({{0, 1, T_AND, 0, T_NOT, 2, T_AND, T_OR}}, {select_scan, scan_enable_copy, scan_enable_net}, {held}, -1);
+    for (size_t k = 0; k < frame_nodes; k++)
+        for (int o : nodes[k].out) net2[o] = new_net();
+    source_kind.resize(net_count, 0);
+    fixed_one.resize(net_count, 0);
+    fixed_zero.resize(net_count, 0);
+    reset_input.resize(net_count, 0);
+    node2.assign(frame_nodes, -1);
+    for (size_t k = 0; k < frame_nodes; k++) {
+        Node copy = nodes[k];
+        copy.cell = -1;
+        for (auto &n : copy.in) {
+            if (net2[n] < 0) fail("net " + to_string(n) + " has no copy in the second frame");
+            n = net2[n];
+        }
+        for (auto &n : copy.out) n = net2[n];
+        node2[k] = nodes.size();
+        nodes.push_back(copy);
+    }
+    next2.assign(cells.size(), -1);
+    for (int c : scan_flops) next2[c] = net2[next_net[c]];
 }
 
 // Build the capture model
@@ -458,6 +548,7 @@ static void build() {
     source_kind[0] = source_kind[1] = 6;
     fixed_zero[0] = ALL;
     fixed_one[1] = ALL;
+    reset_input.assign(net_count, 0);
     for (size_t i = 0; i < input_nets.size(); i++) {
         int n = input_nets[i];
         const string &role = input_role[i];
@@ -465,6 +556,11 @@ static void build() {
         else if (role == "held0" || role == "held1") {
             source_kind[n] = 2;
             (role == "held1" ? fixed_one : fixed_zero)[n] = ALL;
+        } else if (role == "atspeed0" || role == "atspeed1") {
+            if (!transition) fail("model: input held at speed in a stuck-at run");
+            source_kind[n] = 2;
+            reset_input[n] = 1;
+            (role == "atspeed1" ? fixed_one : fixed_zero)[n] = ALL;
         } else if (role == "scan_enable") {
             source_kind[n] = 7;
             fixed_zero[n] = ALL;
@@ -478,6 +574,12 @@ static void build() {
     flop_of_state.assign(net_count, -1);
     for (int c = 0; c < cell_count; c++)
         if (state_net[c] >= 0) flop_of_state[state_net[c]] = c;
+    frame_nets = net_count;
+    frame_nodes = nodes.size();
+    if (transition) {
+        build_second_frame();
+        flop_of_state.resize(net_count, -1);
+    }
     // Drivers and readers
     driver_node.assign(net_count, -1);
     readers.assign(net_count, {});
@@ -525,6 +627,13 @@ static void build() {
     is_observed.assign(net_count, 0);
     for (int n : output_nets) is_output[n] = is_observed[n] = 1;
     for (int c : scan_flops) is_observed[next_net[c]] = 1;
+    for (int k : order)
+        if (k < (int)frame_nodes) order1.push_back(k);
+    // The at-speed test observes the scan flops at the capture edge only
+    if (transition) {
+        fill(is_observed.begin(), is_observed.end(), 0);
+        for (int c : scan_flops) is_observed[next2[c]] = 1;
+    }
 }
 
 // Good-machine evaluation of every node
@@ -846,10 +955,10 @@ static void simulate_block(Block &b) {
 // Event-driven fault propagation against a good block
 struct Propagator {
     vector<W> f1, f0;
-    vector<int> stamp, queued;
+    vector<int> stamp, queued, muted;
     vector<vector<int>> buckets;
     int epoch = 0;
-    Propagator() : f1(net_count), f0(net_count), stamp(net_count, 0), queued(nodes.size(), 0), buckets(max_level + 1) {}
+    Propagator() : f1(net_count), f0(net_count), stamp(net_count, 0), queued(nodes.size(), 0), muted(net_count, 0), buckets(max_level + 1) {}
 
     inline W value1(const Block &b, int n) { return stamp[n] == epoch ? f1[n] : b.one[n]; }
     inline W value0(const Block &b, int n) { return stamp[n] == epoch ? f0[n] : b.zero[n]; }
@@ -928,6 +1037,79 @@ struct Propagator {
         }
         return seen;
     }
+
+    // Transition fault: its stuck-at fault in frame 2, counted in the lanes
+    // where the site holds the initial value in frame 1
+    W detect_transition(const Fault &f, const Fault &moved, const Block &b, W valid, bool stop_early) {
+        if (f.site == S_CLOCK) return detect_clock(f, b, valid, stop_early);
+        if (f.site != S_STEM && f.site != S_BRANCH) return 0;
+        int site = f.site == S_STEM ? f.net : nodes[f.node].in[f.input];
+        valid &= f.stuck ? b.one[site] : b.zero[site];
+        if (!valid) return 0;
+        return detect(moved, b, valid, stop_early);
+    }
+
+    // A clock held high after the launch loses the capture edge only; one held
+    // low loses both, so frame 2 sees the loaded state of the flops below it
+    W detect_clock(const Fault &f, const Block &b, W valid, bool stop_early) {
+        W seen = 0;
+        if (f.stuck) {
+            for (int c : f.killed) {
+                if (flop_index[c] < 0) continue;
+                int n = next2[c], s = next_net[c];
+                seen |= ((b.one[n] & b.zero[s]) | (b.zero[n] & b.one[s])) & valid;
+            }
+            return seen;
+        }
+        epoch++;
+        int low = max_level + 1, high = -1;
+        auto set = [&](int n, W one, W zero) {
+            if (one == b.one[n] && zero == b.zero[n]) return;
+            stamp[n] = epoch;
+            f1[n] = one;
+            f0[n] = zero;
+            if (is_observed[n] && muted[n] != epoch) seen |= ((b.one[n] & zero) | (b.zero[n] & one)) & valid;
+            for (auto &r : readers[n]) {
+                int k = r.first;
+                if (queued[k] != epoch) {
+                    queued[k] = epoch;
+                    buckets[nodes[k].level].push_back(k);
+                    low = min(low, nodes[k].level);
+                    high = max(high, nodes[k].level);
+                }
+            }
+        };
+        for (int c : f.killed) {
+            if (flop_index[c] < 0) continue;
+            int n = next2[c], s = state_net[c];
+            muted[n] = epoch;
+            seen |= ((b.one[n] & b.zero[s]) | (b.zero[n] & b.one[s])) & valid;
+        }
+        for (int c : f.killed)
+            if (flop_index[c] >= 0) set(next_net[c], b.one[state_net[c]], b.zero[state_net[c]]);
+        W in1[24], in0[24];
+        for (int level = low; level <= high && level <= max_level; level++) {
+            auto &bucket = buckets[level];
+            for (size_t j = 0; j < bucket.size(); j++) {
+                const Node &node = nodes[bucket[j]];
+                for (size_t i = 0; i < node.in.size(); i++) {
+                    in1[i] = value1(b, node.in[i]);
+                    in0[i] = value0(b, node.in[i]);
+                }
+                for (size_t o = 0; o < node.out.size(); o++) {
+                    W o1, o0;
+                    run_program(programs[node.program + o], in1, in0, o1, o0);
+                    set(node.out[o], o1, o0);
+                }
+            }
+            bucket.clear();
+            if (stop_early && seen) {
+                for (int rest = level + 1; rest <= high; rest++) buckets[rest].clear();
+                break;
+            }
+        }
+        return seen;
+    }
 };
 
 // Several pulses, one machine per lane
@@ -952,6 +1134,12 @@ struct Sequencer {
     vector<vector<array<W, 3>>> macro_masks;      // macro -> (pin, s1, s0)
     const vector<char> *mask = nullptr;
     bool model_macros = true;
+    // Transition faults act in the at-speed frame only: the logic between the
+    // launch and capture edges, the clocks at those edges, the macro inputs at capture
+    enum { ALWAYS, SLOW, LAUNCH, CAPTURE };
+    int edge = ALWAYS;
+    bool faults_on = true;
+    vector<W> kill_launch;                        // per cell: lanes that miss the launch edge too
 
     Sequencer() {
         one.assign(net_count, 0);
@@ -968,6 +1156,7 @@ struct Sequencer {
         stem_slot.assign(net_count, -1);
         branch_masks.assign(nodes.size(), {});
         kill.assign(cells.size(), 0);
+        kill_launch.assign(cells.size(), 0);
         macro_masks.assign(macros.size(), {});
     }
 
@@ -977,7 +1166,7 @@ struct Sequencer {
         stem_masks.clear();
         for (int k : branch_nodes) branch_masks[k].clear();
         branch_nodes.clear();
-        for (int c : killed_cells) kill[c] = 0;
+        for (int c : killed_cells) kill[c] = kill_launch[c] = 0;
         killed_cells.clear();
         for (auto &m : macro_masks) m.clear();
     }
@@ -1014,6 +1203,18 @@ struct Sequencer {
         }
     }
 
+    // A slow-to-rise clock stays low through both edges, a slow-to-fall one stays high after the launch
+    void inject_transition(const Fault &f, W lanes) {
+        inject(f, lanes);
+        if (f.site == S_CLOCK && f.stuck == 0)
+            for (int c : f.killed) kill_launch[c] |= lanes;
+    }
+
+    inline W held_lanes(int c) const {
+        if (edge == ALWAYS || edge == CAPTURE) return kill[c];
+        return edge == LAUNCH ? kill_launch[c] : 0;
+    }
+
     inline void apply_stem(int n) {
         int slot = stem_slot[n];
         if (slot < 0) return;
@@ -1048,25 +1249,27 @@ struct Sequencer {
                 one[n] = read1[m][bit];
                 zero[n] = read0[m][bit];
             }
-        for (int n : stems)
-            if (source_kind[n]) apply_stem(n);
+        if (faults_on)
+            for (int n : stems)
+                if (source_kind[n]) apply_stem(n);
         W in1[24], in0[24];
-        for (int k : order) {
+        for (int k : order1) {
             if (mask && !(*mask)[k]) continue;
             const Node &node = nodes[k];
             for (size_t i = 0; i < node.in.size(); i++) {
                 in1[i] = one[node.in[i]];
                 in0[i] = zero[node.in[i]];
             }
-            for (auto &b : branch_masks[k]) {
-                int i = (int)b[0];
-                in1[i] = (in1[i] | b[1]) & ~b[2];
-                in0[i] = (in0[i] | b[2]) & ~b[1];
-            }
+            if (faults_on)
+                for (auto &b : branch_masks[k]) {
+                    int i = (int)b[0];
+                    in1[i] = (in1[i] | b[1]) & ~b[2];
+                    in0[i] = (in0[i] | b[2]) & ~b[1];
+                }
             for (size_t o = 0; o < node.out.size(); o++) {
                 int n = node.out[o];
                 run_program(programs[node.program + o], in1, in0, one[n], zero[n]);
-                if (stem_slot[n] >= 0) apply_stem(n);
+                if (faults_on && stem_slot[n] >= 0) apply_stem(n);
             }
         }
     }
@@ -1099,7 +1302,7 @@ struct Sequencer {
         for (size_t f = 0; f < scan_flops.size(); f++) {
             int c = scan_flops[f];
             int n = next_net[c];
-            W keep = kill[c];
+            W keep = held_lanes(c);
             next1[f] = (one[n] & ~keep) | (state1[f] & keep);
             next0[f] = (zero[n] & ~keep) | (state0[f] & keep);
         }
@@ -1124,9 +1327,10 @@ struct Sequencer {
     void pulse_macro(size_t m) {
         const Macro &macro = macros[m];
         const CellType &type = types[cells[macro.cell].type];
-        const auto &masks = macro_masks[m];
+        static const vector<array<W, 3>> none;
+        const auto &masks = edge == ALWAYS || edge == CAPTURE ? macro_masks[m] : none;
         size_t width = macro.read.size();
-        W keep = kill[macro.cell];
+        W keep = held_lanes(macro.cell);
         for (int lane = 0; lane < 64; lane++) {
             if ((keep >> lane) & 1) continue;
             W bit = 1ULL << lane;
@@ -1182,15 +1386,20 @@ struct Sequencer {
 
 // Search configurations
 enum Relax { R_NORMAL = 0, R_HELD = 1, R_MACRO = 2, R_NONSCAN = 4, R_ALL = 7, R_SEQUENCE = 8 };
+// Relaxations of the at-speed protocol, T_FRAME for a search of the stuck-at
+// fault in one frame, and T_READ for read data that earlier slow pulses set up
+static const int T_READ = 8, T_OUTPUT = 16, T_RESET = 32, T_FRAME = 64, T_SCAN = 128, T_LATE = 256,
+                 T_ALL = R_HELD | R_MACRO | R_NONSCAN | T_OUTPUT | T_RESET;
 static const int INF = 100000000;
 
 struct Config {
     int relax;
+    int node_limit = 1 << 30;        // nodes at or past it are outside the search
     vector<char> free_source, observe;
     vector<W> base_one, base_zero;   // lanes 0 and 1
     vector<int> cc0, cc1, co;
 };
-static Config configs[9];
+static Config configs[512];
 static vector<vector<array<unsigned, 3>>> program_primes;
 
 static void build_primes() {
@@ -1206,6 +1415,8 @@ static void build_primes() {
             program_primes[p] = it->second;
         }
 }
+
+static void finish_config(Config &c);
 
 static void build_config(int relax) {
     Config &c = configs[relax];
@@ -1236,6 +1447,11 @@ static void build_config(int relax) {
     if ((relax & R_NONSCAN) && relax != R_SEQUENCE)
         for (int cell : nonscan_cells)
             if (cells[cell].clocked) c.observe[cells[cell].in[0]] = 1;
+    finish_config(c);
+}
+
+// Baseline values, controllability and observability of a configuration
+static void finish_config(Config &c) {
     // Baseline values with every free source unknown
     c.base_one.assign(net_count, 0);
     c.base_zero.assign(net_count, 0);
@@ -1244,6 +1460,15 @@ static void build_config(int relax) {
             c.base_one[n] = fixed_one[n] & 3;
             c.base_zero[n] = fixed_zero[n] & 3;
         }
+    if (transition) {
+        bool change = c.relax & R_HELD, reset = c.relax & T_RESET, scan = c.relax & T_SCAN;
+        c.base_one[select_change] = change ? 3 : 0;
+        c.base_zero[select_change] = change ? 0 : 3;
+        c.base_one[select_reset] = reset ? 3 : 0;
+        c.base_zero[select_reset] = reset ? 0 : 3;
+        c.base_one[select_scan] = scan ? 3 : 0;
+        c.base_zero[select_scan] = scan ? 0 : 3;
+    }
     eval_all(c.base_one.data(), c.base_zero.data());
     for (int n = 0; n < net_count; n++) {
         c.base_one[n] &= 3;
@@ -1290,6 +1515,48 @@ static void build_config(int relax) {
             c.co[n] = min(c.co[n], out + 1 + side);
         }
     }
+}
+
+// Configurations of the at-speed test. The protocol holds the inputs, leaves
+// the macros' read data and the registers outside the chains unknown and
+// observes the scan flops at the capture edge only. With T_FRAME the search
+// runs on frame 1 alone with its state free, which no two-frame test can
+// beat, so an untestable fault there is untestable in two frames too.
+static void build_transition_config(int relax) {
+    Config &c = configs[relax];
+    c.relax = relax;
+    bool single = relax & T_FRAME;
+    c.node_limit = single ? (int)frame_nodes : (int)nodes.size();
+    c.free_source.assign(net_count, 0);
+    c.observe.assign(net_count, 0);
+    for (int n = 0; n < net_count; n++) {
+        int k = source_kind[n];
+        bool own = reset_input[n] ? relax & T_RESET : relax & R_HELD;
+        if (k == 1 || k == 3) c.free_source[n] = 1;
+        else if (n == scan_enable_copy) c.free_source[n] = (relax & T_SCAN) && !single;
+        else if (k == 2 || (k == 9 && !single)) c.free_source[n] = own;
+        else if (k == 4) c.free_source[n] = (relax & R_MACRO) || ((relax & T_READ) && n < frame_nets) || ((relax & T_LATE) && n >= frame_nets);
+        else if (k == 5) c.free_source[n] = (relax & R_NONSCAN) != 0;
+        else if (k == 7 && n == scan_enable_net) c.free_source[n] = (relax & T_SCAN) != 0;
+    }
+    auto watch = [&](int n) {
+        int at = single ? n : net2[n];
+        if (at >= 0) c.observe[at] = 1;
+    };
+    for (int cell : scan_flops) c.observe[single ? next_net[cell] : next2[cell]] = 1;
+    if (relax & T_OUTPUT)
+        for (int n : output_nets) watch(n);
+    if (relax & R_MACRO)
+        for (auto &m : macros) {
+            watch(m.enable);
+            watch(m.write);
+            for (int n : m.address) watch(n);
+            for (int n : m.data) watch(n);
+        }
+    if (relax & R_NONSCAN)
+        for (int cell : nonscan_cells)
+            if (cells[cell].clocked) watch(cells[cell].in[0]);
+    finish_config(c);
 }
 
 enum Outcome { FOUND, UNTESTABLE, ABORTED };
@@ -1378,6 +1645,7 @@ struct Search {
     void schedule_readers(int n, int &low, int &high) {
         for (auto &r : readers[n]) {
             int k = r.first;
+            if (k >= cfg->node_limit) continue;
             if (queued[k] != epoch) {
                 queued[k] = epoch;
                 buckets[nodes[k].level].push_back(k);
@@ -1447,13 +1715,13 @@ struct Search {
             site_net = nodes[fault->node].in[fault->input];
             stack.push_back(fault->node);
         } else if (fault->site == S_MACRO) {
-            site_net = cells[fault->cell].in[fault->input];
+            site_net = fault->net >= 0 ? fault->net : cells[fault->cell].in[fault->input];
             return;
         }
         while (!stack.empty()) {
             int k = stack.back();
             stack.pop_back();
-            if (in_cone[k]) continue;
+            if (in_cone[k] || k >= cfg->node_limit) continue;
             in_cone[k] = 1;
             cone_nodes.push_back(k);
             for (int o : nodes[k].out) {
@@ -1479,6 +1747,7 @@ struct Search {
         xpath_stamp[n] = xpath_epoch;
         if (cfg->observe[n]) return true;
         for (auto &r : readers[n]) {
+            if (r.first >= cfg->node_limit) continue;
             const Node &node = nodes[r.first];
             for (int o : node.out)
                 if (unknown(o) && xpath(o)) return true;
@@ -1718,6 +1987,8 @@ struct Pattern {
     vector<uint8_t> expect_state;    // per scan flop, 0 1 2
     int detects = 0;
     string note;
+    int launch = 0;                  // transition: the at-speed pulses are launch and launch + 1
+    vector<uint8_t> cube;            // transition: the load before the fill
 };
 
 static vector<Pattern> patterns;
@@ -1794,7 +2065,8 @@ static int fault_simulate(const vector<int> &members, vector<int> &targets, vect
     int chunks = (targets.size() + chunk - 1) / chunk;
     parallel(chunks, [&](int c, int t) {
         for (size_t i = c * chunk; i < min(targets.size(), (size_t)(c + 1) * chunk); i++) {
-            W seen = workers[t].detect(faults[targets[i]], b, valid, true);
+            W seen = transition ? workers[t].detect_transition(faults[targets[i]], faults2[targets[i]], b, valid, true)
+                                : workers[t].detect(faults[targets[i]], b, valid, true);
             if (seen) seen_lane[i] = __builtin_ctzll(seen);
         }
     });
@@ -1871,6 +2143,7 @@ static void add_cone(int start, vector<char> &mask, vector<char> &seen, bool shi
 }
 
 static vector<int> chain_of_flop;  // scan index -> chain
+static vector<char> chain_filter;  // transition: the faults that the chain test may credit
 
 static void set_shift_inputs(vector<W> &input1, vector<W> &input0, int load, int cycle) {
     input1.assign(input_nets.size(), 0);
@@ -1953,6 +2226,7 @@ static void chain_test() {
     struct Candidate { int fault; vector<int> flops; bool drops_enable; bool wide; };
     vector<Candidate> candidates;
     for (int i : representatives()) {
+        if (!chain_filter.empty() && !chain_filter[i]) continue;
         const Fault &f = faults[i];
         Candidate cand{i, {}, false, false};
         int site = -1;
@@ -2360,8 +2634,10 @@ static string smt_expression(const vector<int> &program, const vector<string> &i
 }
 
 // 1: proven redundant, 0: a test exists, -1: undecided
+static int proof_relax = R_ALL;
+
 static int prove_redundant(const Fault &f, const string &folder, int index) {
-    const Config &c = configs[R_ALL];
+    const Config &c = configs[proof_relax];
     // Forward cone of the fault
     vector<char> forward(nodes.size(), 0), fanin(nodes.size(), 0);
     vector<int> stack, cone;
@@ -2374,7 +2650,7 @@ static int prove_redundant(const Fault &f, const string &folder, int index) {
     while (!stack.empty()) {
         int k = stack.back();
         stack.pop_back();
-        if (forward[k]) continue;
+        if (forward[k] || k >= (int)frame_nodes) continue;
         forward[k] = 1;
         for (int o : nodes[k].out)
             for (auto &r : readers[o]) stack.push_back(r.first);
@@ -2844,10 +3120,14 @@ static void targeted_sequences(vector<int> &targets, Rng &rng) {
     say("aimed sequences: %d patterns, %d faults detected, %zu open", made, total, targets.size());
 }
 
+static vector<int> pattern_number, kept_patterns;
+static vector<int> fault_kind;
+
 static void write_outputs(const string &folder) {
     // Keep the chain test and every pattern that detects a fault first
-    vector<int> number(patterns.size(), -1);
-    vector<int> kept;
+    vector<int> &number = pattern_number;
+    vector<int> &kept = kept_patterns;
+    number.assign(patterns.size(), -1);
     int next_capture = 1;
     for (size_t i = 0; i < patterns.size(); i++) {
         if (patterns[i].chain) { number[i] = 0; kept.push_back(i); }
@@ -2867,9 +3147,19 @@ static void write_outputs(const string &folder) {
             patterns[i].expect_state = patterns[i].load;
             patterns[i].expect_out.assign(output_nets.size(), 2);
         }
+    // No output is strobed after the launch, and the reset is held inactive
+    if (transition)
+        for (int i : kept) {
+            Pattern &p = patterns[i];
+            p.expect_out.assign(output_nets.size(), 2);
+            if (p.chain) continue;
+            for (size_t j = 0; j < input_nets.size(); j++)
+                if (reset_input[input_nets[j]]) p.inputs[j] = (fixed_one[input_nets[j]] & 1) ? 1 : 0;
+        }
     FILE *out = fopen((folder + "/patterns.txt").c_str(), "w");
     if (!out) fail("cannot write patterns");
-    fprintf(out, "patterns %zu flops %zu inputs %zu outputs %zu chains %zu length %d\n", kept.size(), scan_flops.size(), input_nets.size(), output_nets.size(), chains.size(), chain_length());
+    fprintf(out, "patterns %zu flops %zu inputs %zu outputs %zu chains %zu length %d%s\n", kept.size(), scan_flops.size(), input_nets.size(), output_nets.size(), chains.size(), chain_length(),
+            transition ? " model transition" : "");
     auto text = [](const vector<uint8_t> &v) {
         string s;
         for (auto x : v) s += x == 2 ? 'X' : char('0' + x);
@@ -2878,6 +3168,7 @@ static void write_outputs(const string &folder) {
     for (int i : kept) {
         const Pattern &p = patterns[i];
         fprintf(out, "pattern %d %s %d %d %s\n", number[i], p.chain ? "chain" : "capture", p.pulses, p.detects, p.note.c_str());
+        if (transition && !p.chain) fprintf(out, "launch %d\n", p.launch);
         fprintf(out, "load %s\n", text(p.load).c_str());
         if (p.chain)
             for (auto &bits : p.scan_in) fprintf(out, "scan_in %s\n", bits.c_str());
@@ -2895,9 +3186,1449 @@ static void write_outputs(const string &folder) {
         if (f.cls == C_TI || f.cls == C_UU || (f.cls == C_AU && f.site == S_NONE)) { cls = f.cls; cause = f.cause; pattern = -1; }
         if (cls == C_NONE) { cls = C_ND; cause = A_ABORT; }
         if (cls == C_DI) pattern = 0;
-        fprintf(out, "%s %s %d\n", class_name[cls], cause_name[cause], pattern);
+        if (transition)
+            fprintf(out, "%s %s %d %s\n", class_name[cls], cause_name[cause], pattern, kind_name[fault_kind[&f - &faults[0]]]);
+        else
+            fprintf(out, "%s %s %d\n", class_name[cls], cause_name[cause], pattern);
     }
     fclose(out);
+}
+
+// Transition-delay test
+
+enum Fill { F_RANDOM, F_ADJACENT };
+static int fill_mode = F_RANDOM;
+static double phase_seconds = 600;
+static const char *fill_name[] = {"random", "adjacent"};
+
+// Frame-1 net of a fault's site, or -1
+static int site_net1(const Fault &f) {
+    if (f.site == S_STEM) return f.net;
+    if (f.site == S_BRANCH) return nodes[f.node].in[f.input];
+    if (f.site == S_MACRO) return cells[f.cell].in[f.input];
+    return -1;
+}
+
+// Move every fault into frame 2
+static void move_faults() {
+    faults2 = faults;
+    for (auto &f : faults2) {
+        if (f.site == S_STEM) f.net = net2[f.net];
+        else if (f.site == S_BRANCH) f.node = node2[f.node];
+        else if (f.site == S_MACRO) f.net = net2[cells[f.cell].in[f.input]];
+    }
+}
+
+// Pins that serve the scan path alone, and the pin kind of every fault
+static vector<char> scan_only_fault;
+
+static void classify_pins() {
+    int count = cells.size();
+    vector<vector<pair<int, int>>> pin_readers(net_count);
+    for (int c = 0; c < count; c++)
+        for (size_t p = 0; p < cells[c].in.size(); p++) pin_readers[cells[c].in[p]].push_back({c, (int)p});
+    vector<char> scan_in(net_count, 0), scan_out(net_count, 0), other_output(net_count, 0);
+    for (auto &port : chain_ports) {
+        scan_in[port.first] = 1;
+        scan_out[port.second] = 1;
+    }
+    for (int n : output_nets)
+        if (!scan_out[n]) other_output[n] = 1;
+
+    // A net is scan-only when every reader is a scan or test-enable pin, a scan
+    // output or a gate whose connected outputs are all scan-only
+    vector<char> only(net_count, 0);
+    auto gate_only = [&](int c) {
+        bool any = false;
+        for (int o : cells[c].out) {
+            if (o < 0 || (pin_readers[o].empty() && !is_output[o])) continue;
+            if (!only[o]) return false;
+            any = true;
+        }
+        return any;
+    };
+    auto reader_only = [&](int c, int p) {
+        const CellType &type = types[cells[c].type];
+        if (type.kind == K_FLOP && flop_index[c] >= 0) return p == 1 || p == 2;
+        if (type.kind == K_ICG) return p == 2;
+        if (type.kind == K_COMB && !cells[c].clocked) return gate_only(c);
+        return false;
+    };
+    for (bool changed = true; changed;) {
+        changed = false;
+        for (int n = 2; n < model_nets; n++) {
+            if (only[n]) continue;
+            bool yes;
+            if (n == scan_enable_net || scan_in[n]) yes = true;
+            else if (other_output[n] || (pin_readers[n].empty() && !scan_out[n])) yes = false;
+            else {
+                yes = true;
+                for (auto &r : pin_readers[n])
+                    if (!reader_only(r.first, r.second)) { yes = false; break; }
+            }
+            if (yes) {
+                only[n] = 1;
+                changed = true;
+            }
+        }
+    }
+
+    // Scan-only logic reached from the scan enable and from the scan inputs
+    auto spread = [&](int start, vector<char> &mark) {
+        vector<int> stack = {start};
+        while (!stack.empty()) {
+            int n = stack.back();
+            stack.pop_back();
+            if (mark[n]) continue;
+            mark[n] = 1;
+            for (auto &r : pin_readers[n]) {
+                int c = r.first;
+                if (types[cells[c].type].kind == K_COMB && !cells[c].clocked && gate_only(c))
+                    for (int o : cells[c].out)
+                        if (o >= 0) stack.push_back(o);
+            }
+        }
+    };
+    vector<char> from_enable(net_count, 0), from_input(net_count, 0);
+    spread(scan_enable_net, from_enable);
+    for (auto &port : chain_ports) spread(port.first, from_input);
+    vector<char> port_cell(count, 0);
+    for (int c = 0; c < count; c++) {
+        for (int n : cells[c].in)
+            if (source_kind[n] == 1 || source_kind[n] == 2) port_cell[c] = 1;
+        for (int o : cells[c].out)
+            if (o >= 0 && is_output[o]) port_cell[c] = 1;
+    }
+
+    scan_only_fault.assign(faults.size(), 0);
+    fault_kind.assign(faults.size(), P_OTHER);
+    for (size_t i = 0; i < faults.size(); i++) {
+        const Fault &f = faults[i];
+        int c = f.cell;
+        const CellType &type = types[cells[c].type];
+        bool input = f.pin < type.inputs;
+        int kind = P_OTHER;
+        bool scan = false;
+        if (f.site == S_CLOCK) kind = P_CLOCK;
+        else if (type.kind == K_MACRO) kind = P_MACRO;
+        else if (type.kind == K_FLOP || type.kind == K_NONSCAN) {
+            if (!input) kind = P_FLOP_OUTPUT;
+            else if (type.kind == K_FLOP && f.pin == 1) { kind = P_SCAN_ENABLE; scan = flop_index[c] >= 0; }
+            else if (type.kind == K_FLOP && f.pin == 2) { kind = P_SCAN_WIRING; scan = flop_index[c] >= 0; }
+            else if (f.pin == 0) kind = P_FLOP_DATA;
+        } else if (type.kind == K_ICG) {
+            if (f.pin == 2) { kind = P_SCAN_ENABLE; scan = true; }
+            else if (f.pin == 1) kind = P_LOGIC;
+        } else if (type.kind == K_COMB && !cells[c].clocked) {
+            int net = input ? -1 : cells[c].out[f.pin - type.inputs];
+            scan = input ? gate_only(c) : net >= 0 && only[net];
+            if (scan) {
+                bool enable = false, scan_input = false;
+                for (int n : cells[c].in) {
+                    enable = enable || from_enable[n];
+                    scan_input = scan_input || from_input[n];
+                }
+                kind = enable ? P_SCAN_ENABLE : scan_input ? P_SCAN_INPUT : P_SCAN_WIRING;
+            } else kind = port_cell[c] ? P_PORT : P_LOGIC;
+        }
+        fault_kind[i] = kind;
+        scan_only_fault[i] = scan;
+    }
+}
+
+// Equivalence collapsing that holds for transitions: across a net with one
+// reader pin, and through a buffer or an inverter with its polarity. The
+// inputs of a wider gate each need their own transition, so they stay apart.
+static void collapse_transition() {
+    parent_of.resize(faults.size());
+    iota(parent_of.begin(), parent_of.end(), 0);
+    vector<int> first_fault(cells.size(), -1);
+    for (size_t i = 0; i < faults.size(); i++)
+        if (first_fault[faults[i].cell] < 0) first_fault[faults[i].cell] = i;
+    auto fault_at = [&](int cell, int pin, int stuck) { return first_fault[cell] + 2 * pin + stuck; };
+    // The chain test credits scan-only pins alone, so they stay apart from the rest
+    auto join = [&](int a, int b) {
+        const Fault &x = faults[a], &y = faults[b];
+        if (x.cls == C_NONE && y.cls == C_NONE && (x.site == S_CLOCK) == (y.site == S_CLOCK) && scan_only_fault[a] == scan_only_fault[b])
+            unite(a, b);
+    };
+
+    // Buffers and inverters; a clock inverter is left alone, because the clock
+    // model loses both edges for a slow rise and the capture edge for a slow fall
+    for (size_t c = 0; c < cells.size(); c++) {
+        const CellType &type = types[cells[c].type];
+        if (type.kind != K_COMB || type.inputs != 1 || type.outputs != 1) continue;
+        int low = bool_program(type.programs[0], 0), high = bool_program(type.programs[0], 1);
+        if (low == high) continue;
+        int invert = low;
+        if (cells[c].clocked && invert) continue;
+        for (int v = 0; v < 2; v++) join(fault_at(c, 0, v), fault_at(c, 1, v ^ invert));
+    }
+
+    // Nets with one reader pin
+    vector<int> reader_count(net_count, 0), reader_fault(net_count, -1), driver_fault(net_count, -1);
+    for (size_t c = 0; c < cells.size(); c++) {
+        const CellType &type = types[cells[c].type];
+        for (int p = 0; p < type.inputs; p++) {
+            int n = cells[c].in[p];
+            reader_count[n]++;
+            reader_fault[n] = fault_at(c, p, 0);
+        }
+        for (int o = 0; o < type.outputs; o++)
+            if (cells[c].out[o] >= 0) driver_fault[cells[c].out[o]] = fault_at(c, type.inputs + o, 0);
+    }
+    for (int n = 2; n < net_count; n++) {
+        if (reader_count[n] != 1 || driver_fault[n] < 0 || is_output[n]) continue;
+        for (int v = 0; v < 2; v++) join(driver_fault[n] + v, reader_fault[n] + v);
+    }
+    for (size_t i = 0; i < faults.size(); i++) faults[i].rep = find_root(i);
+}
+
+// Random cubes: a quarter of the flops and every free input specified, so
+// that both fills can be compared on the same care bits
+static Pattern random_cube(Rng &rng) {
+    Pattern p = empty_pattern();
+    for (auto &v : p.load) {
+        W r = rng.next();
+        if ((r & 3) == 0) v = (r >> 2) & 1;
+    }
+    for (size_t i = 0; i < input_nets.size(); i++)
+        if (source_kind[input_nets[i]] == 1) p.inputs[i] = rng.next() & 1;
+    return p;
+}
+
+// Each don't-care flop holds what the flop before it in its chain holds, and
+// a chain's first flops hold 0 up to its first care bit
+static void adjacent_fill(vector<uint8_t> &load) {
+    size_t f = 0;
+    for (auto &chain : chains) {
+        uint8_t previous = 0;
+        for (size_t position = 0; position < chain.size(); position++, f++) {
+            if (load[f] == 2) load[f] = previous;
+            previous = load[f];
+        }
+    }
+}
+
+static void transition_fill(Pattern &p, Rng &rng) {
+    p.cube = p.load;
+    if (fill_mode == F_RANDOM) {
+        random_fill(p, rng);
+        return;
+    }
+    adjacent_fill(p.load);
+    for (size_t i = 0; i < input_nets.size(); i++)
+        if (source_kind[input_nets[i]] == 1 && p.inputs[i] == 2) p.inputs[i] = rng.next() & 1;
+}
+
+static void transition_random(vector<int> &targets, vector<Propagator> &workers, Rng &rng, Rng &fill_rng) {
+    for (int block = 0; block < random_blocks && !targets.empty(); block++) {
+        vector<int> members;
+        for (int j = 0; j < 64; j++) {
+            Pattern p = random_cube(rng);
+            transition_fill(p, fill_rng);
+            p.pulses = 2;
+            p.launch = 1;
+            p.note = "random";
+            patterns.push_back(p);
+            members.push_back(patterns.size() - 1);
+        }
+        int found = fault_simulate(members, targets, workers);
+        say("random: block %d, %d detected, %zu open", block + 1, found, targets.size());
+        if (found < 64) break;
+    }
+}
+
+// Two-frame patterns: one search over both frames, with the fault in frame 2
+// and the initial value of its site in frame 1 as a goal. A search of the
+// stuck-at fault in one frame with its state free goes first, because it
+// proves most of the untestable faults in a fraction of the time.
+static Outcome transition_search(Search &single, Search &both, int i, long limit) {
+    Outcome first = single.run(&faults[i], {}, {}, limit);
+    single.release();
+    if (first == UNTESTABLE) return UNTESTABLE;
+    return both.run(&faults2[i], {{site_net1(faults[i]), faults[i].stuck}}, {}, limit);
+}
+
+static void deterministic_transition(vector<int> &targets, vector<Propagator> &workers, vector<int> &untestable,
+                                     vector<int> &late, Rng &fill_rng) {
+    vector<Search> searches, singles;
+    for (int t = 0; t < threads; t++) {
+        searches.emplace_back(&configs[R_NORMAL]);
+        singles.emplace_back(&configs[T_FRAME]);
+    }
+    vector<char> tried(faults.size(), 0);
+    long limit = backtrack_limit, aborted_total = 0;
+    bool second_pass = false;
+    int rounds = 0;
+    double start = now();
+    while (true) {
+        if (now() - start > phase_seconds) {
+            for (int i : targets)
+                if (!tried[i]) late.push_back(i);
+            say("deterministic: time-out after %.0f s, %zu faults not tried", now() - start, late.size());
+            break;
+        }
+        vector<int> batch;
+        for (int i : targets) {
+            if (tried[i]) continue;
+            batch.push_back(i);
+            if ((int)batch.size() >= 64 * 4) break;
+        }
+        if (batch.empty()) {
+            if (second_pass || targets.empty()) break;
+            second_pass = true;
+            limit = backtrack_limit * 5;
+            fill(tried.begin(), tried.end(), 0);
+            say("deterministic: %zu aborted faults again, with %ld backtracks", targets.size(), limit);
+            continue;
+        }
+        vector<Outcome> outcome(batch.size());
+        vector<vector<pair<int, int>>> cubes(batch.size());
+        parallel(batch.size(), [&](int j, int t) {
+            Search &s = searches[t];
+            outcome[j] = transition_search(singles[t], s, batch[j], limit);
+            if (outcome[j] == FOUND) cubes[j] = s.cube();
+            s.release();
+        });
+        vector<Pattern> built;
+        for (size_t j = 0; j < batch.size(); j++) {
+            tried[batch[j]] = 1;
+            if (outcome[j] == UNTESTABLE) {
+                untestable.push_back(batch[j]);
+                continue;
+            }
+            if (outcome[j] == ABORTED) {
+                aborted_total++;
+                continue;
+            }
+            bool placed = false;
+            for (auto &p : built)
+                if (merge_cube(p, cubes[j])) { placed = true; break; }
+            if (!placed) {
+                built.push_back(empty_pattern());
+                merge_cube(built.back(), cubes[j]);
+            }
+        }
+        {
+            vector<char> gone(faults.size(), 0);
+            for (int i : untestable) gone[i] = 1;
+            vector<int> keep;
+            for (int i : targets)
+                if (!gone[i]) keep.push_back(i);
+            targets.swap(keep);
+        }
+        int found = 0;
+        for (size_t first = 0; first < built.size(); first += 64) {
+            vector<int> members;
+            for (size_t j = first; j < min(built.size(), first + 64); j++) {
+                transition_fill(built[j], fill_rng);
+                built[j].pulses = 2;
+                built[j].launch = 1;
+                built[j].note = "deterministic";
+                patterns.push_back(built[j]);
+                members.push_back(patterns.size() - 1);
+            }
+            found += fault_simulate(members, targets, workers);
+        }
+        rounds++;
+        if (rounds % 10 == 0 || batch.size() < 256)
+            say("deterministic: round %d, %zu tried, %d detected, %zu open, %zu untestable so far, %ld aborted", rounds, batch.size(), found, targets.size(), untestable.size(), aborted_total);
+    }
+}
+
+// A clock that stays high after the launch keeps the flops below it from
+// the capture edge, so one of them must change between the launch and the
+// capture; one that stays low keeps them from both edges, and a flop that
+// changes at neither edge shows nothing. Only the first flops below a wide
+// clock net are tried, and the search then gives no proof.
+static Outcome clock_search(Search &s, const Fault &f, long limit, vector<pair<int, int>> *cube) {
+    bool open = false;
+    int tried = 0;
+    for (int c : f.killed) {
+        if (flop_index[c] < 0) continue;
+        if (++tried > 16) {
+            open = true;
+            break;
+        }
+        int before = f.stuck ? next_net[c] : state_net[c];
+        for (int v = 0; v < 2; v++) {
+            Outcome o = s.run(nullptr, {{before, v}, {next2[c], !v}}, {}, limit);
+            if (o == FOUND) {
+                if (cube) *cube = s.cube();
+                s.release();
+                return FOUND;
+            }
+            s.release();
+            if (o == ABORTED) open = true;
+            if (f.stuck == 0) {
+                Outcome launch = s.run(nullptr, {{state_net[c], v}, {next_net[c], !v}}, {}, limit);
+                s.release();
+                if (launch != UNTESTABLE) open = true;
+            }
+        }
+    }
+    return open ? ABORTED : UNTESTABLE;
+}
+
+// Two-frame patterns for the clock faults that the random patterns left
+static void clock_patterns(vector<int> &clocks, vector<Propagator> &workers, vector<int> &untestable, Rng &fill_rng) {
+    vector<Search> searches;
+    for (int t = 0; t < threads; t++) searches.emplace_back(&configs[R_NORMAL]);
+    vector<Outcome> outcome(clocks.size());
+    vector<vector<pair<int, int>>> cubes(clocks.size());
+    parallel(clocks.size(), [&](int j, int t) { outcome[j] = clock_search(searches[t], faults[clocks[j]], backtrack_limit, &cubes[j]); });
+    vector<Pattern> built;
+    vector<int> open;
+    for (size_t j = 0; j < clocks.size(); j++) {
+        if (outcome[j] == UNTESTABLE) untestable.push_back(clocks[j]);
+        else open.push_back(clocks[j]);
+        if (outcome[j] != FOUND) continue;
+        bool placed = false;
+        for (auto &p : built)
+            if (merge_cube(p, cubes[j])) { placed = true; break; }
+        if (!placed) {
+            built.push_back(empty_pattern());
+            merge_cube(built.back(), cubes[j]);
+        }
+    }
+    int found = 0;
+    for (size_t first = 0; first < built.size(); first += 64) {
+        vector<int> members;
+        for (size_t j = first; j < min(built.size(), first + 64); j++) {
+            transition_fill(built[j], fill_rng);
+            built[j].pulses = 2;
+            built[j].launch = 1;
+            built[j].note = "deterministic";
+            patterns.push_back(built[j]);
+            members.push_back(patterns.size() - 1);
+        }
+        found += fault_simulate(members, open, workers);
+    }
+    clocks.swap(open);
+    say("clock faults: %zu patterns, %d detected, %zu untestable, %zu open", built.size(), found, untestable.size(), clocks.size());
+}
+
+// Faults whose stuck-at fault is untestable in one frame with the protocol's
+// constraints all free, scan_en included, are untestable at speed in every
+// relaxation, because a transition test is a stuck-at test of frame 2. They
+// are RE with a proof of that stuck-at fault, or AU scan_en in its cone as
+// in the stuck-at test.
+static void prove_untestable(vector<int> &untestable, const string &folder) {
+    vector<Search> widest;
+    for (int t = 0; t < threads; t++) widest.emplace_back(&configs[T_ALL | T_SCAN | T_FRAME]);
+    vector<Outcome> outcome(untestable.size(), ABORTED);
+    parallel(untestable.size(), [&](int j, int t) {
+        if (faults[untestable[j]].site == S_CLOCK) return;
+        outcome[j] = widest[t].run(&faults[untestable[j]], {}, {}, backtrack_limit * 5);
+        widest[t].release();
+    });
+    vector<int> candidates, rest;
+    for (size_t j = 0; j < untestable.size(); j++) {
+        Fault &f = faults[untestable[j]];
+        if (outcome[j] != UNTESTABLE || f.site == S_MACRO) rest.push_back(untestable[j]);
+        else if (in_scan_enable_cone(f)) { f.cls = C_AU; f.cause = A_SCAN_ENABLE; }
+        else candidates.push_back(untestable[j]);
+    }
+    untestable.swap(rest);
+    say("untestable: %zu faults untestable with everything free, %zu of them need a proof of redundancy", outcome.size() - untestable.size(),
+        candidates.size());
+    string proofs = folder + "/proofs";
+    if (system(("mkdir -p '" + proofs + "'").c_str()) != 0) fail("cannot make " + proofs);
+    proof_relax = T_FRAME | T_ALL | T_SCAN;
+    vector<int> proof(candidates.size(), -1);
+    parallel(candidates.size(), [&](int j, int) { proof[j] = prove_redundant(faults[candidates[j]], folder, j); });
+    int proven = 0, refuted = 0, open = 0;
+    for (size_t j = 0; j < candidates.size(); j++) {
+        Fault &f = faults[candidates[j]];
+        if (proof[j] == 1) { f.cls = C_RE; proven++; }
+        else { f.cls = C_ND; f.cause = A_PROOF; proof[j] == 0 ? refuted++ : open++; }
+    }
+    say("redundancy: %d proven, %d refuted by the solver, %d undecided", proven, refuted, open);
+}
+
+// Causes of the faults left untestable under the protocol. Its constraints
+// are set free one after another, and the first that makes the fault
+// testable is its cause. The macros and the registers outside the chains go
+// first, so that a fault that also needs an input, an output, the reset or
+// the scan enable is put down to the protocol. One whose stuck-at fault is
+// testable in one frame with all of them free but not in two frames needs a
+// capture state that no launch sets up.
+static const int cause_steps[] = {R_MACRO, R_MACRO | R_NONSCAN, R_MACRO | R_NONSCAN | T_OUTPUT, R_MACRO | R_NONSCAN | T_OUTPUT | R_HELD, T_ALL,
+                                  T_ALL | T_SCAN};
+
+static void classify_transition(const vector<int> &untestable) {
+    const int *steps = cause_steps;
+    static const int step_cause[] = {A_MACRO, A_NONSCAN, A_OUTPUT, A_INPUT, A_RESET, A_SCAN_ENABLE};
+    const int step_count = 6;
+    vector<vector<Search>> searches(step_count), singles(step_count);
+    for (int step = 0; step < step_count; step++)
+        for (int t = 0; t < threads; t++) {
+            searches[step].emplace_back(&configs[steps[step]]);
+            singles[step].emplace_back(&configs[steps[step] | T_FRAME]);
+        }
+    // 1 AU, 2 ND aborted, 3 ND time-out, 4 ND state
+    vector<int> result(untestable.size(), 2);
+    double start = now();
+    parallel(untestable.size(), [&](int j, int t) {
+        if (now() - start > phase_seconds) {
+            result[j] = 3;
+            return;
+        }
+        int i = untestable[j];
+        Fault &f = faults[i];
+        if (f.site == S_CLOCK) {
+            for (int step = 0; step < step_count; step++)
+                if (clock_search(searches[step][t], f, backtrack_limit, nullptr) == FOUND) {
+                    result[j] = 1;
+                    f.cause = step_cause[step];
+                    return;
+                }
+            return;
+        }
+        for (int step = 0; step < step_count; step++) {
+            bool last = step == step_count - 1;
+            long limit = last ? backtrack_limit * 5 : backtrack_limit;
+            Search &single = singles[step][t], &both = searches[step][t];
+            Outcome first = single.run(&faults[i], {}, {}, limit);
+            single.release();
+            if (first == UNTESTABLE) continue;
+            Outcome o = both.run(&faults2[i], {{site_net1(f), f.stuck}}, {}, limit);
+            both.release();
+            if (o == FOUND) {
+                result[j] = 1;
+                f.cause = step_cause[step];
+                return;
+            }
+            if (last && first == FOUND && o == UNTESTABLE) result[j] = 4;
+        }
+    });
+    int late = 0;
+    for (size_t j = 0; j < untestable.size(); j++) {
+        Fault &f = faults[untestable[j]];
+        if (result[j] == 1) f.cls = C_AU;
+        else {
+            f.cls = C_ND;
+            f.cause = result[j] == 3 ? A_TIMEOUT : result[j] == 4 ? A_STATE : f.site == S_CLOCK ? A_CLOCK : A_ABORT;
+            late += result[j] == 3;
+        }
+    }
+    if (late) say("untestable: time-out after %.0f s, %d faults not classified", now() - start, late);
+    say("untestable: %zu faults classified in %.0f s", untestable.size(), now() - start);
+}
+
+// RAM-sequential at-speed patterns. The read side writes two words, reads the
+// first and launches the read of the second, which the capture edge takes
+// through the capture gate. The write side writes at the capture edge with
+// the address, data and enables launched, then reads the word back at 10 ns.
+struct Step { int enable, write, address, data; };  // data: -1 free, 0 the word, 1 its complement
+struct Plan { vector<Step> steps; int launch; string note; };
+
+// Goals of a macro operation in one frame
+static void operation_goals(const Macro &m, const Step &op, const vector<uint8_t> *word, vector<pair<int, int>> &goals) {
+    if (op.enable >= 0) goals.push_back({m.enable, op.enable});
+    if (op.write >= 0) goals.push_back({m.write, op.write});
+    if (op.address >= 0)
+        for (size_t a = 0; a < m.address.size(); a++) goals.push_back({m.address[a], op.address >> a & 1});
+    if (word && op.data >= 0)
+        for (size_t i = 0; i < m.data.size(); i++)
+            if ((*word)[i] != 2) goals.push_back({m.data[i], (*word)[i] ^ op.data});
+}
+
+// Justify frame goals from the last frame to the first. The state that a
+// frame needs becomes next-state goals of the frame before it, and the inputs
+// hold, so they are fixed from the frame that first sets them. A cube that the
+// frames before cannot meet is searched again with other choices.
+struct Justifier {
+    Search single;
+    long limit;
+    explicit Justifier(long backtracks) : single(&configs[T_FRAME]), limit(backtracks) {}
+};
+
+static bool justify_frames(Justifier &j, const vector<vector<pair<int, int>>> &frames, int k, const vector<pair<int, int>> &required,
+                           const vector<pair<int, int>> &fixed_inputs, Rng &rng, int &budget, Pattern &out) {
+    if (k < 0) {
+        out = empty_pattern();
+        vector<pair<int, int>> first = required;
+        first.insert(first.end(), fixed_inputs.begin(), fixed_inputs.end());
+        return merge_cube(out, first);
+    }
+    Search &s = j.single;
+    vector<pair<int, int>> goals = frames[k];
+    for (auto &r : required) goals.push_back({next_net[flop_of_state[r.first]], r.second});
+    bool found = false;
+    for (int attempt = 0; attempt < 3 && budget > 0 && !found; attempt++) {
+        budget--;
+        s.shuffle = attempt ? &rng : nullptr;
+        Outcome o = s.run(nullptr, goals, fixed_inputs, j.limit);
+        s.shuffle = nullptr;
+        if (o != FOUND) {
+            s.release();
+            if (o == UNTESTABLE) break;
+            continue;
+        }
+        vector<pair<int, int>> cube = s.cube(), state, inputs = fixed_inputs;
+        s.release();
+        for (auto &a : cube) {
+            if (flop_of_state[a.first] >= 0) state.push_back(a);
+            else if (find(inputs.begin(), inputs.end(), a) == inputs.end()) inputs.push_back(a);
+        }
+        found = justify_frames(j, frames, k - 1, state, inputs, rng, budget, out);
+    }
+    return found;
+}
+
+// A macro returns the old word on a write as well, so a read that cannot be
+// justified is tried again as any enabled access. The state and inputs that
+// the frame after the last operation needs come as the starting requirement.
+static bool justify_plan(Justifier &j, const Macro &m, const Plan &plan, const vector<uint8_t> *word, const vector<pair<int, int>> &last_state,
+                         const vector<pair<int, int>> &last_inputs, Rng &rng, Pattern &out) {
+    for (int loose = 0; loose < 2; loose++) {
+        vector<vector<pair<int, int>>> frames(plan.steps.size());
+        bool reads = false;
+        for (size_t k = 0; k < plan.steps.size(); k++) {
+            Step op = plan.steps[k];
+            if (op.enable == 1 && op.write == 0) {
+                reads = true;
+                if (loose) op.write = -1;
+            }
+            operation_goals(m, op, word, frames[k]);
+        }
+        if (loose && !reads) break;
+        int budget = 12;
+        if (justify_frames(j, frames, plan.steps.size() - 1, last_state, last_inputs, rng, budget, out)) return true;
+    }
+    return false;
+}
+
+// Faults that can reach or be reached from each macro, and those on its read side
+static vector<vector<int>> macro_faults, read_side_faults;
+
+static void build_macro_faults() {
+    macro_faults.assign(macros.size(), {});
+    read_side_faults.assign(macros.size(), {});
+    for (size_t m = 0; m < macros.size(); m++) {
+        vector<char> back(net_count, 0), ahead(net_count, 0), node_ahead(nodes.size(), 0), flops_ahead(cells.size(), 0);
+        vector<int> stack = {macros[m].enable, macros[m].write};
+        for (int n : macros[m].address) stack.push_back(n);
+        for (int n : macros[m].data) stack.push_back(n);
+        while (!stack.empty()) {
+            int n = stack.back();
+            stack.pop_back();
+            if (back[n]) continue;
+            back[n] = 1;
+            if (driver_node[n] >= 0)
+                for (int i : nodes[driver_node[n]].in) stack.push_back(i);
+        }
+        stack = macros[m].read;
+        while (!stack.empty()) {
+            int n = stack.back();
+            stack.pop_back();
+            if (ahead[n]) continue;
+            ahead[n] = 1;
+            for (auto &r : readers[n]) {
+                int k = r.first;
+                if (k >= (int)frame_nodes) continue;
+                node_ahead[k] = 1;
+                if (nodes[k].cell >= 0) flops_ahead[nodes[k].cell] = 1;
+                for (int o : nodes[k].out) stack.push_back(o);
+            }
+        }
+        // The logic after the registers that capture the read data launches from them
+        for (int c : scan_flops)
+            if (flops_ahead[c] && node_ahead[ns_node[c]]) stack.push_back(cells[c].out[0]);
+        while (!stack.empty()) {
+            int n = stack.back();
+            stack.pop_back();
+            if (ahead[n]) continue;
+            ahead[n] = 1;
+            for (auto &r : readers[n]) {
+                int k = r.first;
+                if (k >= (int)frame_nodes) continue;
+                node_ahead[k] = 1;
+                for (int o : nodes[k].out) stack.push_back(o);
+            }
+        }
+        for (size_t i = 0; i < faults.size(); i++) {
+            const Fault &f = faults[i];
+            if (f.rep != (int)i) continue;
+            bool related = false, read_side = false;
+            if (f.site == S_MACRO) related = f.macro == (int)m;
+            else if (f.site == S_CLOCK) {
+                for (int c : f.killed)
+                    if (c == macros[m].cell || (flop_index[c] >= 0 && flops_ahead[c])) related = true;
+            } else if (f.site == S_STEM) {
+                read_side = ahead[f.net];
+                related = back[f.net] || read_side;
+            } else if (f.site == S_BRANCH) {
+                read_side = node_ahead[f.node];
+                related = read_side;
+                for (int o : nodes[f.node].out) related = related || back[o];
+            }
+            if (related) macro_faults[m].push_back(i);
+            if (read_side) read_side_faults[m].push_back(i);
+        }
+    }
+}
+
+// Several pulses, lane 0 good and up to 63 faults, with each fault active
+// only at speed and only where its site held the initial value before the launch
+static W sequence_group(const Pattern &p, const int *group, size_t count) {
+    vector<W> input1(input_nets.size(), 0), input0(input_nets.size(), 0);
+    for (size_t i = 0; i < input_nets.size(); i++) {
+        if (p.inputs[i] == 1) input1[i] = ALL;
+        else if (p.inputs[i] == 0) input0[i] = ALL;
+    }
+    int capture = p.launch + 1;
+    Sequencer s;
+    s.reset_memory();
+    for (size_t j = 0; j < count; j++) s.inject_transition(faults[group[j]], 2ULL << j);
+    for (size_t f = 0; f < scan_flops.size(); f++) {
+        if (p.load[f] == 1) s.state1[f] = ALL;
+        else if (p.load[f] == 0) s.state0[f] = ALL;
+    }
+    W launched = 0;
+    for (int k = 1; k <= p.pulses; k++) {
+        s.faults_on = k == capture;
+        s.edge = k == p.launch ? Sequencer::LAUNCH : k == capture ? Sequencer::CAPTURE : Sequencer::SLOW;
+        s.evaluate(input1, input0, false);
+        if (k == p.launch)
+            for (size_t j = 0; j < count; j++) {
+                const Fault &f = faults[group[j]];
+                int n = site_net1(f);
+                bool initial = f.site == S_CLOCK || (n >= 0 && ((f.stuck ? s.one[n] : s.zero[n]) & 1));
+                if (initial) launched |= 2ULL << j;
+            }
+        s.pulse();
+    }
+    W seen = 0;
+    for (size_t f = 0; f < scan_flops.size(); f++) {
+        W g1 = (s.state1[f] & 1) ? ALL : 0, g0 = (s.state0[f] & 1) ? ALL : 0;
+        seen |= (g1 & s.state0[f]) | (g0 & s.state1[f]);
+    }
+    return seen & launched;
+}
+
+static int sequential_transition_simulate(int pattern_index, vector<int> &targets) {
+    const Pattern &p = patterns[pattern_index];
+    int groups = (targets.size() + 62) / 63;
+    vector<char> hit(targets.size(), 0);
+    parallel(groups, [&](int g, int) {
+        size_t first = g * 63, last = min(targets.size(), first + 63);
+        W seen = sequence_group(p, targets.data() + first, last - first);
+        for (size_t j = first; j < last; j++)
+            if (seen >> (j - first + 1) & 1) hit[j] = 1;
+    });
+    int found = 0;
+    vector<int> remaining;
+    for (size_t j = 0; j < targets.size(); j++) {
+        if (hit[j]) {
+            faults[targets[j]].cls = C_DT;
+            faults[targets[j]].cause = A_NONE;
+            faults[targets[j]].pattern = pattern_index;
+            found++;
+        } else remaining.push_back(targets[j]);
+    }
+    targets.swap(remaining);
+    patterns[pattern_index].detects += found;
+    return found;
+}
+
+// Fault simulation of up to 64 patterns with the same pulses whose capture is
+// their last pulse. The good machine runs to the launch with the macros
+// modelled, and the two frames around the launch go to the propagator with
+// the macros' read data of both frames taken from it. A clock fault that
+// stops a macro is left out, because the propagator holds the read data good.
+static int simulate_last_capture(const vector<int> &members, vector<int> &targets, vector<Propagator> &workers) {
+    const Pattern &first = patterns[members[0]];
+    Sequencer s;
+    s.reset_memory();
+    Block b;
+    b.count = members.size();
+    b.input1.assign(input_nets.size(), 0);
+    b.input0.assign(input_nets.size(), 0);
+    for (size_t lane = 0; lane < members.size(); lane++) {
+        const Pattern &p = patterns[members[lane]];
+        W bit = 1ULL << lane;
+        for (size_t f = 0; f < scan_flops.size(); f++) {
+            if (p.load[f] == 1) s.state1[f] |= bit;
+            else if (p.load[f] == 0) s.state0[f] |= bit;
+        }
+        for (size_t i = 0; i < input_nets.size(); i++) {
+            if (p.inputs[i] == 1) b.input1[i] |= bit;
+            else if (p.inputs[i] == 0) b.input0[i] |= bit;
+        }
+    }
+    for (int k = 1; k < first.launch; k++) {
+        s.evaluate(b.input1, b.input0, false);
+        s.pulse();
+    }
+    s.evaluate(b.input1, b.input0, false);
+    b.state1 = s.state1;
+    b.state0 = s.state0;
+    vector<vector<W>> before1 = s.read1, before0 = s.read0;
+    s.pulse();
+    b.one.assign(net_count, 0);
+    b.zero.assign(net_count, 0);
+    set_capture_sources(b.one.data(), b.zero.data(), b.state1, b.state0, b.input1, b.input0);
+    for (size_t m = 0; m < macros.size(); m++)
+        for (size_t bit = 0; bit < macros[m].read.size(); bit++) {
+            int n = macros[m].read[bit];
+            b.one[n] = before1[m][bit];
+            b.zero[n] = before0[m][bit];
+            b.one[net2[n]] = s.read1[m][bit];
+            b.zero[net2[n]] = s.read0[m][bit];
+        }
+    eval_all(b.one.data(), b.zero.data());
+    W valid = members.size() == 64 ? ALL : ((1ULL << members.size()) - 1);
+    vector<int> seen_lane(targets.size(), -1);
+    int chunk = 256;
+    int chunks = (targets.size() + chunk - 1) / chunk;
+    parallel(chunks, [&](int c, int t) {
+        for (size_t i = c * chunk; i < min(targets.size(), (size_t)(c + 1) * chunk); i++) {
+            const Fault &f = faults[targets[i]];
+            bool stops_macro = false;
+            if (f.site == S_CLOCK)
+                for (int cell : f.killed)
+                    if (macro_of_cell[cell] >= 0) stops_macro = true;
+            if (stops_macro) continue;
+            W seen = workers[t].detect_transition(f, faults2[targets[i]], b, valid, true);
+            if (seen) seen_lane[i] = __builtin_ctzll(seen);
+        }
+    });
+    int found = 0;
+    vector<int> remaining;
+    for (size_t i = 0; i < targets.size(); i++) {
+        if (seen_lane[i] >= 0) {
+            Fault &f = faults[targets[i]];
+            f.cls = C_DT;
+            f.cause = A_NONE;
+            f.pattern = members[seen_lane[i]];
+            patterns[members[seen_lane[i]]].detects++;
+            found++;
+        } else remaining.push_back(targets[i]);
+    }
+    targets.swap(remaining);
+    return found;
+}
+
+// Simulate patterns whose capture is their last pulse, 64 of the same timing at a time
+static int simulate_pending(const vector<int> &list, vector<int> &targets, vector<Propagator> &workers) {
+    map<pair<int, int>, vector<int>> by_timing;
+    for (int i : list) by_timing[{patterns[i].pulses, patterns[i].launch}].push_back(i);
+    int found = 0;
+    for (auto &entry : by_timing)
+        for (size_t j = 0; j < entry.second.size(); j += 64) {
+            vector<int> members(entry.second.begin() + j, entry.second.begin() + min(entry.second.size(), j + 64));
+            found += simulate_last_capture(members, targets, workers);
+        }
+
+    // Clock faults that stop a macro go pulse by pulse, each pattern on its own
+    vector<int> stopping;
+    for (int i : targets)
+        if (faults[i].site == S_CLOCK)
+            for (int cell : faults[i].killed)
+                if (macro_of_cell[cell] >= 0) {
+                    stopping.push_back(i);
+                    break;
+                }
+    if (stopping.empty() || list.empty()) return found;
+    vector<char> hit(faults.size(), 0);
+    for (size_t first = 0; first < stopping.size(); first += 63) {
+        size_t count = min<size_t>(63, stopping.size() - first);
+        vector<W> seen(list.size(), 0);
+        parallel(list.size(), [&](int j, int) { seen[j] = sequence_group(patterns[list[j]], stopping.data() + first, count); });
+        for (size_t k = 0; k < count; k++)
+            for (size_t j = 0; j < list.size(); j++)
+                if (seen[j] >> (k + 1) & 1) {
+                    Fault &f = faults[stopping[first + k]];
+                    f.cls = C_DT;
+                    f.cause = A_NONE;
+                    f.pattern = list[j];
+                    patterns[list[j]].detects++;
+                    hit[stopping[first + k]] = 1;
+                    found++;
+                    break;
+                }
+    }
+    vector<int> remaining;
+    for (int i : targets)
+        if (!hit[i]) remaining.push_back(i);
+    targets.swap(remaining);
+    return found;
+}
+
+// Plans keep one address where they can, because the address registers of
+// the banks do not reach any address in the next cycle. The read side
+// launches at the third pulse: read data that switch from one known word to
+// another, or a capture register that takes a known word. The write side
+// launches at the first pulse into a write at the second, which a slow read
+// at the third brings back for the fourth to capture.
+// Address bits that a tie or a held input sets keep their value
+static int reachable_address(const Macro &m, int address) {
+    const Config &c = configs[T_FRAME];
+    for (size_t a = 0; a < m.address.size(); a++) {
+        int n = m.address[a];
+        if (c.base_one[n] & 1) address |= 1 << a;
+        else if (c.base_zero[n] & 1) address &= ~(1 << a);
+    }
+    return address;
+}
+
+static vector<Plan> macro_plans(const Macro &m, Rng &rng) {
+    int words = m.words, bits = m.address.size();
+    int a = reachable_address(m, rng.below(words));
+    int b = reachable_address(m, a ^ (1 << rng.below(bits)));
+    if (b >= words) b = a + 1 < words ? a + 1 : a - 1;
+    vector<Plan> plans;
+    plans.push_back({{{1, 1, a, 0}, {1, 1, a, 1}, {1, 0, a, -1}}, 3, "read launch"});
+    plans.push_back({{{1, 1, a, 0}, {1, 0, a, -1}, {-1, -1, -1, -1}}, 3, "capture launch"});
+    plans.push_back({{{1, 1, a, 0}, {1, 1, a, 1}, {1, 0, a, -1}}, 1, "write launch from a write"});
+    plans.push_back({{{0, -1, -1, 0}, {1, 1, a, 1}, {1, 0, a, -1}}, 1, "write launch from idle"});
+    plans.push_back({{{1, 0, a, 0}, {1, 1, a, 1}, {1, 0, a, -1}}, 1, "write launch from a read"});
+    plans.push_back({{{1, 1, a, 0}, {1, 0, a, 1}, {1, 0, a, -1}}, 1, "read launch from a write"});
+    plans.push_back({{{1, 1, a, 0}, {0, 1, a, 1}, {1, 0, a, -1}}, 1, "idle launch from a write"});
+    plans.push_back({{{1, 1, a, 0}, {1, 1, b, 0}, {1, 1, a, 1}, {1, 0, a, -1}}, 2, "write launch from another address"});
+    return plans;
+}
+
+// The word read back after a write must reach a scan flop at the last pulse.
+// A search of one read-data bit stuck, in one frame with the read data free,
+// gives the state and inputs that carry it there.
+static bool read_back_cube(Search &s, const Macro &m, int bit, vector<pair<int, int>> &state, vector<pair<int, int>> &inputs) {
+    Fault probe;
+    probe.cell = m.cell;
+    probe.site = S_STEM;
+    probe.net = m.read[bit];
+    probe.stuck = 0;
+    Outcome o = s.run(&probe, {}, {}, backtrack_limit);
+    if (o == FOUND)
+        for (auto &a : s.cube()) {
+            if (flop_of_state[a.first] >= 0) state.push_back(a);
+            else if (source_kind[a.first] == 1) inputs.push_back(a);
+        }
+    s.release();
+    return o == FOUND;
+}
+
+static void ram_sequential_transition(vector<int> &targets, vector<Propagator> &workers, Rng &rng, Rng &fill_rng, int rounds) {
+    if (macros.empty() || targets.empty()) return;
+    Justifier justifier(backtrack_limit * 10);
+    Search reader(&configs[T_READ | T_FRAME]);
+    double start = now();
+    for (int round = 0; round < rounds; round++) {
+        int found_round = 0, made = 0, failed = 0, plain = 0;
+        vector<int> pending;
+        vector<char> open(faults.size(), 0);
+        for (int i : targets) open[i] = 1;
+        for (size_t mi = 0; mi < macros.size(); mi++) {
+            if (now() - start > phase_seconds) break;
+            const Macro &m = macros[mi];
+            int number = 0;
+            for (auto &plan : macro_plans(m, rng)) {
+                if ((int)plan.steps.size() + 1 > max_pulses) continue;
+                // A word of equal bits and then its complement makes every bit switch, and BIST
+                // data can write it; the polarity alternates so that both edges are launched
+                vector<uint8_t> word(m.data.size(), (round + number++) & 1);
+                vector<pair<int, int>> seen_state, seen_inputs;
+                if (plan.launch + 1 < (int)plan.steps.size() + 1) read_back_cube(reader, m, rng.below(m.read.size()), seen_state, seen_inputs);
+                Pattern p;
+                bool data_goals = true;
+                if (!justify_plan(justifier, m, plan, &word, seen_state, seen_inputs, rng, p)
+                    && !justify_plan(justifier, m, plan, &word, {}, {}, rng, p)) {
+                    data_goals = false;
+                    if (!justify_plan(justifier, m, plan, nullptr, {}, {}, rng, p)) { failed++; continue; }
+                }
+                plain += !data_goals;
+                transition_fill(p, fill_rng);
+                p.pulses = plan.steps.size() + 1;
+                p.launch = plan.launch;
+                p.note = "macro " + to_string(mi) + " " + plan.note;
+                patterns.push_back(p);
+                made++;
+                if (p.launch + 1 == p.pulses) {
+                    pending.push_back(patterns.size() - 1);
+                    continue;
+                }
+                // Slow pulses after the capture read the word back: simulate pulse by pulse
+                vector<int> local;
+                for (int i : macro_faults[mi])
+                    if (open[i] && faults[i].cls != C_DT) local.push_back(i);
+                found_round += sequential_transition_simulate(patterns.size() - 1, local);
+            }
+        }
+        vector<int> remaining;
+        for (int i : targets)
+            if (faults[i].cls != C_DT) remaining.push_back(i);
+        targets.swap(remaining);
+        found_round += simulate_pending(pending, targets, workers);
+        say("macro sequences: round %d, %d patterns (%d without data goals), %d plans not justified, %d faults detected, %zu open",
+            round + 1, made, plain, failed, found_round, targets.size());
+        if (now() - start > phase_seconds) {
+            say("macro sequences: time-out after %.0f s", now() - start);
+            break;
+        }
+        if (found_round == 0) break;
+    }
+}
+
+// Sequences aimed at faults behind a macro's read data. A two-frame search
+// with read data free gives the bits that the macro must return. With the
+// read data before the launch alone (a launch from a capture register), a
+// slow write of those bits and a slow read of them go before the launch.
+// With the read data after the launch too (read data that switch at speed),
+// two slow writes of the two words go before a launch that reads the second.
+static void aimed_read_sequences(vector<int> &targets, vector<Propagator> &workers, Rng &rng, Rng &fill_rng, bool late_read) {
+    if (macros.empty() || targets.empty()) return;
+    const char *name = late_read ? "aimed read launches" : "aimed capture launches";
+    vector<char> open(faults.size(), 0);
+    for (int i : targets) open[i] = 1;
+    vector<int> macro_of_read(net_count, -1), bit_of_read(net_count, -1);
+    for (size_t m = 0; m < macros.size(); m++)
+        for (size_t bit = 0; bit < macros[m].read.size(); bit++) {
+            int n = macros[m].read[bit];
+            macro_of_read[n] = m;
+            bit_of_read[n] = bit;
+            if (late_read) {
+                macro_of_read[net2[n]] = m;
+                bit_of_read[net2[n]] = bit;
+            }
+        }
+    int relax = late_read ? T_READ | T_LATE : T_READ;
+    vector<Search> searches;
+    for (int t = 0; t < threads; t++) searches.emplace_back(&configs[relax]);
+    Justifier justifier(backtrack_limit * 2);
+    vector<char> tried(faults.size(), 0);
+    long outcomes[3] = {0, 0, 0};
+    int made = 0, failed = 0, total = 0, sweeps = 0;
+    vector<int> pending;
+    double start = now();
+    bool late = false;
+    // Take a batch of each macro in turn, so that a time-out leaves none of them untried
+    vector<char> done(macros.size(), 0);
+    for (size_t left = macros.size(); left > 0 && !late;) {
+        for (size_t mi = 0; mi < macros.size() && !late; mi++) {
+            if (done[mi]) continue;
+            if (now() - start > phase_seconds) {
+                late = true;
+                break;
+            }
+            const Macro &m = macros[mi];
+            vector<int> batch;
+            for (int i : read_side_faults[mi]) {
+                const Fault &f = faults[i];
+                if (!open[i] || tried[i] || f.cls == C_DT) continue;
+                batch.push_back(i);
+                if (batch.size() >= 64) break;
+            }
+            if (batch.empty()) {
+                done[mi] = 1;
+                left--;
+                continue;
+            }
+            // The read at the launch goes into the search as goals
+            int address = reachable_address(m, rng.below(m.words));
+            vector<pair<int, int>> read_goals;
+            if (late_read) {
+                read_goals.push_back({m.enable, 1});
+                for (size_t a = 0; a < m.address.size(); a++) read_goals.push_back({m.address[a], address >> a & 1});
+            }
+            vector<vector<pair<int, int>>> cubes(batch.size());
+            vector<int> outcome(batch.size());
+            parallel(batch.size(), [&](int j, int t) {
+                Search &s = searches[t];
+                const Fault &f = faults[batch[j]];
+                vector<pair<int, int>> goals = read_goals;
+                goals.push_back({site_net1(f), f.stuck});
+                outcome[j] = s.run(&faults2[batch[j]], goals, {}, backtrack_limit);
+                if (outcome[j] == FOUND) cubes[j] = s.cube();
+                s.release();
+            });
+
+            // Merge the cubes that read this macro alone, and at the launch too in a late read
+            vector<map<int, int>> groups;
+            for (size_t j = 0; j < batch.size(); j++) {
+                tried[batch[j]] = 1;
+                outcomes[outcome[j]]++;
+                if (outcome[j] != FOUND) continue;
+                bool reads = false, other = false;
+                for (auto &a : cubes[j]) {
+                    int owner = macro_of_read[a.first];
+                    if (owner == (int)mi && (!late_read || a.first >= frame_nets)) reads = true;
+                    else if (owner >= 0 && owner != (int)mi) other = true;
+                }
+                if (!reads || other) continue;
+                bool placed = false;
+                for (auto &group : groups) {
+                    bool fits = true;
+                    for (auto &a : cubes[j]) {
+                        auto it = group.find(a.first);
+                        if (it != group.end() && it->second != a.second) { fits = false; break; }
+                    }
+                    if (!fits) continue;
+                    for (auto &a : cubes[j]) group[a.first] = a.second;
+                    placed = true;
+                    break;
+                }
+                if (!placed) groups.push_back(map<int, int>(cubes[j].begin(), cubes[j].end()));
+            }
+
+            // Write the words and read them back, then launch and capture
+            for (auto &group : groups) {
+                vector<uint8_t> before(m.data.size(), 2), after(m.data.size(), 2);
+                vector<pair<int, int>> state, inputs;
+                for (auto &a : group) {
+                    if (macro_of_read[a.first] >= 0) (a.first >= frame_nets ? after : before)[bit_of_read[a.first]] = a.second;
+                    else if (flop_of_state[a.first] >= 0) state.push_back(a);
+                    else inputs.push_back(a);
+                }
+                Pattern p;
+                bool justified = false;
+                for (int write : {0, -1}) {
+                    vector<vector<pair<int, int>>> frames(2);
+                    operation_goals(m, {1, 1, address, 0}, &before, frames[0]);
+                    if (late_read) operation_goals(m, {1, 1, address, 0}, &after, frames[1]);
+                    else operation_goals(m, {1, write, address, -1}, nullptr, frames[1]);
+                    int budget = 6;
+                    justified = justify_frames(justifier, frames, 1, state, inputs, rng, budget, p);
+                    if (justified || late_read) break;
+                }
+                if (!justified) {
+                    failed++;
+                    continue;
+                }
+                transition_fill(p, fill_rng);
+                p.pulses = 4;
+                p.launch = 3;
+                p.note = "macro " + to_string(mi) + (late_read ? " aimed read launch" : " aimed capture launch");
+                patterns.push_back(p);
+                pending.push_back(patterns.size() - 1);
+                made++;
+            }
+            if (pending.size() >= 64) {
+                total += simulate_pending(pending, targets, workers);
+                pending.clear();
+                fill(open.begin(), open.end(), 0);
+                for (int i : targets) open[i] = 1;
+            }
+        }
+        if (++sweeps % 10 == 0) say("%s: %d patterns, %d faults detected, %zu open", name, made, total, targets.size());
+    }
+    total += simulate_pending(pending, targets, workers);
+    if (late) say("%s: time-out after %.0f s", name, now() - start);
+    say("%s: searches found %ld, proved %ld impossible, aborted %ld", name, outcomes[FOUND], outcomes[UNTESTABLE], outcomes[ABORTED]);
+    say("%s: %d patterns, %d not justified, %d faults detected, %zu open", name, made, failed, total, targets.size());
+}
+
+// Switching between the frame before the launch edge and the frame after it
+static vector<int> activity_nets;
+static vector<long> net_weight;
+
+static void build_activity_nets() {
+    net_weight.assign(net_count, 0);
+    for (auto &cell : cells)
+        for (int n : cell.in)
+            if (n >= 0) net_weight[n]++;
+    for (int n : output_nets) net_weight[n]++;
+    vector<char> listed(net_count, 0);
+    for (size_t i = 0; i < input_nets.size(); i++)
+        if (input_role[i] != "clock") listed[input_nets[i]] = 1;
+    for (int n = 2; n < model_nets; n++) {
+        int k = driver_node[n];
+        if ((k >= 0 && k < (int)frame_nodes && nodes[k].cell >= 0) || source_kind[n] == 4) listed[n] = 1;
+    }
+    for (int n = 2; n < model_nets; n++)
+        if (listed[n]) activity_nets.push_back(n);
+}
+
+struct Switching { long toggles = 0, weighted = 0; };
+
+static void count_switching(const vector<W> &before1, const vector<W> &before0, const vector<W> &after1, const vector<W> &after0,
+                            W lanes, vector<Switching> &out, vector<char> *nets) {
+    for (int n : activity_nets) {
+        // An unknown value on either side counts as a toggle
+        W toggled = ~((before1[n] & after1[n]) | (before0[n] & after0[n])) & lanes;
+        if (nets) (*nets)[n] = toggled & 1;
+        while (toggled) {
+            int lane = __builtin_ctzll(toggled);
+            out[lane].toggles++;
+            out[lane].weighted += net_weight[n];
+            toggled &= toggled - 1;
+        }
+    }
+}
+
+static void capture_switching(const vector<int> &members, const vector<const vector<uint8_t> *> &loads, vector<Switching> &out,
+                              vector<char> *nets) {
+    Sequencer s;
+    s.reset_memory();
+    const Pattern &first = patterns[members[0]];
+    vector<W> input1(input_nets.size(), 0), input0(input_nets.size(), 0);
+    for (size_t lane = 0; lane < members.size(); lane++) {
+        const Pattern &p = patterns[members[lane]];
+        W bit = 1ULL << lane;
+        for (size_t f = 0; f < scan_flops.size(); f++) {
+            if ((*loads[lane])[f] == 1) s.state1[f] |= bit;
+            else if ((*loads[lane])[f] == 0) s.state0[f] |= bit;
+        }
+        for (size_t i = 0; i < input_nets.size(); i++) {
+            if (p.inputs[i] == 1) input1[i] |= bit;
+            else if (p.inputs[i] == 0) input0[i] |= bit;
+        }
+    }
+    vector<W> before1, before0;
+    for (int k = 1; k <= first.launch + 1; k++) {
+        s.evaluate(input1, input0, false);
+        if (k == first.launch) {
+            before1 = s.one;
+            before0 = s.zero;
+        }
+        if (k <= first.launch) s.pulse();
+    }
+    W lanes = members.size() == 64 ? ALL : (1ULL << members.size()) - 1;
+    out.assign(members.size(), Switching());
+    count_switching(before1, before0, s.one, s.zero, lanes, out, nets);
+}
+
+static void write_net_activity(const string &name, const string &header, const vector<char> &nets) {
+    FILE *out = fopen(name.c_str(), "w");
+    if (!out) fail("cannot write " + name);
+    fprintf(out, "%s\n", header.c_str());
+    for (int n : activity_nets) fprintf(out, "%d %d\n", n, nets[n]);
+    fclose(out);
+}
+
+// The busiest launch-to-capture cycle for either fill of the same cubes
+static void capture_activity(const string &folder) {
+    vector<int> capture;
+    for (int i : kept_patterns)
+        if (!patterns[i].chain) capture.push_back(i);
+    if (capture.empty()) fail("no capture pattern to measure");
+    vector<vector<uint8_t>> versions[2];
+    for (int fill = 0; fill < 2; fill++) versions[fill].resize(capture.size());
+    for (size_t j = 0; j < capture.size(); j++) {
+        const Pattern &p = patterns[capture[j]];
+        const vector<uint8_t> &cube = p.cube.empty() ? p.load : p.cube;
+        versions[fill_mode][j] = p.load;
+        vector<uint8_t> other = cube;
+        if (fill_mode == F_RANDOM) adjacent_fill(other);
+        else {
+            Rng side(seed * 0x9E3779B97F4A7C15ULL + capture[j] + 1);
+            for (auto &v : other)
+                if (v == 2) v = side.next() & 1;
+        }
+        versions[1 - fill_mode][j] = other;
+    }
+    map<pair<int, int>, vector<int>> by_timing;
+    for (size_t j = 0; j < capture.size(); j++) by_timing[{patterns[capture[j]].pulses, patterns[capture[j]].launch}].push_back(j);
+    vector<vector<int>> groups;
+    for (auto &entry : by_timing)
+        for (size_t j = 0; j < entry.second.size(); j += 64)
+            groups.push_back(vector<int>(entry.second.begin() + j, entry.second.begin() + min(entry.second.size(), j + 64)));
+    vector<Switching> result[2];
+    for (int fill = 0; fill < 2; fill++) result[fill].resize(capture.size());
+    parallel(groups.size() * 2, [&](int task, int) {
+        int fill = task % 2;
+        const vector<int> &group = groups[task / 2];
+        vector<int> members;
+        vector<const vector<uint8_t> *> loads;
+        for (int j : group) {
+            members.push_back(capture[j]);
+            loads.push_back(&versions[fill][j]);
+        }
+        vector<Switching> out;
+        capture_switching(members, loads, out, nullptr);
+        for (size_t lane = 0; lane < group.size(); lane++) result[fill][group[lane]] = out[lane];
+    });
+    for (int fill = 0; fill < 2; fill++) {
+        map<string, long> busiest;
+        for (size_t j = 0; j < capture.size(); j++) {
+            string kind = patterns[capture[j]].note.substr(0, patterns[capture[j]].note.find(' '));
+            busiest[kind] = max(busiest[kind], result[fill][j].weighted);
+        }
+        string text;
+        for (auto &entry : busiest) text += " " + entry.first + " " + to_string(entry.second);
+        say("capture switching, %s fill: busiest weighted count by pattern kind:%s", fill_name[fill], text.c_str());
+    }
+    for (int fill = 0; fill < 2; fill++) {
+        size_t best = 0;
+        for (size_t j = 1; j < capture.size(); j++)
+            if (result[fill][j].weighted > result[fill][best].weighted) best = j;
+        vector<char> nets(net_count, 0);
+        vector<Switching> out;
+        capture_switching({capture[best]}, {&versions[fill][best]}, out, &nets);
+        char header[256];
+        snprintf(header, sizeof header, "pattern %d toggles %ld weighted %ld", pattern_number[capture[best]], out[0].toggles, out[0].weighted);
+        write_net_activity(folder + "/capture_" + fill_name[fill] + ".txt", header, nets);
+        say("capture switching, %s fill: busiest pattern %d, %ld of %zu nets toggle, %ld weighted by fan-out", fill_name[fill],
+            pattern_number[capture[best]], out[0].toggles, activity_nets.size(), out[0].weighted);
+    }
+}
+
+// The busiest shift cycle, over a sample of loads shifted in while the
+// previous responses shift out
+static void shift_activity(const string &folder) {
+    if (chain_polarity.size() != scan_flops.size()) fail("model: no polarity for every scan flop");
+    vector<int> order_kept = kept_patterns;
+    vector<pair<int, int>> sample;  // (pattern, pattern before it)
+    vector<int> capture_positions;
+    for (size_t j = 0; j < order_kept.size(); j++)
+        if (!patterns[order_kept[j]].chain) capture_positions.push_back(j);
+    size_t count = min<size_t>(64, capture_positions.size());
+    for (size_t j = 0; j < count; j++) {
+        size_t position = capture_positions[j * capture_positions.size() / count];
+        sample.push_back({order_kept[position], order_kept[position - 1]});
+    }
+    int length = chain_length();
+    vector<size_t> offset(chains.size(), 0);
+    for (size_t c = 1; c < chains.size(); c++) offset[c] = offset[c - 1] + chains[c - 1].size();
+    auto run = [&](const vector<pair<int, int>> &lanes, int wanted, vector<Switching> *best, int *best_cycle, vector<char> *nets) {
+        Sequencer s;
+        s.model_macros = false;
+        for (size_t lane = 0; lane < lanes.size(); lane++) {
+            const Pattern &previous = patterns[lanes[lane].second];
+            W bit = 1ULL << lane;
+            for (size_t f = 0; f < scan_flops.size(); f++) {
+                if (previous.expect_state[f] == 1) s.state1[f] |= bit;
+                else if (previous.expect_state[f] == 0) s.state0[f] |= bit;
+            }
+        }
+        W lanes_mask = lanes.size() == 64 ? ALL : (1ULL << lanes.size()) - 1;
+        vector<W> input1, input0, before1, before0;
+        vector<Switching> cycle(lanes.size());
+        int step = length > 64 ? 4 : 1;
+        for (int t = 0; t <= length; t++) {
+            set_shift_inputs(input1, input0, 0, 0);
+            for (size_t c = 0; c < chains.size(); c++) {
+                W one = 0, zero = 0;
+                int place = length - 1 - t;
+                for (size_t lane = 0; lane < lanes.size(); lane++) {
+                    int bit = 0;
+                    if (place < (int)chains[c].size()) {
+                        size_t f = offset[c] + place;
+                        bit = patterns[lanes[lane].first].load[f] ^ chain_polarity[f];
+                    }
+                    (bit ? one : zero) |= 1ULL << lane;
+                }
+                input1[scan_in_index[c]] = one;
+                input0[scan_in_index[c]] = zero;
+            }
+            s.evaluate(input1, input0, true);
+            bool measured = wanted >= 0 ? t == wanted : t % step == 0 && t > 0;
+            if (measured) {
+                fill(cycle.begin(), cycle.end(), Switching());
+                count_switching(before1, before0, s.one, s.zero, lanes_mask, cycle, nets);
+                for (size_t lane = 0; lane < lanes.size() && best; lane++)
+                    if (cycle[lane].weighted > (*best)[lane].weighted) {
+                        (*best)[lane] = cycle[lane];
+                        best_cycle[lane] = t;
+                    }
+            }
+            bool next_measured = wanted >= 0 ? t + 1 == wanted : (t + 1) % step == 0;
+            if (next_measured) {
+                before1 = s.one;
+                before0 = s.zero;
+            }
+            if (t < length) s.pulse();
+        }
+        // The chains must now hold the loads, which checks the polarities
+        for (size_t lane = 0; lane < lanes.size(); lane++) {
+            const Pattern &p = patterns[lanes[lane].first];
+            for (size_t f = 0; f < scan_flops.size(); f++) {
+                int v = (s.state1[f] >> lane & 1) ? 1 : (s.state0[f] >> lane & 1) ? 0 : 2;
+                if (v != p.load[f]) fail("shift: scan flop " + to_string(f) + " does not hold its load after the shift");
+            }
+        }
+        return cycle;
+    };
+    vector<Switching> best(sample.size());
+    vector<int> best_cycle(sample.size(), -1);
+    run(sample, -1, &best, best_cycle.data(), nullptr);
+    size_t top = 0;
+    for (size_t lane = 1; lane < sample.size(); lane++)
+        if (best[lane].weighted > best[top].weighted) top = lane;
+    if (best_cycle[top] < 0) best_cycle[top] = length;
+    vector<char> nets(net_count, 0);
+    vector<Switching> single = run({sample[top]}, best_cycle[top], nullptr, nullptr, &nets);
+    char header[256];
+    snprintf(header, sizeof header, "pattern %d cycle %d toggles %ld weighted %ld", pattern_number[sample[top].first], best_cycle[top],
+             single[0].toggles, single[0].weighted);
+    write_net_activity(folder + "/shift.txt", header, nets);
+    say("shift switching: %zu loads sampled, busiest is shift cycle %d of pattern %d, %ld nets toggle, %ld weighted", sample.size(),
+        best_cycle[top], pattern_number[sample[top].first], single[0].toggles, single[0].weighted);
+}
+
+static void run_transition(const string &folder, Rng &rng, int macro_rounds) {
+    Rng fill_rng(seed * 0xD1B54A32D192ED03ULL + 5);
+    chain_filter = scan_only_fault;
+    chain_test();
+    vector<Propagator> workers;
+    for (int t = 0; t < threads; t++) workers.emplace_back();
+
+    // Scan-only pins that the chain test missed cannot be seen in a capture.
+    // Those on the scan enable could be launched by it alone, which the protocol holds.
+    vector<int> targets, macro_pins;
+    int shift = 0;
+    for (int i : representatives()) {
+        if (scan_only_fault[i] && in_scan_enable_cone(faults[i])) { faults[i].cls = C_AU; faults[i].cause = A_SCAN_ENABLE; shift++; }
+        else if (scan_only_fault[i]) { faults[i].cls = C_ND; faults[i].cause = A_SHIFT; shift++; }
+        else if (faults[i].site == S_MACRO) macro_pins.push_back(i);
+        else targets.push_back(i);
+    }
+    say("transition: %zu targets, %zu macro pins, %d scan-only faults left to the shift", targets.size(), macro_pins.size(), shift);
+    transition_random(targets, workers, rng, fill_rng);
+
+    vector<int> clocks, logic;
+    for (int i : targets) (faults[i].site == S_CLOCK ? clocks : logic).push_back(i);
+    vector<int> untestable, late;
+    deterministic_transition(logic, workers, untestable, late, fill_rng);
+    say("deterministic: done, %zu open, %zu untestable, %zu not tried", logic.size(), untestable.size(), late.size());
+    vector<char> is_late(faults.size(), 0);
+    for (int i : late) is_late[i] = 1;
+    for (int i : logic) {
+        faults[i].cls = C_ND;
+        faults[i].cause = is_late[i] ? A_TIMEOUT : A_ABORT;
+    }
+    vector<int> flop_clocks;
+    for (int i : clocks) {
+        bool macro_only = true;
+        for (int c : faults[i].killed)
+            if (macro_of_cell[c] < 0) macro_only = false;
+        if (macro_only) {
+            faults[i].cls = C_AU;
+            faults[i].cause = A_MACRO;
+        } else flop_clocks.push_back(i);
+    }
+    clock_patterns(flop_clocks, workers, untestable, fill_rng);
+    for (int i : flop_clocks) {
+        faults[i].cls = C_ND;
+        faults[i].cause = A_CLOCK;
+    }
+    untestable.insert(untestable.end(), macro_pins.begin(), macro_pins.end());
+    prove_untestable(untestable, folder);
+
+    // Macro sequences try every fault left, and the causes come after them
+    for (int i : untestable) {
+        faults[i].cls = C_AU;
+        faults[i].cause = A_MACRO;
+    }
+    vector<int> macro_targets;
+    for (size_t i = 0; i < faults.size(); i++)
+        if (faults[i].rep == (int)i && (faults[i].cls == C_AU || faults[i].cls == C_ND) && faults[i].site != S_NONE && !scan_only_fault[i])
+            macro_targets.push_back(i);
+    say("macro sequences: %zu faults to try", macro_targets.size());
+    build_macro_faults();
+    ram_sequential_transition(macro_targets, workers, rng, fill_rng, macro_rounds);
+    aimed_read_sequences(macro_targets, workers, rng, fill_rng, false);
+    aimed_read_sequences(macro_targets, workers, rng, fill_rng, true);
+    vector<int> causes;
+    for (int i : untestable)
+        if (faults[i].cls != C_DT) causes.push_back(i);
+    classify_transition(causes);
+    write_outputs(folder);
+    build_activity_nets();
+    capture_activity(folder);
+    shift_activity(folder);
 }
 
 static void apply_mode(const string &file, const string &folder) {
@@ -2945,12 +4676,22 @@ int main(int argc, char **argv) {
         else if (a == "--solver") solver = value();
         else if (a == "--proof-seconds") proof_seconds = atoi(value().c_str());
         else if (a == "--apply") apply = value();
+        else if (a == "--fault-model") {
+            string model_name = value();
+            if (model_name != "stuck-at" && model_name != "transition") fail("unknown fault model " + model_name);
+            transition = model_name == "transition";
+        } else if (a == "--fill") {
+            string name = value();
+            if (name != "random" && name != "adjacent") fail("unknown fill " + name);
+            fill_mode = name == "adjacent" ? F_ADJACENT : F_RANDOM;
+        } else if (a == "--phase-seconds") phase_seconds = atof(value().c_str());
         else fail("unknown option " + a);
     }
     if (model.empty() || folder.empty()) fail("usage: engine --model FILE --out FOLDER [options]");
     log_file = fopen((folder + "/engine.log").c_str(), "w");
     if (!log_file) fail("cannot write the log in " + folder);
     read_model(model);
+    model_nets = net_count;
     build();
     for (auto &port : chain_ports) {
         auto in_it = find(input_nets.begin(), input_nets.end(), port.first);
@@ -2968,9 +4709,19 @@ int main(int argc, char **argv) {
     }
     build_faults();
     structural_classes();
-    collapse();
+    if (transition) {
+        move_faults();
+        classify_pins();
+        collapse_transition();
+    } else collapse();
     build_primes();
-    for (int relax : {R_NORMAL, R_HELD, R_MACRO, R_NONSCAN, R_ALL, R_SEQUENCE}) build_config(relax);
+    if (transition) {
+        for (int steps : {0, T_READ, T_READ | T_LATE})
+            for (int relax : {steps, steps | T_FRAME}) build_transition_config(relax);
+        for (int steps : cause_steps)
+            for (int relax : {steps, steps | T_FRAME}) build_transition_config(relax);
+    } else
+        for (int relax : {R_NORMAL, R_HELD, R_MACRO, R_NONSCAN, R_ALL, R_SEQUENCE}) build_config(relax);
     {
         long ti = 0, uu = 0, open = 0;
         for (auto &f : faults) {
@@ -2981,6 +4732,19 @@ int main(int argc, char **argv) {
         say("faults: %zu in all, %ld tied, %ld unused, %ld classes after collapsing", faults.size(), ti, uu, open);
     }
     Rng rng(seed);
+    if (transition) {
+        say("transition model, %s fill, %zu nets and %zu gates in the two frames", fill_name[fill_mode], (size_t)net_count, nodes.size());
+        run_transition(folder, rng, macro_rounds);
+        long counts[8] = {0};
+        for (auto &f : faults) {
+            const Fault &r = faults[f.rep];
+            int cls = (f.cls == C_TI || f.cls == C_UU || f.site == S_NONE) ? f.cls : r.cls;
+            if (cls == C_NONE) cls = C_ND;
+            counts[cls]++;
+        }
+        say("classes: DT %ld DI %ld TI %ld UU %ld RE %ld AU %ld ND %ld", counts[C_DT], counts[C_DI], counts[C_TI], counts[C_UU], counts[C_RE], counts[C_AU], counts[C_ND]);
+        return 0;
+    }
     chain_test();
     vector<Propagator> workers;
     for (int t = 0; t < threads; t++) workers.emplace_back();

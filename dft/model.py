@@ -163,7 +163,8 @@ class Model:
         for role in ("scan_enable",):
             if self.config[role] not in self.ports:
                 raise InputError(f"port {self.config[role]} is missing")
-        for name in self.config["clocks"] + list(self.config.get("held", {})) + list(self.config.get("shift_held", {})):
+        for name in (self.config["clocks"] + list(self.config.get("held", {})) + list(self.config.get("shift_held", {}))
+                     + list(self.config.get("atspeed_held", {}))):
             if name not in self.ports or self.ports[name] != "input":
                 raise InputError(f"input port {name} is missing")
         for name in self.config["scan_in"]:
@@ -271,9 +272,10 @@ class Model:
         return found
 
     # Write the engine's model file
-    def write(self, name, threads_note=""):
+    def write(self, name, transition=False):
         held = self.config.get("held", {})
         shift_held = self.config.get("shift_held", {})
+        atspeed_held = self.config.get("atspeed_held", {}) if transition else {}
         with open(name, "w") as out:
             out.write(f"types {len(self.type_list)}\n")
             for cell in self.type_list:
@@ -305,6 +307,8 @@ class Model:
                     role = "scan_enable"
                 elif bit in held:
                     role = f"held{int(held[bit])}"
+                elif bit in atspeed_held:
+                    role = f"atspeed{int(atspeed_held[bit])}"
                 else:
                     role = "free"
                 shift = shift_held.get(bit, "-")
@@ -324,4 +328,7 @@ class Model:
             for cell_index in sorted(self.clock_of):
                 root, gates, inversions = self.clock_of[cell_index]
                 out.write(f"clock {cell_index} {self.net_index[root]} {len(gates)} {' '.join(map(str, gates))}\n")
+            if transition:
+                polarities = [self.polarity[index] for chain in self.chains for index in chain["members"]]
+                out.write(f"polarity {len(polarities)} {' '.join(map(str, polarities))}\n")
             out.write("end\n")

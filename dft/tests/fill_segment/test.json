@@ -1,0 +1,5 @@
+{
+  "top": "fill_segment",
+  "model": "transition",
+  "faults": "faults.txt"
+}
