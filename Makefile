@@ -38,6 +38,7 @@ RELEASE_DIR := $(if $(ECO_TABLE),$(ECO_OUT),$(BUILD)/final)
 -include dft.mk
 -include dft/tests/atpg_tests.mk
 -include patterns.mk
+-include capture.mk
 
 SDC_INPUTS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 LAYOUT_COMMON = $(BUILD)/libs/done flow/load.tcl $(LOAD_HOOK) $(SDC_INPUTS)

@@ -86,8 +86,10 @@ signoff_wave = for entry in $(1); do \
 # Install the plotting package of the IR maps, then build each layout to GDS
 # with its synthesized netlist and views and go on with its configurations
 # of the first wave, both layouts side by side. The second wave follows,
-# beside both layouts' scan tests. The summary is PASS only where every
-# configuration and every step of both scan tests pass.
+# beside both layouts' scan tests, stuck-at and transition-delay. Then each
+# configuration's capture-cycle IR drop is solved, all three side by side.
+# The summary is PASS only where every configuration, every step of both
+# layouts' scan tests and every capture IR step pass.
 signoff:
 	python3 -m pip install --quiet matplotlib
 	@mkdir -p $(SUMMARY_DIR)
@@ -105,11 +107,20 @@ signoff:
 	      | sed -u "s/^/[test $$variant] /" | tee $(SUMMARY_DIR)/test_$$variant.steps.log; \
 	done; \
 	wait
+	@for entry in $(SIGNOFF_TABLE); do \
+	    capture_config=$${entry%%:*}; capture_variant=$${entry#*:}; \
+	    ( $(MAKE) --no-print-directory signoff-capture VARIANT=$$capture_variant CONFIG=$$capture_config 2>&1 \
+	      | sed -u "s/^/[capture $$capture_config] /" | tee $(SUMMARY_DIR)/capture_$$capture_config.steps.log ) & \
+	done; \
+	wait
 	@overall=PASS; \
-	for entry in $(SIGNOFF_TABLE) $(addprefix test:,$(SIGNOFF_VARIANTS)); do \
+	for entry in $(SIGNOFF_TABLE) $(addprefix test:,$(SIGNOFF_VARIANTS)) $(addprefix capture:,$(SIGNOFF_TABLE)); do \
 	    case $$entry in \
 	        test:*) name="scan test $${entry#test:}"; log=$(SUMMARY_DIR)/test_$${entry#test:}.steps.log; \
 	                pattern="signoff: scan test \(PASS\|OPEN\|FAIL\)$$"; prefix="signoff: scan test " ;; \
+	        capture:*) capture_entry=$${entry#capture:}; name="capture IR $${capture_entry%%:*}"; \
+	                log=$(SUMMARY_DIR)/capture_$${capture_entry%%:*}.steps.log; \
+	                pattern="signoff: capture ir \(PASS\|OPEN\|FAIL\)$$"; prefix="signoff: capture ir " ;; \
 	        *) name=$${entry%%:*}; log=$(SUMMARY_DIR)/$${entry%%:*}.steps.log; \
 	           pattern="signoff: \(PASS\|OPEN\|FAIL\)$$"; prefix="signoff: " ;; \
 	    esac; \
@@ -157,7 +168,12 @@ signoff-checks:
 # with the bad input on which it must fail
 TEST_STEPS := atpg-tests:atpg_tests atpg:atpg atpg-coverage:test_coverage atpg-case-low-coverage: \
   atpg-case-flipped-chain: patterns-sim-run:patterns_sim patterns-sim-case-stuck-net: \
-  patterns-sim-case-flipped-polarity:
+  patterns-sim-case-flipped-polarity: \
+  atpg-transition:atpg_transition atpg-transition-coverage:transition_coverage atpg-transition-case-low-coverage: \
+  patterns-sim-transition-run:transition_patterns_sim patterns-sim-transition-case-stuck-net: \
+  patterns-sim-transition-case-flipped-polarity: patterns-sim-transition-case-moved-faults: \
+  $(if $(word 2,$(SIGNOFF_CONFIGS)),patterns-sim-transition-grade:transition_grade patterns-sim-transition-case-other-grade:) \
+  scan-test-time:scan_test_time
 TEST_OUT = $(BUILD)/signoff-checks/test
 
 .PHONY: signoff-test $(foreach step,$(TEST_STEPS),$(firstword $(subst :, ,$(step))))
@@ -184,6 +200,35 @@ signoff-test:
 	echo "signoff: scan test: $$passed passed, $$open open, $$failed failed"; \
 	if [ $$failed -gt 0 ]; then echo "signoff: scan test FAIL"; exit 1; fi; \
 	if [ $$open -gt 0 ]; then echo "signoff: scan test OPEN"; else echo "signoff: scan test PASS"; fi
+
+# Capture-cycle power and IR drop of one configuration, from its layout's
+# transition-delay patterns and its own sign-off run's workload power
+CAPTURE_STEPS := capture-ir:capture_ir capture-ir-case-missing-activity: capture-ir-case-empty-activity: \
+  capture-ir-case-renamed-net: capture-ir-case-random-fill:
+
+.PHONY: signoff-capture $(foreach step,$(CAPTURE_STEPS),$(firstword $(subst :, ,$(step))))
+
+signoff-capture:
+	@passed=0; open=0; failed=0; \
+	for entry in $(CAPTURE_STEPS); do \
+	    step=$${entry%%:*}; key=$${entry#*:}; \
+	    echo "signoff: $$step start $$(date +%H:%M:%S)"; \
+	    start=$$(date +%s); \
+	    listed=no; \
+	    if [ -n "$$key" ] && grep -q "^$(CONFIG):$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    if $(MAKE) --no-print-directory $$step GRADE=$(CONFIG); then \
+	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $(CONFIG):$$key)"; \
+	        else passed=$$((passed + 1)); result=passed; fi; \
+	    elif [ $$listed = yes ]; then \
+	        open=$$((open + 1)); result="open (listed in signoff/pending)"; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "signoff: capture ir: $$passed passed, $$open open, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "signoff: capture ir FAIL"; exit 1; fi; \
+	if [ $$open -gt 0 ]; then echo "signoff: capture ir OPEN"; else echo "signoff: capture ir PASS"; fi
 
 # Full sign-off run. Only SIGNOFF PASS passes the step, and SIGNOFF OPEN
 # counts as open when signoff/pending holds the sign-off's own rows.
