@@ -1,7 +1,7 @@
 socotra-sncp design review
 ==========================
 
-Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, the review of release 2.1's scan test added T1 to T5, and the review of the compact derivative's plan added C1 to C5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades. The findings C1 to C5 are covered by the compact derivative's floorplan runs (74 to 78), its sign-off (run 80, SIGNOFF PASS with every own step, repeated in the release run 81) and CI on a clean clone with both variants.
+Findings R1 to R15 come from a review of the plan before design work, which worked concrete cases through it. A second review added S1 to S5, the review of release 1.2's freeze and clear freeze added F1 to F10, the review of release 2.0's 1,250 MHz grade added G1 to G7, the review of release 2.1's scan test added T1 to T5, the review of the compact derivative's plan added C1 to C5, and the review of the at-speed test plan added A1 to A5. Every finding was accepted and its fix is part of *socotra-sncp specification* and *socotra-sncp interface*. A finding stays open until the test or run that covers it exists and passes. Bench runs are named by their plusarg (``+test=NAME``). All 12 of them pass at 4 lanes, checked by the bench step of the sign-off command. The gate-level, power, IR and placement figures come from the full sign-off run of the routed layout of commit 5a1ce86 (run 21 of the run table), which ended SIGNOFF PASS. The freeze findings F1 to F10 are covered by the bench runs of release 1.2's sign-off (run 59, tag ``v1.2``), which passed on the RTL, the synthesized netlist and the final netlist. From release 2.0 the bench in ``tb/`` holds all 12 runs again, with the freeze run, and the findings G1 to G7 are covered by the release's sign-off run at both grades (67, tag ``v2.0``). The findings T1 to T5 are covered by release 2.1's sign-off run (73, tag ``v2.1``), which makes the stuck-at patterns and simulates them on the final netlist after both grades. The findings C1 to C5 are covered by the compact derivative's floorplan runs (74 to 78), its sign-off (run 80, SIGNOFF PASS with every own step, repeated in the release run 81) and CI on a clean clone with both variants. The findings A1 to A5 are covered by the generator's own tests, which CI runs, and by runs 82 to 84 on release 3.0's layouts. A4 stays open until each capture cycle meets its bar.
 
 .. list-table::
    :header-rows: 1
@@ -294,4 +294,34 @@ Findings R1 to R15 come from a review of the plan before design work, which work
      - serious
      - The power grid stage extends the M9 straps north to the die's edge. The feed-point script fails when a point lies past the end of its strap, and the bump list states each pad's overhang.
      - ``signoff-case-short-strap`` (the grid without the extension fails, 7 points short), the derivative's sign-off IR drop with 20 bumps and its IR maps
+     - closed
+   * - A1
+     - A transition launched toward a macro's address, write data, write enable or chip enable is sampled at the capture edge and never read back, so the write side, where the 1,250 MHz grade's worst setup path ends (+26.3 ps), is never observed. In write, read, capture the read data before the launch are the old, unknown word, so no read-data transition is launched.
+     - serious
+     - RAM-sequential at-speed patterns put slow pulses before the at-speed pair (two writes of different words and a read) and after it (a read-back of the word that the capture edge wrote). Only launch to capture is at speed.
+     - the coverage table by unit and class of runs 83 (bank macro pins 94.0% on the derivative); ``read_back`` in the generator's tests, a two-word memory whose write-side faults are detected only with a read-back after the capture and whose read-data faults only with slow pulses before the launch
+     - closed
+   * - A2
+     - With inputs held, outputs not strobed and ``core_rst_n`` held, every ``fab_in_data`` input buffer, the output cones of ``eg_data``, ``fab_out_data`` and ``cfg_out``, every ``core_rst_n`` path and the macro write side have valid proofs of being untestable under the protocol, would become RE and leave the denominator.
+     - serious
+     - Transition RE needs the proof with the protocol's constraints set free, made on the stuck-at fault of the initial value. A fault untestable only under the protocol is AU.
+     - ``held_launch`` in the generator's tests (a transition that only a held input or the reset can launch is AU, never RE); the coverage report lists AU by cause (run 83)
+     - closed
+   * - A3
+     - The stuck-at classes give DI to flop outputs, clock pins and the clock tree from the chain test, which shifts at 10 ns. A 300 ps slow-to-rise defect on a ``u_bus_pipeline.stage1`` output fails the 1,000 ps stage-to-stage path but passes the chain test.
+     - serious
+     - For transition faults the chain test credits only pins and nets that serve the scan path alone. Flop outputs, clock pins and clock-tree nets are targeted by the at-speed patterns.
+     - ``shared_output`` and ``transition_classes`` in the generator's tests (flop outputs that feed the chain and logic are never DI); the coverage report's DI by pin kind (run 83: DI only on scan inputs, scan enables and scan wiring)
+     - closed
+   * - A4
+     - The project had no IR step of its own, the sign-off's IR check reads the testbench's workload, which cannot load the chains, and scaling the workload's map by total power understates the drop, because 26.4 of the 53.9 mW are the macros at the bank corners. The 800 ps grade was left out.
+     - serious
+     - ``make capture-ir`` annotates the busiest launch-to-capture cycle of each layout and grade with the macros at full access and solves the static drop with OpenROAD's grid analysis on the sign-off grid and feed points, against the same 2.4%.
+     - run 84: the step for the standard layout at 912 and 800 ps and the derivative at 912 ps, with maps; its solve repeats the sign-off's voltage maps byte for byte on the workload's powers; a missing activity file fails it and the random fill's activity doubled reads higher. The capture cycles read above 2.4%
+     - open
+   * - A5
+     - Every ASAP7 scan flop passes on its inverted output, so filling each don't-care scan-in bit from the bit before it loads alternating values into neighbouring flops, and the launch switches about as much as with random fill.
+     - serious
+     - ``--fill adjacent`` fills each don't-care flop with the value that the flop before it in its chain holds, in its own polarity. The generator reports the busiest capture cycle of both fills for the same care bits.
+     - ``adjacent_fill`` in the generator's tests (the loaded values along an inverting chain segment), and ``random_fill``, which must fail that check; both fills side by side in run 83
      - closed

@@ -390,6 +390,34 @@ On release 2.1's layout (run 72) the test holds 3 chain test loads and 6,344 cap
 
 The largest untested group is the write path into the macros: the write data and address logic of the status and state macros that no justified sequence of three or four pulses reaches, the capture registers' scan enables stuck at 0 (in shift they load the macro's read data, which the test never knows), and the macros' chip-enable, write-enable and clock pins stuck at 0, which leave a word unknown rather than wrong. The test covers neither transition nor at-speed faults, IDDQ or the macros' own cells. The memory BIST tests the macros' arrays with March C- (see `Memory BIST`_).
 
+At-speed test
+~~~~~~~~~~~~~
+
+A transition-delay test comes with each layout beside the stuck-at test. ``make atpg-transition`` writes it to ``build/atpg_transition/`` with the same kinds of files, one STIL file a grade: ``patterns_sncp.stil`` (``core_clk`` 912 ps) and ``patterns_sncp_1250.stil`` (800 ps) for the standard layout, ``patterns_sncp_compact.stil`` (912 ps) for the compact one. The patterns of a layout are the same at both grades, only the pulse spacing differs. The faults are a slow-to-rise and a slow-to-fall fault at every pin, and a pattern launches a transition at one clock edge and captures it at the next (launch on capture). The tester loads and unloads the chains at 100 MHz as for the stuck-at test. The two fast pulses come from the chip's clock controller, which must produce this sequence after each load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - step
+     - what the chip applies
+   * - slow gap
+     - ``scan_en`` falls at the start of a 10 ns cycle without a clock pulse, and the inputs take the pattern's values
+   * - slow pulses before
+     - in RAM-sequential patterns, one or more pulses of both clocks at 10 ns, which set the macros up (writes and a read)
+   * - launch
+     - one pulse of both clocks late in a 10 ns cycle: ``fab_clk`` rises at 9 ns, ``core_clk`` at 10 ns less the grade's period (9.088 ns at 912 ps, 9.2 ns at 800 ps)
+   * - capture
+     - one pulse of both clocks at the start of the next cycle, so that each clock's two rising edges lie exactly its period apart: ``core_clk`` 912 or 800 ps, ``fab_clk`` 1,000 ps
+   * - slow pulses after
+     - in RAM-sequential patterns, pulses at 10 ns that read back what the capture pulse wrote and load it into the capture registers
+   * - unload
+     - ``scan_en`` rises, and the chains shift out while the next pattern shifts in
+
+``test_mode`` stays at 1 and ``core_rst_n`` at 1 (inactive) from the end of the load to the unload. Every other input holds the pattern's value over all pulses, and no output is strobed after the launch, because the tester cannot drive or strobe the block's ports at speed. ``scan_en`` never switches between the two fast pulses, so its own paths keep their 10 ns timing in the ``shift`` mode. The ``atspeed`` SDC view times the launch-to-capture interval at each grade, with the functional port budgets.
+
+Faults that only a transition at a port, a strobe at a port or a change of ``core_rst_n`` between the fast pulses could reveal are AU in the coverage report (causes ``held input``, ``output`` and ``reset``). They are the input buffers of ``fab_in_data`` and the other inputs, the output cones of ``eg_data``, ``eg_valid``, ``fab_out_data``, ``cfg_out_*`` and ``status_tready``, and the reset paths of the core registers. Only the chip's own at-speed patterns reach them, through the neighbouring logic that drives and samples those ports at speed, so include the block's ports in the chip's own transition test.
+
 Spare cells
 -----------
 

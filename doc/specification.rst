@@ -663,6 +663,43 @@ Each sequence is justified backwards: the operations of the last macro pulse are
 
 The patterns are written in STIL (``build/atpg/patterns.stil``), with the chain test first. Every capture pattern is simulated on the final netlist with the flops loaded directly, and the chain test, every multi-pulse pattern and a capture pattern on every chain run serially through the chains. Both simulations must match the generator's expected values, and only the generator's X bits are masked.
 
+At-speed test
+-------------
+
+Stuck-at patterns run at 10 ns and do not screen delay defects, so each layout also gets a transition-delay test at its grades' speed. It is made from the layout's final netlist with the same chains, generator and simulator as the stuck-at test, and it changes neither the RTL nor the layouts. The ``atspeed`` mode (see `Clocks, resets and modes`_) times its launch-to-capture interval.
+
+A pattern launches on capture. The chains are loaded at 100 MHz with ``scan_en`` at 1. ``scan_en`` then falls, the inputs take the pattern's values, and one 10 ns cycle passes without a pulse. RAM-sequential patterns may add slow pulses of both clocks at 10 ns. Then both clocks give the launch pulse and the capture pulse, ``core_clk`` at the grade's period (912 ps, or 800 ps for the 1,250 MHz grade) and ``fab_clk`` at 1,000 ps. RAM-sequential patterns may add slow pulses after the capture, and the chains are unloaded. Only the interval from launch to capture is at speed. ``test_mode`` stays at 1 and ``core_rst_n`` at 1 from the end of the load to the unload, the inputs hold their values, and no output is strobed after the launch, because a tester cannot drive or strobe the ports at speed. The chip's clock controller gives the fast pulses. *socotra-sncp integration*, section At-speed test, gives the waveforms.
+
+The fault list has a slow-to-rise and a slow-to-fall fault at every pin of the stuck-at list. A fault is detected when its net holds the initial value (0 for slow-to-rise) before the launch edge, and the net keeping that value from the launch edge through the capture edge changes a flop that is unloaded. Slow pulses after the capture are fault-free, since the defect is a delay. On a clock pin or a clock-tree net a slow-to-rise fault makes the flops below miss the launch and the capture edge, and a slow-to-fall fault makes them miss the capture edge. Faults are collapsed only where equivalence holds for transitions: along a net with one reader and through a buffer or an inverter, not across the inputs of a gate with several.
+
+The classes are the stuck-at test's, with two differences:
+
+* DI is given by the chain test only to faults on pins and nets that serve the scan path alone: the scan inputs, the scan enable and its tree, the SE and SI pins, the clock gates' test enables and the buffers between flops of a chain. The chain test shifts at 10 ns, so a fault on a flop output, a clock pin or a clock-tree net is left to the at-speed patterns.
+* RE needs the same proof as for stuck-at, with the protocol's constraints set free: inputs that change, outputs that are observed, ``test_mode``, ``core_rst_n``, the macros' read data and the registers outside the chains. The proof is made for the stuck-at fault of the initial value at the site, since no transition test exists where that one has none. A fault that is untestable only under the protocol, such as a transition that only a held input or ``core_rst_n`` could launch, or one seen only at an output, is AU.
+
+AU is reported by cause: ``held input``, ``reset``, ``output``, ``macro``, ``nonscan`` and ``scan_en``. Test coverage and fault coverage are counted as for stuck-at, and the goal is a test coverage of at least 90% for each layout.
+
+The generator models the capture as for stuck-at. Each clock gate's enable is computed before every pulse from the current state, so a flop behind a gate that closes at the launch launches nothing, and the macros follow the project's model. Two-pulse patterns come first, random and then from a deterministic search in two frames: a search in the capture frame for the stuck-at fault of the initial value, with only the flops observed, and then a justification in the launch frame of the initial value at the site and of the state that the first search needs, with the inputs held. RAM-sequential patterns reach the macro paths at speed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - sequence
+     - what happens
+   * - read side
+     - slow writes of different words at two addresses and a slow read of the first, then the launch reads the second, so that the read data make a known transition, and the capture pulse loads it through the capture gate
+   * - capture registers
+     - a slow write and a slow read, so that the launch loads a known word into the capture registers and launches the lanes' paths from them
+   * - write side
+     - the launch pulse launches toward a macro's address, data, write enable or chip enable, the capture pulse writes, and slow pulses after it read the word back and load it into the capture registers
+
+Don't-care flops are filled at random, as for stuck-at, or (``--fill adjacent``) each with the value that the flop before it in its chain holds, in its own polarity. Every ASAP7 scan flop passes on its inverted output, so along a chain the loaded values then repeat while the scan-in bits alternate. The generator reports the busiest launch-to-capture cycle of both fills for the same care bits.
+
+The launch-to-capture cycle switches far more cells than the workload, because the don't-care bits of a load are filled. The sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains, so a project step of its own measures the capture cycle (``make capture-ir``). For each layout and grade it takes the generator's busiest launch-to-capture cycle, annotates that cycle's switching at the grade's period with the macros at their full-access power, and solves the static drop with OpenROAD's grid analysis on the final layout's grid and the sign-off configuration's feed points, in the sign-off's conditions (TT, 0.7 V, its layer resistances). The drop must stay within the same 2.4% on each rail. The step also reports the shift cycle's power.
+
+Every pattern is simulated on the final netlist without delays, with the flops loaded directly, and a sample runs serially through the chains: the chain test, the first pattern, every pattern of more than two pulses and one pattern on each chain. A net forced stuck fails the serial run, a flipped chain fails the direct run, and 50 detected faults are each forced as a delay of one cycle at their pattern's launch and must be caught. Timing at speed rests on the ``atspeed`` mode's static timing. The test time is reported at 100 MHz for the stuck-at and the transition-delay test together.
+
 Compact derivative
 ------------------
 

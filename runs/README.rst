@@ -188,6 +188,12 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 82  Mode atspeed on run 81's layouts:     routed +26.3    0        +5.4      0          not run 61,838 um2, 49.54%
     timing group of all three
     configurations PASS (atspeed_mode)
+83  Transition-delay test of run 81's     routed +64.7    0        +5.9      0          not run 49,381 um2, 61.92%
+    compact layout: 83.58% against 90%
+    (transition_test)
+84  Capture-cycle IR of run 83's          routed +64.7    0        +5.9      0          not run 49,381 um2, 61.92%
+    busiest cycle: VDD 3.17%, VSS
+    2.86% against 2.4% (capture_ir)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives
@@ -255,7 +261,9 @@ Run 82 is the timing group of all three configurations with the new
 ``atspeed`` mode on run 81's layouts, without new layout work. Its row gives
 the standard layout's worst slacks over the three configurations, which
 equal the functional mode's; the derivative reads +64.7 ps and +5.9 ps
-(``atspeed_mode.rst``).
+(``atspeed_mode.rst``). Runs 83 and 84 are the derivative's transition-delay
+test and its capture-cycle IR drop, on its unchanged layout, whose slacks
+they repeat (``transition_test.rst``, ``capture_ir.rst``).
 
 Runs 1 and 2 used RTL that was still being written, so their slacks do not
 compare with the later runs. ``equivalence_source.rst`` records the check of

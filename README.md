@@ -61,6 +61,12 @@ The IR maps of the standard block, at the 1,250 MHz grade with its higher power,
 
 ## Status
 
+Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts, unchanged, the timing group passes in all three configurations with the new mode, and its worst paths equal the functional mode's (run 82, `runs/atspeed_mode.rst`). The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results of runs 83 and 84 are open against their targets:
+
+* Transition-delay test coverage: 83.58% on the derivative (run 83, fault coverage 78.95%, 7,484 patterns, 51.8 ms at 100 MHz) against the goal of 90%. Structural AU limits it: 18,039 faults that only a switching `scan_en` could test (the falling SE pins among them), 8,228 behind held inputs, 7,117 seen only at outputs, together 9.0% of the testable faults, and 22,966 behind the macros, which the RAM-sequential patterns reach only in part. The standard layout's figure is in `runs/transition_test.rst`.
+* Capture-cycle IR drop: the derivative's busiest capture cycle reads above the 2.4% bar (run 84, `runs/capture_ir.rst`). The adjacent fill does not lower the busiest cycle's power.
+* The release run of `make signoff` on a `git archive` of a tag, with both tests, their simulations and the capture step, has not been made.
+
 Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and the standard variant's final DEF is still the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off passed with every own step (run 80), and its own scan test reaches 98.52%. In the release run 81 all three configurations are signed off with SIGNOFF PASS and both scan tests pass, and the summary of `make signoff` is PASS.
 
 Release 2.0 is the commit tagged `v2.0`. It holds release 1.2's function, freeze and clear freeze included, in `rtl/`, `model/`, `tb/` and `design.json`, laid out anew and closed at 800 ps. Five RTL changes shortened the paths that placement named at 800 ps without changing any cycle that the bench measures (*socotra-sncp specification*, section Speed grades, and `runs/timing_1250.rst`). One set of constraints serves both grades, with the core period and the core port budgets as variables that each configuration sets for its modes.
@@ -120,13 +126,18 @@ The block has two layouts of one netlist, each from a variant in `flow/variants/
 | `make atpg-coverage` | the test coverage held to its goal of 98% |
 | `make patterns-sim` | every pattern simulated on the final netlist with the flops loaded directly, a sample run through the chains, and 50 detected faults forced one at a time, in `build/VARIANT/checks/patterns_sim/` |
 | `make atpg-tests` | the test generator on its small circuits made by hand, in `build/VARIANT/atpg_tests/` |
+| `make atpg-transition` | the transition-delay scan test of the final layout in `build/VARIANT/atpg_transition/`, with a STIL file for each of the layout's configurations at its pulse spacing (`patterns_sncp.stil`, `patterns_sncp_1250.stil`, `patterns_sncp_compact.stil`) and the busiest capture and shift cycles' activity |
+| `make atpg-transition-coverage` | the transition-delay test coverage held to its goal of 90% |
+| `make patterns-sim-transition` | the transition patterns simulated on the final netlist: every pattern loaded directly, a sample through the chains, 50 detected faults each forced as a delay of one cycle, and the cases that must fail, in `build/VARIANT/checks/patterns_sim_transition/` |
+| `make scan-test-time` | the test time of both tests together at 100 MHz |
+| `make capture-ir GRADE=CONFIG` | the capture cycle's power and static IR drop at the configuration's grade, with VDD and VSS maps, and the shift cycle's power, in `build/VARIANT/capture_ir/CONFIG/`; `make capture-ir-cases` runs its bad inputs and `make capture-ir-crosscheck` solves the sign-off's own workload powers, whose voltage maps must equal the sign-off's |
 | `make eco ECO_TABLE=FILE` | a metal-only ECO on the final database by a change table, in `build/VARIANT/eco/final/` (no such change in this release) |
 | `make chain-table`, `make pin-table`, `make spare-table`, `make bump-table` | the generated tables `doc/scan_chains.rst`, `doc/pins.rst`, `doc/spare_cells.rst` and `doc/bumps.rst` from the final layout, with `_compact` before the suffix for the derivative |
 | `make pin-positions VARIANT=compact` | the derivative's pin table drawn again from the standard one |
 | `make picture` | picture of a stage (`PICTURE_STAGE=final`) |
 | `make equivalence` | proof that the netlist of the last stage equals the RTL |
 | `make lanes` | lane regression of the testbench at 4, 6 and 8 lanes |
-| `make signoff` | both layouts side by side from a clean checkout, then the sign-off command at 7 threads with the project's own checks on `signoff/sncp_1250.toml` and `signoff/sncp_compact.toml` side by side, then on `signoff/sncp.toml` beside both layouts' scan tests and their simulations, one after the other; the summary is PASS only where every configuration and both scan tests pass |
+| `make signoff` | both layouts side by side from a clean checkout, then the sign-off command at 7 threads with the project's own checks on `signoff/sncp_1250.toml` and `signoff/sncp_compact.toml` side by side, then on `signoff/sncp.toml` beside both layouts' scan tests (stuck-at and transition-delay) and their simulations, one after the other, then the capture-cycle IR step of every configuration side by side; the summary is PASS only where every configuration, both scan tests and every capture step pass |
 
 `build/` holds every output and is never committed. `make signoff` runs outside CI. It records each configuration's figures in `runs/signoff.csv` under its name; `make signoff SIGNOFF_RECORD=` compares them with the committed rows instead. `make signoff-checks VARIANT=standard CONFIG=sncp` (or `sncp_1250`, or `VARIANT=compact CONFIG=sncp_compact`) runs one configuration's steps alone, and `make signoff-test VARIANT=...` one layout's scan test.
 
