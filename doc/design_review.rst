@@ -299,7 +299,7 @@ Findings R1 to R15 come from a review of the plan before design work, which work
      - A transition launched toward a macro's address, write data, write enable or chip enable is sampled at the capture edge and never read back, so the write side, where the 1,250 MHz grade's worst setup path ends (+26.3 ps), is never observed. In write, read, capture the read data before the launch are the old, unknown word, so no read-data transition is launched.
      - serious
      - RAM-sequential at-speed patterns put slow pulses before the at-speed pair (two writes of different words and a read) and after it (a read-back of the word that the capture edge wrote). Only launch to capture is at speed.
-     - the coverage table by unit and class of runs 83 (bank macro pins 94.0% on the derivative); ``read_back`` in the generator's tests, a two-word memory whose write-side faults are detected only with a read-back after the capture and whose read-data faults only with slow pulses before the launch
+     - the coverage table by unit and class of run 83 (bank macro pins 94.0% on the derivative); ``read_back`` in the generator's tests, a two-word memory whose write-side faults are detected only with a read-back after the capture and whose read-data faults only with slow pulses before the launch
      - closed
    * - A2
      - With inputs held, outputs not strobed and ``core_rst_n`` held, every ``fab_in_data`` input buffer, the output cones of ``eg_data``, ``fab_out_data`` and ``cfg_out``, every ``core_rst_n`` path and the macro write side have valid proofs of being untestable under the protocol, would become RE and leave the denominator.
