@@ -3,8 +3,9 @@ Transition-delay test
 
 Run 83 made the transition-delay test of release 3.0's layouts, unchanged,
 with the generator of commit e0660a5: ``dft/atpg.py --fault-model transition
---threads 6 --seed 1 --atspeed-periods core_clk=912,fab_clk=1000`` on each
-final netlist without fill and tap cells. The layouts' final databases are
+--seed 1 --atspeed-periods core_clk=912,fab_clk=1000`` on each final
+netlist without fill and tap cells, at 6 threads for the derivative and 4
+for the standard layout. The layouts' final databases are
 run 81's (standard DEF 7bc903176f801777, compact DEF 076f23e3c19715c3). It
 was a working run outside ``make signoff``, which has not been run with the
 new test yet.
@@ -40,6 +41,34 @@ from the chain test. The bank units reach 71% to 75%, the lanes 94.2% and the
 macro pins 94.0%, so the RAM-sequential patterns reach both sides of the
 macros at speed. Together with release 3.0's stuck-at test (4,410,539
 cycles) the block's scan test takes 9,588,982 cycles, 95.9 ms at 100 MHz.
+
+Standard layout
+---------------
+
+The same generator on the standard layout's final netlist, with 4 threads
+(the seed and the options otherwise the same), took 45 minutes:
+
+::
+
+    classes: DT 277629 DI 30617 TI 2636 UU 992 RE 17712 AU 60734 ND 4550
+    total    277629    30617     2636      992    17712    60734     4550   394870    82.52    78.06
+
+    Untested faults by cause
+      AU macro           25438
+      AU scan_en         19278
+      AU held input       9266
+      AU output           6731
+      ND aborted          4290
+
+    Patterns: 9111 capture patterns after the chain test (5271 with 2 pulses, 3836 with 4 pulses, 4 with 5 pulses), fill random
+    Test time at 100 MHz: 6306137 cycles, 63.061 ms
+
+The test coverage is 82.52% (fault coverage 78.06%) against 90%. The
+patterns serve both grades, with ``core_clk`` at 912 or 800 ps. With
+release 2.1's stuck-at test (4,380,809 cycles) the standard block's scan
+test takes 10,686,946 cycles, 106.9 ms at 100 MHz. The busiest capture
+cycle toggles 19,577 of 48,372 nets with random fill (pattern 646) and
+20,212 with the adjacent fill (pattern 399).
 
 What limits the coverage
 ------------------------
@@ -84,6 +113,9 @@ Not run in run 83
 -----------------
 
 The serial run, the forced-fault run and the cases of the simulation on
-these patterns, and the standard layout's figures, were still running when
-this record was written; ``make signoff`` with the new test has not been
-run.
+the derivative's patterns were still running when this record was written,
+and the standard layout's patterns were not simulated. ``make signoff`` with
+the new test has not been run. ``make atpg-transition`` pins the
+variant's ``ATPG_THREADS`` (8 on the standard layout, 7 on the derivative),
+not the 4 and 6 threads of these runs, so its patterns and counts may differ
+from these.

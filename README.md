@@ -63,7 +63,7 @@ The IR maps of the standard block, at the 1,250 MHz grade with its higher power,
 
 Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts, unchanged, the timing group passes in all three configurations with the new mode, and its worst paths equal the functional mode's (run 82, `runs/atspeed_mode.rst`). The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results of runs 83 and 84 are open against their targets:
 
-* Transition-delay test coverage: 83.58% on the derivative (run 83, fault coverage 78.95%, 7,484 patterns, 51.8 ms at 100 MHz) against the goal of 90%. Structural AU limits it: 18,039 faults that only a switching `scan_en` could test (the falling SE pins among them), 8,228 behind held inputs, 7,117 seen only at outputs, together 9.0% of the testable faults, and 22,966 behind the macros, which the RAM-sequential patterns reach only in part. The standard layout's figure is in `runs/transition_test.rst`.
+* Transition-delay test coverage: 83.58% on the derivative (run 83, fault coverage 78.95%, 7,484 patterns, 51.8 ms at 100 MHz) against the goal of 90%. Structural AU limits it: 18,039 faults that only a switching `scan_en` could test (the falling SE pins among them), 8,228 behind held inputs, 7,117 seen only at outputs, together 9.0% of the testable faults, and 22,966 behind the macros, which the RAM-sequential patterns reach only in part. The standard layout reaches 82.52% (fault coverage 78.06%, 9,111 patterns, 63.1 ms), limited the same way (`runs/transition_test.rst`).
 * Capture-cycle IR drop: the derivative's busiest capture cycle reads above the 2.4% bar (run 84, `runs/capture_ir.rst`). The adjacent fill does not lower the busiest cycle's power.
 * The release run of `make signoff` on a `git archive` of a tag, with both tests, their simulations and the capture step, has not been made.
 
