@@ -81,6 +81,24 @@ an expected value for the unknown nets, the clock gates' real enables in
 the capture cycle, and a limit on each pattern's launch switching in the
 generator, with its cost in patterns and coverage.
 
-Not run in run 84: the standard layout at 912 and 800 ps with real
-patterns (the step ran on them only with a stand-in activity while it was
-being written), and the step inside ``make signoff``.
+Standard layout
+---------------
+
+The same step on the standard layout's busiest capture cycle of run 83
+(pattern 646, random fill, 19,577 of 48,372 nets toggling), with ``GRADE=sncp``
+and ``GRADE=sncp_1250``, side by side on 4 cores:
+
+================= ============ ============ ================ ================
+Grade             Power (mW)   Cells (mW)   VDD              VSS
+================= ============ ============ ================ ================
+``sncp``, 912 ps  101.28       63.71        19.60 mV, 2.80%  16.71 mV, 2.39%
+``sncp_1250``,    111.50       72.46        22.17 mV, 3.17%  18.93 mV, 2.70%
+800 ps
+================= ============ ============ ================ ================
+
+VSS passes at 912 ps by 0.01 point, and every other rail misses the bar. The
+worst VDD point lies near the north edge of the centre column. The maps of
+these two runs and their shift cycles were not committed, and their cases
+were not run.
+
+Not run in run 84: the step inside ``make signoff``.

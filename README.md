@@ -64,7 +64,7 @@ The IR maps of the standard block, at the 1,250 MHz grade with its higher power,
 Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts, unchanged, the timing group passes in all three configurations with the new mode, and its worst paths equal the functional mode's (run 82, `runs/atspeed_mode.rst`). The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results of runs 83 and 84 are open against their targets:
 
 * Transition-delay test coverage: 83.58% on the derivative (run 83, fault coverage 78.95%, 7,484 patterns, 51.8 ms at 100 MHz) against the goal of 90%. Structural AU limits it: 18,039 faults that only a switching `scan_en` could test (the falling SE pins among them), 8,228 behind held inputs, 7,117 seen only at outputs, together 9.0% of the testable faults, and 22,966 behind the macros, which the RAM-sequential patterns reach only in part. The standard layout reaches 82.52% (fault coverage 78.06%, 9,111 patterns, 63.1 ms), limited the same way (`runs/transition_test.rst`).
-* Capture-cycle IR drop: the derivative's busiest capture cycle reads above the 2.4% bar (run 84, `runs/capture_ir.rst`). The adjacent fill does not lower the busiest cycle's power.
+* Capture-cycle IR drop against 2.4% (run 84, `runs/capture_ir.rst`): the derivative's busiest capture cycle draws 104.9 mW and reads VDD 3.17%, VSS 2.86%; the standard layout's 101.3 mW at 912 ps (VDD 2.80%, VSS 2.39%) and 111.5 mW at 800 ps (VDD 3.17%, VSS 2.70%). The adjacent fill does not lower the busiest cycle's power.
 * The release run of `make signoff` on a `git archive` of a tag, with both tests, their simulations and the capture step, has not been made.
 
 Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and the standard variant's final DEF is still the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off passed with every own step (run 80), and its own scan test reaches 98.52%. In the release run 81 all three configurations are signed off with SIGNOFF PASS and both scan tests pass, and the summary of `make signoff` is PASS.
