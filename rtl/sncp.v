@@ -59,7 +59,10 @@ module sncp #(
 
   // Control and datapath connections
   wire         pass_enable;
-  wire         selector_pass_enable;
+  wire         pass_enable_next;
+  wire         selector_pass_enable_next;
+  wire         bist_running_next;
+  wire         pass_begin_next;
   wire [23:0]  tick_period;
   wire         refresh_request;
   wire         refresh_pending;
@@ -117,7 +120,7 @@ module sncp #(
   wire         packet_error;
 
   // Keep passes from starting while BIST owns the macros
-  assign selector_pass_enable = pass_enable & ~bist_running;
+  assign selector_pass_enable_next = pass_enable_next & ~bist_running_next;
 
   assign ce_want = engine_want | ingest_pass_hold;
 
@@ -129,8 +132,7 @@ module sncp #(
     .status_tvalid (status_tvalid),
     .status_tlast  (status_tlast),
     .status_tready (status_tready),
-    .frame_pulse   (frame_pulse),
-    .pass_enable   (selector_pass_enable),
+    .pass_begin_next (pass_begin_next),
     .pass_active   (pass_active),
     .words_read    (words_read),
     .hold          (bist_running | bist_start),
@@ -196,6 +198,7 @@ module sncp #(
     .reg_refused     (reg_refused),
     .packet_error    (packet_error),
     .pass_enable     (pass_enable),
+    .pass_enable_next(pass_enable_next),
     .tick_period     (tick_period),
     .refresh_request (refresh_request),
     .refresh_pending (refresh_pending),
@@ -222,6 +225,7 @@ module sncp #(
     .scan_en       (scan_en),
     .start         (bist_start),
     .running       (bist_running),
+    .running_next  (bist_running_next),
     .done          (bist_done),
     .fail          (bist_fail),
     .bist_active   (bist_active),
@@ -242,7 +246,8 @@ module sncp #(
     .rst             (rst),
     .scan_en         (scan_en),
     .frame_pulse_in  (frame_pulse),
-    .pass_enable     (selector_pass_enable),
+    .pass_enable_next(selector_pass_enable_next),
+    .pass_begin_next (pass_begin_next),
     .tick_period     (tick_period),
     .refresh_request (refresh_request),
     .pass_active     (pass_active),

@@ -7,6 +7,7 @@ module sncp_bist (
 
   input  wire        start,
   output reg         running,
+  output wire        running_next,
   output reg         done,
   output reg  [11:0] fail,
 
@@ -168,6 +169,8 @@ module sncp_bist (
   end
 
   // Start, status and fail flags
+  assign running_next = start | (running & ~drain_done);
+
   always @(posedge clk) begin
     if (rst) begin
       clock_on <= 1'b1;
@@ -178,8 +181,8 @@ module sncp_bist (
     end else begin
       clock_on <= start | starting | (element_next != IDLE);
       starting <= start;
+      running <= running_next;
       if (start) begin
-        running <= 1'b1;
         done <= 1'b0;
         fail <= 12'd0;
       end else begin
@@ -187,7 +190,6 @@ module sncp_bist (
           fail <= fail | bist_mismatch;
         end
         if (running && drain_done) begin
-          running <= 1'b0;
           done <= 1'b1;
         end
       end

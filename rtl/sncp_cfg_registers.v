@@ -16,6 +16,7 @@ module sncp_cfg_registers #(
   input  wire        packet_error,
 
   output reg         pass_enable,
+  output wire        pass_enable_next,
   output reg  [23:0] tick_period,
   output reg         refresh_request,
   input  wire        refresh_pending,
@@ -106,6 +107,10 @@ module sncp_cfg_registers #(
   end
 
   // Writable registers
+  // The pass engine decides a pulse's pass in the pulse's own cycle from the
+  // enable that holds after that edge, so the next value is an output.
+  assign pass_enable_next = (reg_write && reg_address == CONTROL) ? reg_wdata[0] : pass_enable;
+
   always @(posedge clk) begin
     if (rst) begin
       pass_enable <= 1'b0;
@@ -113,9 +118,7 @@ module sncp_cfg_registers #(
       refresh_request <= 1'b0;
     end else begin
       refresh_request <= reg_write & (reg_address == CONTROL) & reg_wdata[1];
-      if (reg_write && reg_address == CONTROL) begin
-        pass_enable <= reg_wdata[0];
-      end
+      pass_enable <= pass_enable_next;
       if (reg_write && reg_address == TICK_PERIOD) begin
         tick_period <= reg_wdata[23:0];
       end

@@ -9,8 +9,7 @@ module sncp_ingest (
   input  wire         status_tlast,
   output reg          status_tready,
 
-  input  wire         frame_pulse,
-  input  wire         pass_enable,
+  input  wire         pass_begin_next,
   input  wire         pass_active,
   input  wire [10:0]  words_read,
   input  wire         hold,
@@ -141,7 +140,9 @@ module sncp_ingest (
 
   // Hold-back against the running pass
   // The next beat taken can be up to two words past the input register, or
-  // word 0 or 1 after a tlast, and each of these must already be read.
+  // word 0 or 1 after a tlast, and each of these must already be read. With
+  // the input register empty, beat is the word of the next beat, which may
+  // still be taken itself, so word 1023 then needs the same as word 1022.
   wire read_two = (words_read > 11'd1);
   wire read_ahead = ({1'b0, beat} + 11'd2 < words_read);
   wire read_last = (words_read == 11'd1024);
@@ -149,8 +150,10 @@ module sncp_ingest (
   reg next_read;
 
   always @(*) begin
-    if (dropping || beat == LAST_BEAT) begin
+    if (dropping || (beat == LAST_BEAT && in_valid)) begin
       next_read = read_two;
+    end else if (beat == LAST_BEAT) begin
+      next_read = read_two & read_last;
     end else if (beat == LAST_BEAT - 10'd1) begin
       next_read = read_two & read_last;
     end else begin
@@ -159,10 +162,11 @@ module sncp_ingest (
   end
 
   // Frame pulse window
-  // The pass engine reacts to its own copy of the pulse up to two cycles
-  // later, so hold ingest over that window before trusting words_read.
-  // With passes disabled a pulse starts nothing and holds nothing back.
-  wire pass_pulse = frame_pulse & pass_enable;
+  // The pass engine decides in the pulse's own cycle whether the pulse
+  // starts a pass (pass_begin_next), so the hold-back starts at edge S for
+  // exactly those pulses; a pulse that starts no pass holds nothing back.
+  // Ingest is held over the two cycles after S before words_read is trusted.
+  wire pass_pulse = pass_begin_next;
 
   reg pulse_delay1;
   reg pulse_delay2;

@@ -9,7 +9,9 @@ module sncp_pass_engine #(
 
     // Pass control
     input frame_pulse,
-    input pass_enable,
+    input frame_pulse_next,
+    input pass_enable_next,
+    output pass_begin_next,
     input refresh_request,
     input ce_want,
     input ce_lock,
@@ -83,7 +85,21 @@ reg delivered;
 wire pass_end;
 
 wire busy = running | waiting;
-wire pass_begin = frame_pulse & pass_enable & ~busy;
+
+// Decide in the pulse's own cycle, from the enable and the busy flag that
+// hold after its edge S, whether the pulse starts a pass. Status ingest
+// starts its hold-back at S from this same decision.
+reg pass_begin;
+wire busy_next = pass_begin | waiting | (running & ~pass_end);
+assign pass_begin_next = frame_pulse_next & pass_enable_next & ~busy_next;
+
+always @(posedge clk) begin
+    if (rst)
+        pass_begin <= 1'b0;
+    else
+        pass_begin <= pass_begin_next;
+end
+
 assign pass_idle = ~busy;
 assign pass_active = busy | pass_begin;
 

@@ -9,7 +9,8 @@ module sncp_selector #(
 
     // Pass control and status
     input frame_pulse_in,
-    input pass_enable,
+    input pass_enable_next,
+    output pass_begin_next,
     input [23:0] tick_period,
     input refresh_request,
     output pass_active,
@@ -109,7 +110,9 @@ sncp_pass_engine #(
     .rst(rst),
     .pipe_clk(engine_clk),
     .frame_pulse(frame_pulse),
-    .pass_enable(pass_enable),
+    .frame_pulse_next(frame_pulse_in),
+    .pass_enable_next(pass_enable_next),
+    .pass_begin_next(pass_begin_next),
     .refresh_request(refresh_request),
     .ce_want(ce_want),
     .ce_lock(ce_lock),
