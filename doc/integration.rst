@@ -224,7 +224,7 @@ After power-up, after memory BIST, or whenever you are unsure of the tables, bri
 3. Write ``TICK_PERIOD`` with the frames in a tick.
 4. Set ``CONTROL.pass_enable``.
 5. Write 1 to ``CONTROL.refresh``.
-6. Wait until ``STATUS`` shows no refresh pending, then until ``PASS_COUNT`` has advanced once more, and read ``MARKED``. Repeat after each further pass until ``MARKED`` reads 0. The connection memories then hold the selected leg of every provisioned group.
+6. Wait until ``STATUS`` shows no refresh pending, then until ``PASS_COUNT`` has advanced once more, and read ``MARKED``. Repeat after each further pass until ``MARKED`` reads 0. The connection memories then hold the leg that the state table records for every provisioned group.
 
 After a core reset the tables keep their words, but updates that were queued are lost while the state table already records their legs. Passes are disabled and ``TICK_PERIOD`` is back at 1, so repeat steps 3 to 6.
 
@@ -236,7 +236,7 @@ Give freeze (command 6) and clear freeze (command 7) with EXT_COMMAND like the o
 Memory BIST
 -----------
 
-Memory BIST runs March C- on all 12 macros at once at core speed and takes about 2,570 ``core_clk`` cycles.
+Memory BIST runs March C- on all 12 macros at once at core speed and takes 2,569 ``core_clk`` cycles from the last beat of the start request until ``status_tready`` rises again.
 
 1. Clear ``CONTROL.pass_enable`` and wait until ``STATUS.idle`` reads 1. A pass that is running completes first.
 2. Write 1 to ``BIST_CONTROL``. If the response carries result 1, the start was refused (``BIST_STATUS[2]`` is set). Wait for ``STATUS.idle`` again and retry.

@@ -403,7 +403,7 @@ Each cycle in which ``frame_pulse`` is high is one pulse. S is the edge that sam
 
 Ticks are counted in frames. A tick occurs on a pulse when the pulses since the previous tick, this one included, reach or pass ``TICK_PERIOD`` (0 and 1 both give a tick on every pulse). The first tick after reset falls on pulse ``TICK_PERIOD``. Every pulse is counted, whether it starts a pass or not.
 
-A pulse starts a pass when ``CONTROL.pass_enable`` is 1, no pass is running or waiting, and no memory BIST runs. If the config engine holds the tables, or asks for them in the same cycle, the pass waits and starts in the cycle after the access ends. It waits at most 16 cycles. A pass also waits, for at most 3 cycles, while status beats transferred before its pulse are still being written to the status table. Beats wait there only when a config access or the previous pass has just blocked their writes, so a pass without either never waits for them. A pulse that finds a pass running or waiting is an overrun (rule 3 in `Ordering`_), and with passes disabled a pulse only counts ticks.
+A pulse starts a pass when ``CONTROL.pass_enable`` is 1, no pass is running or waiting, and no memory BIST runs. If the config engine holds the tables, or asks for them in the same cycle, the pass waits and starts in the cycle after the access ends. It waits at most 16 cycles. A pass also waits, for at most 3 cycles, while status beats transferred before its pulse are still being written to the status table. Beats wait there only when a config access or the previous pass has just blocked their writes, so a pass without either never waits for them. A pulse that finds a pass running or waiting is an overrun (rule 3 in `Ordering`_), and with passes disabled and no pass running or waiting, a pulse only counts ticks.
 
 An undelayed pass started by the pulse sampled at edge S has this schedule, for word k and group g in that word.
 
@@ -424,9 +424,9 @@ An undelayed pass started by the pulse sampled at edge S has this schedule, for 
    * - last state write of the pass
      - S + ``PASS_CYCLES``
 
-A pass that waited d cycles has every edge after S moved by d, and ``PASS_CYCLES`` includes the wait. The ticks and the refresh of a pass are latched at its start edge. A refresh write that takes effect in the cycle in which a pass starts stays pending for the next pass. The update latency of a group is the first edge at which ``eg_valid`` carries its update, less R(k). It is 7, or 8 for a group in the second part of a split word, and it must not exceed 9. A pass never stalls, so its length does not depend on egress backpressure or on the group-to-port mapping. ``PASS_CYCLES`` must not exceed 1,280. The expected values for each ``LANES`` are derived in *socotra-sncp specification*, section Pass length.
+A pass that waited d cycles has every edge after S moved by d, and ``PASS_CYCLES`` includes the wait. The ticks and the refresh of a pass are latched at its start edge, the tick of a pulse sampled at that edge included. A refresh write that takes effect in the cycle in which a pass starts stays pending for the next pass. The update latency of a group is the first edge at which ``eg_valid`` carries its update, less R(k). It is 7, or 8 for a group in the second part of a split word, and it must not exceed 9. A pass never stalls, so its length does not depend on egress backpressure or on the group-to-port mapping. ``PASS_CYCLES`` must not exceed 1,280. The expected values for each ``LANES`` are derived in *socotra-sncp specification*, section Pass length.
 
-Writing 1 to ``CONTROL.refresh`` makes a refresh pending. The next pass that starts takes it and is a refresh pass, in which every group in use is marked and sent (step 9). After every pass ``MARKED`` gives the number of groups in use that were written back with ``resend`` set, which are the groups whose update was deferred.
+Writing 1 to ``CONTROL.refresh`` makes a refresh pending. The next pass that starts takes it and is a refresh pass, in which every group in use is marked and sent (step 9). After every pass ``MARKED`` gives the number of groups in use that were written back with ``resend`` set, which are the marked groups (refresh or resend) whose update was deferred.
 
 Config packets
 --------------
@@ -526,14 +526,14 @@ Operand bits that the table does not name are ignored. A CFG_WRITE changes only 
 
 A request is refused while memory BIST runs if it accesses a table (CFG_WRITE, CFG_READ, TABLE_WRITE, TABLE_READ, EXT_COMMAND), and a BIST start is refused when it is not allowed (see `Memory BIST`_). Table 3 is a bad address. A response with a result other than 0 has no data beats, so its header carries ``tlast``. The response of a write is its acknowledgement and is sent after the write, resend marks included, is complete.
 
-The config engine serves one packet at a time and answers in request order. A table access waits for the gap between passes, so it is answered within one frame. ``cfg_in_tready`` falls after every beat that carries ``tlast`` and rises again when the engine can take the next packet, so it can stay low while a response waits for ``cfg_out_tready``.
+The config engine serves one packet at a time and answers in request order. A table access waits for the gap between passes, so it is answered within one frame. A request for table 3 does not wait for a pass. With no pass in the way and ``cfg_out_tready`` high, the response header transfers 4 edges after the last beat of a register request or of a table-3 request, and at most 16 edges after the last beat of a table request (CFG_WRITE takes 16). ``cfg_in_tready`` falls after every beat that carries ``tlast`` and rises again when the engine can take the next packet, so it can stay low while a response waits for ``cfg_out_tready``. A packet can be executed while up to two beats of earlier responses wait for ``cfg_out_tready``.
 
 A packet is discarded if its marker is wrong, its opcode is 0 or above 7, its length is not the one that the table gives for its opcode and table, or its ``tlast`` is not on its last beat. A TABLE_WRITE of table 3 must carry 2 data beats and a TABLE_READ none, and both are answered with result 2. A packet with an early ``tlast`` is discarded through that beat. A packet whose last beat lacks ``tlast`` is discarded through the next ``tlast``. A discarded packet gets no response, changes nothing and adds 1 to ``PACKET_ERRORS``. After reset the parser discards every beat up to and including the first ``tlast`` without counting.
 
 Registers
 ---------
 
-Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registers ignore writes. RC registers are counters that any write clears. Counters stop at all ones. A clear and a counted event in the same cycle leave the count at 1. ``DEFERRED[p]`` counts a deferred update two cycles after the crossbar edge that defers it. Unmapped addresses read 0 and ignore writes, and their response result is 0.
+Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registers ignore writes. RC registers are counters that any write clears. Counters stop at all ones. A clear and the events counted in the same cycle leave the count at the number of those events. ``DEFERRED[p]`` counts a deferred update two cycles after the crossbar edge that defers it. Unmapped addresses read 0 and ignore writes, and their response result is 0. Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +623,7 @@ Registers are 32 bits wide and are reached by REG_WRITE and REG_READ. RO registe
 Memory BIST
 -----------
 
-Memory BIST runs March C- on all 12 table macros at once at core speed: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words and one operation a cycle. A run takes 2,560 operations plus about 7 cycles to start and to compare the last reads. You start it by writing 1 to ``BIST_CONTROL``. The start is accepted only if, when the write is executed, ``CONTROL.pass_enable`` is 0, ``STATUS.idle`` is 1 and the ingest skid buffer is empty. Otherwise the response carries result 1 and ``BIST_STATUS[2]`` is set. Because a start can be refused while a status beat is still being written, clear ``pass_enable``, wait for ``STATUS.idle`` and retry a refused start. An accepted start clears ``BIST_STATUS`` and sets ``running``.
+Memory BIST runs March C- on all 12 table macros at once at core speed: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), with all-zero and all-one words and one operation a cycle. A run takes 2,569 cycles from the last beat of the start request until ``status_tready`` rises again: 2,560 operations, and the cycles to start and to compare the last reads. You start it by writing 1 to ``BIST_CONTROL``. The start is accepted only if, when the write is executed, ``CONTROL.pass_enable`` is 0, ``STATUS.idle`` is 1 and the ingest skid buffer is empty. Otherwise the response carries result 1 and ``BIST_STATUS[2]`` is set; bits 1 and 0 keep their values. Because a start can be refused while a status beat is still being written, clear ``pass_enable``, wait for ``STATUS.idle`` and retry a refused start. An accepted start clears ``BIST_STATUS`` and sets ``running``.
 
 At the end ``running`` falls and ``done`` rises. The fail flag of bank b's config macro is bit 16+3b, its status macro bit 17+3b and its state macro bit 18+3b. A set flag means that at least one read of that macro differed from the expected word.
 
@@ -659,8 +659,8 @@ No port accepts a transfer while the logic behind it is in reset. Counting edges
      - transfers can still complete, and count as in flight at the reset
    * - from edge 6 after the fall to edge 3 after ``core_rst_n`` rises
      - ``status_tready``, ``cfg_in_tready``, ``cfg_out_tvalid`` and ``eg_valid`` are low
-   * - from edge 6 after the rise
-     - ``status_tready`` and ``cfg_in_tready`` are high (beats are taken and dropped as above), ``cfg_out_tvalid`` and ``eg_valid`` stay low until there is something to send
+   * - from edge 4 after the rise
+     - ``status_tready`` and ``cfg_in_tready`` can be high. From edge 6 they are high, except that ``cfg_in_tready`` falls after a beat with ``tlast``, as at any time (beats are taken and dropped as above). ``cfg_out_tvalid`` and ``eg_valid`` stay low until there is something to send
 
 With ``test_mode`` high the synchronizer is bypassed and ``core_rst_n`` drives the internal reset directly, so scan controls it.
 
@@ -671,9 +671,9 @@ Ordering
 
 These rules hold at the ports.
 
-1. A pass evaluates the status beats transferred at or before edge S of its pulse. From edge S on, while a pass is running or waiting, a beat for word w transfers only at an edge after R(w). Beats for words that the pass has already read transfer at once and are kept for the next pass. No beat is lost by this hold-back. With passes disabled, a pulse holds nothing back.
+1. A pass evaluates the status beats transferred at or before edge S of its pulse. From edge S on, while a pass is running or waiting, a beat for word w transfers only at an edge after R(w). Beats for words that the pass has already read transfer by edge R(w) + 4 and are kept for the next pass. No beat is lost by this hold-back. With passes disabled, a pulse holds nothing back.
 2. Status frames align on ``status_tlast``. The beat after a ``tlast`` is word 0. A ``tlast`` on a beat before beat 1,023 ends the frame early. That beat is written, the later words keep their older status, and ``EARLY_TLAST`` counts the frame. Beats after beat 1,023 are dropped up to and including the next ``tlast``, and ``EXTRA_BEATS`` counts each dropped beat.
-3. Passes never overlap, and a started pass never stalls. A pulse sampled while a pass is running or waiting starts no pass and adds 1 to ``OVERRUNS``. A pulse sampled at or before the edge of the last state write is such a pulse, a pulse sampled two or more edges after it starts a pass, and the edge in between may go either way. Ticks are counted on every pulse, and a pass uses the ticks counted since the previous pass start, the tick on its own pulse included.
+3. Passes never overlap, and a started pass never stalls. A pulse sampled while a pass is running or waiting starts no pass and adds 1 to ``OVERRUNS``. A pulse sampled before the edge of the last state write is such a pulse, and a pulse sampled at that edge or later starts a pass. Ticks are counted on every pulse, and a pass uses the ticks counted since the previous pass start, the tick on its own pulse included.
 4. The config engine reads and writes tables only between passes. A write or command is used by every pass that starts after its acknowledgement. A pass that starts between the end of the write and the transfer of its acknowledgement (``cfg_out_tready`` low) can use it too. A pass sees a write entirely or not at all, resend marks included.
 5. Each egress port receives the updates of a pass in group order. An update that finds no room in its queue is deferred, counted in ``DEFERRED[p]``, and sent by a later pass, because the state keeps the leg last sent. A deferred update therefore arrives after the later groups of its own pass. A port held not ready defers only its own groups. Updates that entered a queue leave it in order and are never dropped, except by reset. Room is decided at the crossbar edge of each lane cycle c (edge S + 8 + c of an undelayed pass). Port p then accepts the first min(2, 4 - N) of that lane cycle's updates to p, in lane order, where N is the number of updates to p accepted at earlier edges and not transferred before this edge. A transfer at the same edge frees its entry only from the next edge on.
 6. Memory BIST starts only with passes disabled and the block idle. Clearing ``pass_enable`` starts no further pass, and a pass that is running or waiting completes.
