@@ -159,12 +159,33 @@ module sncp_tb;
   longint ingest_transfers = 0;
   int ingest_gap_percent = 0;
 
+  // Port record for the hold-back checks: ready and valid by edge, and each beat taken
+  typedef struct {
+    longint at_edge;
+    longint offered_edge;
+    int word;
+  } beat_record_t;
+
+  longint ingest_release_edge = -1;
+  longint ingest_offered_edge = -1;
+  longint watch_first = -1;
+  longint watch_last = -1;
+  bit watch_ready[longint];
+  bit watch_valid[longint];
+  beat_record_t watch_beats[$];
+
   function automatic void collect_ingest(longint at_edge);
     int word;
+    bit watched = at_edge >= watch_first && at_edge <= watch_last;
+    if (watched) begin
+      watch_ready[at_edge] = ingest_ready_seen;
+      watch_valid[at_edge] = status_tvalid;
+    end
     if (status_tvalid && ingest_ready_seen) begin
       ingest_transfers++;
       ingest_presenting = 1'b0;
       word = model.ingest_beat_transfer(ingest_current[127:0], ingest_current[128]);
+      if (watched) watch_beats.push_back(beat_record_t'{at_edge, ingest_offered_edge, word});
       if (word >= 0 && model.pass_open && at_edge > model.pass_start_edge &&
           at_edge <= model.read_edge(model.pass_start_edge, word)) begin
         fail($sformatf("status beat for word %0d taken at edge %0d before the pass read it (pulse edge %0d)",
@@ -174,10 +195,12 @@ module sncp_tb;
     ingest_ready_seen = status_tready;
   endfunction
 
-  function automatic void drive_ingest(bit paused);
-    if (!ingest_presenting && ingest_queue.size() > 0 && (ingest_gap_percent == 0 || $urandom_range(99) >= ingest_gap_percent)) begin
+  function automatic void drive_ingest(longint at_edge, bit paused);
+    if (!ingest_presenting && ingest_queue.size() > 0 && at_edge + 1 >= ingest_release_edge &&
+        (ingest_gap_percent == 0 || $urandom_range(99) >= ingest_gap_percent)) begin
       ingest_current = ingest_queue.pop_front();
       ingest_presenting = 1'b1;
+      ingest_offered_edge = at_edge + 1;
     end
     status_tvalid = ingest_presenting && !paused;
     status_tdata = ingest_current[127:0];
@@ -206,6 +229,11 @@ module sncp_tb;
   // Values that a run checks itself instead of the model
   bit [31:0] last_pass_cycles;
 
+  // CONTROL write timed against a pulse
+  bit control_timed = 1'b0;
+  longint control_data_edge = -100;
+  bit control_enable;
+
   function automatic void collect_config_in(longint at_edge);
     request_t request;
     if (cfg_in_tvalid && config_ready_seen) begin
@@ -213,6 +241,10 @@ module sncp_tb;
       if (model.config_beat_transfer(config_current[63:0], config_current[64], request)) begin
         pending_requests.push_back(request);
         pending_edges.push_back(at_edge);
+        if (control_timed && request.opcode == OP_REG_WRITE && request.operand[15:0] == REG_CONTROL) begin
+          control_data_edge = at_edge;
+          control_enable = request.data[0][0];
+        end
       end
     end
     config_ready_seen = cfg_in_tready;
@@ -618,6 +650,10 @@ module sncp_tb;
       // Take the transfers of the at_edge just past
       collect_ingest(at_edge);
       collect_config_in(at_edge);
+
+      // Give a timed CONTROL write to the model two edges after its data beat, where a pulse already sees it,
+      // because its response reaches the model too late for that pulse
+      if (control_timed && at_edge == control_data_edge + 2) model.pass_enable = control_enable;
       if (pulse_driven_edge == at_edge) handle_pulse(at_edge);
       if (ingest_transfers == reset_trigger_beats) begin
         reset_request = RESET_CYCLES;
@@ -635,7 +671,7 @@ module sncp_tb;
 
       // Drive the inputs for the next at_edge
       paused = (at_edge >= reset_fall_edge - 1 && at_edge <= reset_fall_edge + 3);
-      drive_ingest(paused);
+      drive_ingest(at_edge, paused);
       drive_config_in(at_edge, paused);
       while (pulse_queue.size() > 0 && pulse_queue[0] <= at_edge) void'(pulse_queue.pop_front());
       frame_pulse = (pulse_queue.size() > 0 && pulse_queue[0] == at_edge + 1);
@@ -1401,6 +1437,178 @@ module sncp_tb;
     frame();
     spot_check_status();
     clear_counters();
+    hold_back_at_pulse();
+  endtask
+
+  // Record the status port from first to last
+  function automatic void watch_status(longint first, longint last);
+    watch_ready.delete();
+    watch_valid.delete();
+    watch_beats.delete();
+    watch_first = first;
+    watch_last = last;
+  endfunction
+
+  // Hold a pass that started at edge start_edge to rule 1: ready low at S + 1, and a beat offered by R(w)
+  // taken by R(w) + 4. A beat offered later is not held for the pass, and the skid buffer alone can delay it.
+  function automatic void check_held_beats(longint start_edge);
+    if (!watch_valid.exists(start_edge + 1) || !watch_valid[start_edge + 1]) begin
+      fail($sformatf("bench: no status beat offered at edge %0d", start_edge + 1));
+    end else if (watch_ready[start_edge + 1]) begin
+      fail($sformatf("status_tready is high at edge %0d, one after the pulse that started a pass", start_edge + 1));
+    end
+    foreach (watch_beats[i]) begin
+      beat_record_t beat = watch_beats[i];
+      longint read = model.read_edge(start_edge, beat.word);
+      if (beat.word < 0 || beat.at_edge <= start_edge) continue;
+      if (beat.offered_edge <= read && beat.at_edge > read + 4) begin
+        fail($sformatf("status beat for word %0d, offered from edge %0d, taken at edge %0d after R(w) + 4 = %0d",
+                       beat.word, beat.offered_edge, beat.at_edge, read + 4));
+      end
+    end
+  endfunction
+
+  // A pulse that starts no pass holds nothing back, so every offered beat is taken
+  function automatic void check_no_hold(longint pulse_edge, longint first, longint last);
+    string low = "";
+    for (longint e = first; e <= last; e++) begin
+      if (!watch_valid.exists(e) || !watch_valid[e]) fail($sformatf("bench: no status beat offered at edge %0d", e));
+      else if (!watch_ready[e]) low = {low, $sformatf(" %0d", e)};
+    end
+    if (low != "") begin
+      fail($sformatf("status_tready is low at edges%s after the pulse at edge %0d, which starts no pass", low, pulse_edge));
+    end
+  endfunction
+
+  // Send a CONTROL write whose data beat transfers lead edges before the pulse, and sample the pulse
+  task automatic control_at_pulse(bit [31:0] value, longint pulse_edge, int lead, output bit started);
+    bit [63:0] data[$];
+    bit [15:0] tag;
+    wait_config_idle();
+    control_timed = 1'b1;
+    control_data_edge = -100;
+    config_release_edge = pulse_edge - lead - 1;
+    data.push_back({32'd0, value});
+    tag = send_request(OP_REG_WRITE, {16'd0, REG_CONTROL}, data, 1'b0);
+    pulse_at(pulse_edge);
+    config_release_edge = -1;
+    started = model.pass_open && model.pass_start_edge == pulse_edge;
+    wait_response(tag);
+    control_timed = 1'b0;
+    if (control_data_edge != pulse_edge - lead) begin
+      fail($sformatf("bench: CONTROL data beat taken at edge %0d, planned for %0d", control_data_edge, pulse_edge - lead));
+    end
+    if (started) note($sformatf("CONTROL %0d written at edge %0d, pass from the pulse at edge %0d", value, control_data_edge,
+                                pulse_edge));
+    else note($sformatf("CONTROL %0d written at edge %0d, no pass from the pulse at edge %0d", value, control_data_edge, pulse_edge));
+  endtask
+
+  // Late beat of word 1023, CONTROL writes that meet the pulse, and an overrun pulse, at the status port
+  task automatic hold_back_at_pulse();
+    int lead = 2;
+    longint pulse_edge;
+    longint read_last;
+    longint overrun_edge;
+    longint taken_edge = -1;
+    bit started;
+    bit [31:0] value;
+    config_t c = config_t'(model.config_table[GROUPS - 4]);
+    void'($value$plusargs("control_lead=%d", lead));
+
+    note("a pass over clear status before the hold-back cases");
+    plan_status(CLEAR);
+    push_status_frame();
+    wait_ingest_idle();
+    frame();
+    check_pass_cycles(1'b0);
+
+    // Offer word 1023 with SF-W from the edge after the pulse, which takes word 1022
+    note("word 1023 offered from the edge after the pulse that takes word 1022");
+    push_status_frame(WORDS - 2, 1'b0);
+    wait_ingest_idle();
+    pulse_edge = edge_count + 20;
+    read_last = model.read_edge(pulse_edge, WORDS - 1);
+    ingest_release_edge = pulse_edge;
+    ingest_queue.push_back({1'b0, 128'd0});
+    ingest_queue.push_back({1'b1, {4{WORKING_SSF}}});
+    watch_status(pulse_edge, read_last + 8);
+    pulse_at(pulse_edge);
+    ingest_release_edge = -1;
+    wait_pass_checked();
+    foreach (watch_beats[i]) begin
+      if (watch_beats[i].word == WORDS - 2 && watch_beats[i].at_edge != pulse_edge) begin
+        fail("bench: word 1022 not taken at the pulse");
+      end
+      if (watch_beats[i].word == WORDS - 1) taken_edge = watch_beats[i].at_edge;
+    end
+    note($sformatf("word 1023 taken at edge %0d, R(1023) at edge %0d", taken_edge, read_last));
+    if (taken_edge < 0) fail("the beat for word 1023 was never taken");
+    check_held_beats(pulse_edge);
+    if (first_seen[GROUPS - 4] >= 0) begin
+      fail($sformatf("port %0d carried group %0d in the pass that must not see the late beat", c.port, GROUPS - 4));
+    end
+    expect_leg(GROUPS - 4, 1'b0, "late beat of word 1023 kept from the running pass");
+
+    // Take the late beat in the next pass
+    frame();
+    expect_update(GROUPS - 4, 1'b1, 1'b1, "late beat of word 1023 taken by the next pass");
+    if (!connection_written[c.port][c.connection] || connection_memory[c.port][c.connection][17] != 1'b1) begin
+      fail($sformatf("port %0d connection %0d does not select the protection leg of group %0d", c.port, c.connection,
+                     GROUPS - 4));
+    end
+
+    // Clear pass_enable just before a pulse, with status at full rate through it
+    note("CONTROL written 0 just before a pulse, status at full rate");
+    pulse_edge = edge_count + 300;
+    read_last = model.read_edge(pulse_edge, WORDS - 1);
+    ingest_release_edge = pulse_edge - 200;
+    push_status_frame();
+    watch_status(pulse_edge - 4, read_last + 8);
+    control_at_pulse(32'd0, pulse_edge, lead, started);
+    ingest_release_edge = -1;
+    reg_read(REG_STATUS, value);
+    if (started) begin
+      wait_pass_checked();
+      check_held_beats(pulse_edge);
+    end else begin
+      if (value != 32'h2) fail($sformatf("STATUS reads %h after a pulse that starts no pass, expected 2", value));
+      wait_edges(10);
+      check_no_hold(pulse_edge, pulse_edge - 2, pulse_edge + 8);
+    end
+    wait_ingest_idle();
+
+    // Set pass_enable just before a pulse, then overrun the pass after its last read
+    note("CONTROL written 1 just before a pulse, then an overrun after the last read");
+    reg_write(REG_PASS_COUNT, 32'd0);
+    pulse_edge = edge_count + 300;
+    read_last = model.read_edge(pulse_edge, WORDS - 1);
+    overrun_edge = pulse_edge + last_pass_cycles - 2;
+    ingest_release_edge = pulse_edge - 200;
+    plan_status(WORKING_SSF);
+    push_status_frame();
+    plan_status(CLEAR);
+    push_status_frame();
+    watch_status(pulse_edge - 4, overrun_edge + 8);
+    control_at_pulse(32'd1, pulse_edge, lead, started);
+    ingest_release_edge = -1;
+    reg_read(REG_STATUS, value);
+    if (started) begin
+      if (value[0] != 1'b1) fail($sformatf("STATUS reads %h in the pass that the pulse started", value));
+      pulse_at(overrun_edge);
+      wait_pass_checked();
+      check_held_beats(pulse_edge);
+      check_no_hold(overrun_edge, overrun_edge + 1, overrun_edge + 6);
+    end else begin
+      wait_edges(10);
+      check_no_hold(pulse_edge, pulse_edge - 2, pulse_edge + 8);
+    end
+    reg_read(REG_PASS_COUNT, value);
+    if (value != 32'(started)) fail($sformatf("PASS_COUNT reads %0d, expected %0d", value, started));
+    reg_check(REG_OVERRUNS);
+    watch_status(-1, -1);
+    wait_ingest_idle();
+    frame();
+    check_counters();
   endtask
 
   // Header-like data, so that a parser that loses its place acts on it
