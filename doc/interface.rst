@@ -403,7 +403,7 @@ Each cycle in which ``frame_pulse`` is high is one pulse. S is the edge that sam
 
 Ticks are counted in frames. A tick occurs on a pulse when the pulses since the previous tick, this one included, reach or pass ``TICK_PERIOD`` (0 and 1 both give a tick on every pulse). The first tick after reset falls on pulse ``TICK_PERIOD``. Every pulse is counted, whether it starts a pass or not.
 
-A pulse starts a pass when ``CONTROL.pass_enable`` is 1, no pass is running or waiting, and no memory BIST runs. If the config engine holds the tables, or asks for them in the same cycle, the pass waits and starts in the cycle after the access ends. It waits at most 16 cycles. A pass also waits, for at most 3 cycles, while status beats transferred before its pulse are still being written to the status table. Beats wait there only when a config access or the previous pass has just blocked their writes, so a pass without either never waits for them. A pulse that finds a pass running or waiting is an overrun (rule 3 in `Ordering`_), and with passes disabled and no pass running or waiting, a pulse only counts ticks.
+A pulse starts a pass when ``CONTROL.pass_enable`` is 1, no pass is running or waiting, and no memory BIST runs. A CONTROL write whose data beat transfers at edge E sets ``pass_enable`` for the pulses sampled from edge E + 2 on. If the config engine holds the tables, or asks for them in the same cycle, the pass waits and starts in the cycle after the access ends. It waits at most 16 cycles. A pass also waits, for at most 3 cycles, while status beats transferred before its pulse are still being written to the status table. Beats wait there only when a config access or the previous pass has just blocked their writes, so a pass without either never waits for them. A pulse that finds a pass running or waiting is an overrun (rule 3 in `Ordering`_), and with passes disabled and no pass running or waiting, a pulse only counts ticks.
 
 An undelayed pass started by the pulse sampled at edge S has this schedule, for word k and group g in that word.
 
@@ -671,7 +671,7 @@ Ordering
 
 These rules hold at the ports.
 
-1. A pass evaluates the status beats transferred at or before edge S of its pulse. From edge S on, while a pass is running or waiting, a beat for word w transfers only at an edge after R(w). Beats for words that the pass has already read transfer by edge R(w) + 4 and are kept for the next pass. No beat is lost by this hold-back. With passes disabled, a pulse holds nothing back.
+1. A pass evaluates the status beats transferred at or before edge S of its pulse. From edge S on, while a pass is running or waiting, a beat for word w transfers only at an edge after R(w). A beat held back for word w transfers by edge R(w) + 4 unless the ingest skid buffer is full, and it is kept for the next pass. No beat is lost by this hold-back. With passes disabled, a pulse holds nothing back.
 2. Status frames align on ``status_tlast``. The beat after a ``tlast`` is word 0. A ``tlast`` on a beat before beat 1,023 ends the frame early. That beat is written, the later words keep their older status, and ``EARLY_TLAST`` counts the frame. Beats after beat 1,023 are dropped up to and including the next ``tlast``, and ``EXTRA_BEATS`` counts each dropped beat.
 3. Passes never overlap, and a started pass never stalls. A pulse sampled while a pass is running or waiting starts no pass and adds 1 to ``OVERRUNS``. A pulse sampled before the edge of the last state write is such a pulse, and a pulse sampled at that edge or later starts a pass. Ticks are counted on every pulse, and a pass uses the ticks counted since the previous pass start, the tick on its own pulse included.
 4. The config engine reads and writes tables only between passes. A write or command is used by every pass that starts after its acknowledgement. A pass that starts between the end of the write and the transfer of its acknowledgement (``cfg_out_tready`` low) can use it too. A pass sees a write entirely or not at all, resend marks included.
