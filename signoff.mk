@@ -215,9 +215,9 @@ signoff-capture:
 	    echo "signoff: $$step start $$(date +%H:%M:%S)"; \
 	    start=$$(date +%s); \
 	    listed=no; \
-	    if [ -n "$$key" ] && grep -q "^$(CONFIG):$$key[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
+	    if [ -n "$$key" ] && grep -q "^$$key:$(CONFIG)[[:space:]]" signoff/pending 2>/dev/null; then listed=yes; fi; \
 	    if $(MAKE) --no-print-directory $$step GRADE=$(CONFIG); then \
-	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $(CONFIG):$$key)"; \
+	        if [ $$listed = yes ]; then failed=$$((failed + 1)); result="FAILED (passes, but signoff/pending still lists $$key:$(CONFIG))"; \
 	        else passed=$$((passed + 1)); result=passed; fi; \
 	    elif [ $$listed = yes ]; then \
 	        open=$$((open + 1)); result="open (listed in signoff/pending)"; \
