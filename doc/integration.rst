@@ -212,7 +212,7 @@ Reset
 2. Expect transfers to complete for up to 5 edges after the fall. From edge 6 after the fall until edge 3 after the rise, ``status_tready``, ``cfg_in_tready``, ``cfg_out_tvalid`` and ``eg_valid`` are low.
 3. Release ``core_rst_n``. From edge 6 after the rise the status and config inputs take beats again. Both drop what they receive up to and including the first ``tlast``, so a stream that was cut by the reset realigns by itself.
 
-``fab_clk`` needs no reset. The bus output is undefined for the first two ``fab_clk`` cycles and then follows the input two cycles later, also through a core reset. The status source must absorb ``status_tready`` low for a few cycles after each frame pulse (longer when a config access delays the pass) and for the whole of a memory BIST run. The full port behaviour is given in *socotra-sncp interface*, section Reset.
+``fab_clk`` needs no reset. The bus output is undefined for the first two ``fab_clk`` cycles and then follows the input two cycles later, also through a core reset. The status source must absorb ``status_tready`` low for a few cycles after each frame pulse that starts a pass (longer when a config access delays the pass) and for the whole of a memory BIST run. The full port behaviour is given in *socotra-sncp interface*, section Reset.
 
 Software bring-up
 -----------------

@@ -89,7 +89,7 @@ Each unit is one module in its own file. SRAMs, clock gates and synchronizers si
 
 Every output that carries a valid or a handshake leaves straight from a flip-flop, and every ready input reaches flip-flops through at most a few gates, because the port budgets leave 432 to 522 ps inside the block (see `Port budgets`_).
 
-Clock gates sit in front of the capture registers of each macro, the lanes, the crossbar, the egress queue storage, the data registers of the config engine and the BIST sequencer. A capture gate opens on a registered copy of "this macro was read at the last edge", so the capture registers keep their old word between reads instead of loading the X that a macro drives while its chip enable is low. These 35 gates stand in the RTL. Synthesis also turns every register enable that four bits or more share into a clock gate, which takes the place of the hold multiplexers and stops the clock of a register while it holds. At 4 lanes it adds 220 gates over 3,383 bits (queue entries, bank write buffers, the ingest skid buffer and the config engine's words), so the synthesized netlist holds 255 clock gates.
+Clock gates sit in front of the capture registers of each macro, the lanes, the crossbar, the egress queue storage, the data registers of the config engine and the BIST sequencer. A capture gate opens on a registered copy of "this macro was read at the last edge", so the capture registers keep their old word between reads instead of loading the X that a macro drives while its chip enable is low. These 35 gates stand in the RTL. Synthesis also turns every register enable that four bits or more share into a clock gate, which takes the place of the hold multiplexers and stops the clock of a register while it holds. At 4 lanes it adds 223 gates over 3,397 bits (queue entries, bank write buffers, the ingest skid buffer and the config engine's words), so the synthesized netlist holds 258 clock gates.
 
 Pipeline
 --------
