@@ -194,6 +194,11 @@ Run Change                                Stage  WNS (ps) TNS (ps) Hold (ps) Ove
 84  Capture-cycle IR of run 83's          routed +64.7    0        +5.9      0          not run 49,381 um2, 61.92%
     busiest cycle: VDD 3.17%, VSS
     2.86% against 2.4% (capture_ir)
+85  Status hold-back repair, both         routed +46.9    0        +5.4      0          0       61,838 um2, 49.50%
+    layouts built anew: sncp_1250,
+    sncp_compact (+84.8, +6.9, 49,381
+    um2, 62.05%) and sncp SIGNOFF
+    PASS (hold_back_repair)
 === ===================================== ====== ======== ======== ========= ========== ======= ==================
 
 From run 7 on the slacks are taken with the clock tree built. Run 7 gives

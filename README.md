@@ -2,13 +2,13 @@
 
 socotra-sncp is the SNC/N and SNC/S protection selector of a 4.8 Tb/s OTN switch. It evaluates all 4,096 1+1 unidirectional protection groups of the chip once in every OTU4 frame, by the G.873.1 request priority with hold-off, wait-to-restore and external commands, freeze and clear freeze among them, and sends selector updates to the 16 connection-memory banks of the switch fabric. It also carries the fabric's 512-bit bus through two pipeline stages. The block is one flat ASAP7 hard macro with 12 SRAM macros and 4 evaluation lanes, in two layouts of one netlist. The standard block's layout serves two speed grades: the standard grade with `core_clk` at 912 ps (1.096 GHz) and the 1,250 MHz grade at 800 ps. The compact derivative, `sncp_compact`, fits the 272.16 x 181.44 um slot of a second chip of the family and is signed off at the standard grade. `fab_clk` runs at 1.0 GHz in all of them.
 
-<img src="runs/release.png" width="480" alt="Routed layout: four banks of three SRAM macros at the corners, the bus channel across the middle, the logic in the centre column">
+<img src="runs/repair_routed.png" width="480" alt="Routed layout: four banks of three SRAM macros at the corners, the bus channel across the middle, the logic in the centre column">
 
-*Routed layout of the standard block, releases 2.0 to 3.0 (runs 67 and 73, one layout) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
+*Routed layout of the standard block (run 85) with the supply nets hidden. The banks stand at the four corners with their pin edges toward the centre column, and the bus crosses in the channel between the bank rows.*
 
-<img src="runs/compact_routed.png" width="430" alt="Routed layout of the compact derivative: the same four banks in a smaller outline, with an 8.88 um gap between the bank rows">
+<img src="runs/repair_compact_routed.png" width="430" alt="Routed layout of the compact derivative: the same four banks in a smaller outline, with an 8.88 um gap between the bank rows">
 
-*Routed layout of the compact derivative (runs 80 and 81, one layout), drawn at the same scale. The bank rows leave an 8.88 um gap for the bus's stage registers, and most bus wires cross the banks on M6.*
+*Routed layout of the compact derivative (run 85), drawn at the same scale. The bank rows leave an 8.88 um gap for the bus's stage registers, and most bus wires cross the banks on M6.*
 
 ## Releases
 
@@ -27,47 +27,50 @@ Each tag builds only its own release. Run its `make signoff` in a folder that ho
 
 ## Results
 
-Every figure comes from run 81 of the run table in `runs/README.rst`: `make signoff` on a copy of the tagged commit's tree (`v3.0`) without version history and with an empty build (`runs/signoff_release30.rst`). The standard variant's final DEF is the same file as in runs 67 and 73 and the derivative's the same as in run 80, and every figure of those runs repeats (`runs/signoff_release21.rst`, `runs/signoff_compact.rst`). `sncp` is the standard grade with its locked limits and the release goals, `sncp_1250` the 1,250 MHz grade with its own locked limits, and `sncp_compact` the derivative at the standard grade with the same limits but its outline, and the same goals.
+Every figure comes from run 85 of the run table in `runs/README.rst`: `make signoff` at commit 29a3a95 on new layouts of both variants, built from the RTL with the status hold-back repair into a build folder that began empty (`runs/hold_back_repair.rst`). `sncp` is the standard grade with its locked limits and the release goals, `sncp_1250` the 1,250 MHz grade with its own locked limits, and `sncp_compact` the derivative at the standard grade with the same limits but its outline, and the same goals.
 
 | Target | Limit | Standard block, `sncp` (912 ps) | Standard block, `sncp_1250` (800 ps) | Compact derivative, `sncp_compact` (912 ps) |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 28 passed |
 | Own checks | all pass | clock tree and IR maps passed | scan shift, four-state, BIST, clock tree, IR maps, floorplan and scan, spares and views passed | the same as `sncp_1250`, and the bus's M6 use over the banks |
 | Outline | 3:2, the standard fixed at RTL freeze, the derivative by its slot | 304.56 x 203.04 um, 61,837.9 um2 | the same layout | 272.16 x 181.44 um, 49,380.7 um2 |
-| Setup, `func` and `bist`, SS 0.63 V 100 C | at least 0, 30 ps uncertainty, 5% OCV | +105.0 ps; TT +214.8, FF +265.3 | +26.3 ps in `func`, +34.3 ps in `bist`; TT +163.3, FF +226.4 | +64.7 ps; TT +221.9, FF +289.6 |
-| Setup, `shift` | at least 0 | +4.21 ns | +4.21 ns | +3.74 ns |
-| Hold, every mode, SS, TT and FF | at least 0, 8 ps uncertainty | +5.4 ps at FF, +7.0 at TT, +15.1 at SS | the same | +5.9 ps at FF and TT, +7.4 at SS |
-| Equivalence, gate-level runs | final netlist equal to the RTL; every bench run on both netlists | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | the same | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 |
-| Slew, capacitance, fanout | Liberty's limits | no pin over in any mode | the same | no pin over in any mode |
-| Clock tree | clock-pin slew, port registers near the mean | slew 43.1 ps, port registers 32.3 ps from the mean, skew 56.9 ps, latency 332.9 ps at SS | the same tree, judged against the 800 ps limits | slew 58.3 ps, port registers 31.3 ps from the mean, skew 51.5 ps, latency 305.5 ps at SS |
-| Static IR drop | 2.4% per rail over the peak window | 10.83 mV (1.55%), 24 bumps, estimate | 11.17 mV (1.60%) at 800 ps, estimate | 12.70 mV (1.81%), 20 bumps, estimate |
-| Power at the workload | at most 55.9 mW at the standard grade | 53.91 mW, 26.78 mW of it in the macros (estimate) | 56.53 mW at 800 ps, 26.84 mW in the macros (estimate); no goal | 53.55 mW, 26.86 mW in the macros (estimate) |
-| Cell area | at most 7,700 um2 | 7,429.0 um2 | the same layout | 7,337.3 um2 |
-| Placed cells | at most 49,000, about 48,000 planned | 46,961, spare cells and their ties included (taps, fill and macros left out) | the same layout | 46,280 |
-| SLVT share | at most 28% of instances | 3.7% routed | the same layout | 0.5% routed |
-| Starting utilization | at most 50% of the standard outline, 63% of the derivative's, before the clock tree | 48.91% at placement, 49.54% routed | the same layout | 60.27% at the floorplan, 61.34% at placement, 61.92% routed |
-| Bus over the banks | at most 300 bus nets on M6 over any macro at global route | not applicable (30.48 um bus channel) | the same | at most 154 bus nets, 656 of 1,133 tracks over the busiest config macro |
+| Setup, `func`, `bist` and `atspeed`, SS 0.63 V 100 C | at least 0, 30 ps uncertainty, 5% OCV | +48.8 ps; TT +178.0, FF +245.2 | +46.9 ps; TT +178.0, FF +244.5 | +84.8 ps (+85.4 in `bist`); TT +200.6, FF +266.6 |
+| Setup, `shift` | at least 0 | +4.42 ns | +4.42 ns | +3.57 ns |
+| Hold, every mode, SS, TT and FF | at least 0, 8 ps uncertainty | +5.4 ps at FF, +6.0 at TT, +10.5 at SS | +5.4 ps at FF, +6.0 at TT, +10.5 at SS | +6.9 ps at FF, +11.5 at TT, +10.6 at SS |
+| Equivalence, gate-level runs | final netlist equal to the RTL; every bench run on both netlists | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 |
+| Slew, capacitance, fanout | Liberty's limits | no pin over in any mode | no pin over in any mode | no pin over in any mode |
+| Clock tree | clock-pin slew, port registers near the mean | slew 44.5 ps, port registers 35.5 ps from the mean, skew 67.0 ps, latency 328.8 ps at SS | slew 44.5 ps, port registers 35.5 ps from the mean, skew 67.0 ps, latency 328.8 ps at SS | slew 52.4 ps, port registers 48.7 ps from the mean, skew 70.2 ps, latency 322.6 ps at SS |
+| Static IR drop | 2.4% per rail over the peak window | 12.19 mV (1.74%), 24 bumps, estimate | 12.41 mV (1.77%) at 800 ps, estimate | 12.91 mV (1.84%), 20 bumps, estimate |
+| Power at the workload | at most 55.9 mW at the standard grade | 53.76 mW, 26.73 mW of it in the macros (estimate) | 56.36 mW at 800 ps, 26.78 mW in the macros (estimate); no goal | 54.10 mW, 26.92 mW in the macros (estimate) |
+| Cell area | at most 7,700 um2 | 7,405.5 um2 | the same layout | 7,398.2 um2 |
+| Placed cells | at most 49,000, about 48,000 planned | 46,481, spare cells and their ties included (taps, fill and macros left out) | the same layout | 46,664 |
+| SLVT share | at most 28% of instances | 5.0% routed | the same layout | 0.9% routed |
+| Starting utilization | at most 50% of the standard outline, 63% of the derivative's, before the clock tree | 48.06% at the floorplan, 48.90% at placement, 49.50% routed | the same layout | 60.25% at the floorplan, 61.31% at placement, 62.05% routed |
+| Bus over the banks | at most 300 bus nets on M6 over any macro at global route | not applicable (30.48 um bus channel) | the same | at most 152 bus nets, 689 of 1,133 tracks over the busiest config macro |
 | Pass length (`pass_cycles`) | at most 1,280 cycles | 1,032 | 1,032 (about 1,460 cycles in a frame at 800 ps) | 1,032 |
 | Update latency (`update_latency_cycles`) | at most 9 cycles | 7 | 7 | 7 |
 | Bus latency (`fab_latency_cycles`) | exactly 2 fab cycles | 2 on every beat | 2 on every beat | 2 on every beat |
 | Routing, DRC, LVS | no violation, M1 to M7 for signals, M8 and M9 power only | 0 router violations, DRC 3 of 3 and LVS 7 of 7 | the same | 0 router violations, DRC 3 of 3 and LVS 7 of 7 |
-| Stuck-at scan test | test coverage at least 98%, by the classes of the specification | 98.15% (fault coverage 92.85%): 3 chain test loads and 6,344 capture patterns, 43.8 ms at 100 MHz | the same patterns | 98.52% (fault coverage 93.06%): 3 chain test loads and 6,387 capture patterns, 44.1 ms at 100 MHz |
-| Pattern simulation | every pattern passes on the final netlist, every bad input fails | 6,344 of 6,344 loaded directly, the chain test and 321 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail | the same | 6,387 of 6,387 loaded directly, the chain test and 329 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail |
-| Mutants and coverage | no lower than release 2.1 (26 of 30 and 18 of 20; 99.9% and 100%) | 26 of 30, **18 of 20** in control logic (open, see Status); 99.9% of lines, 100% of branches | the same | the same |
+| Stuck-at scan test | test coverage at least 98%, by the classes of the specification | 98.34% (fault coverage 93.06%): 3 chain test loads and 6,255 capture patterns, 43.2 ms at 100 MHz | the same patterns | 98.48% (fault coverage 93.11%): 3 chain test loads and 6,238 capture patterns, 43.1 ms at 100 MHz |
+| Pattern simulation | every pattern passes on the final netlist, every bad input fails | 6,255 of 6,255 loaded directly, the chain test and 318 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail | the same | 6,238 of 6,238 loaded directly, the chain test and 306 capture patterns through the chains, 50 of 50 forced faults caught; a stuck net and a flipped chain fail (run beside `make signoff`, see below) |
+| Mutants and coverage | no lower than release 2.1 (26 of 30 and 18 of 20; 99.9% and 100%) | 26 of 30, **18 of 20** in control logic (open, see Status); 99.9% of lines, 100% of branches | 26 of 30, **18 of 20** in control logic (open, see Status); 99.9% of lines, 100% of branches | the same |
 
-The derivative costs nothing in area or power against the standard block: the same netlist lays out in 7,337.3 um2 of cells (92 um2 less) and 681 fewer placed cells, at 53.55 mW against 53.91, because its wires are 6% shorter (1,074,150 um against 1,141,740). Its detailed routing takes 16.5 minutes against about one.
+The derivative lays the same netlist out in 7,398.2 um2 of cells (7.3 um2 less than the standard block) with 183 more placed cells, and draws 54.10 mW against 53.76 mW, with 6% shorter wires (1,072,444 um against 1,142,181). Its detailed routing took 21.7 minutes against 1.5.
 
-The IR maps of the standard block, at the 1,250 MHz grade with its higher power, are `runs/signoff_ir_VDD.png` and `runs/signoff_ir_VSS.png` (VDD 11.17 mV, VSS 9.40 mV), and those of the derivative `runs/compact_ir_VDD.png` and `runs/compact_ir_VSS.png` (VDD 12.70 mV, VSS 11.90 mV).
+The IR maps of the standard block, at the 1,250 MHz grade with its higher power, are `runs/repair_ir_VDD.png` and `runs/repair_ir_VSS.png` (VDD 12.41 mV, VSS 11.51 mV), and those of the derivative `runs/repair_compact_ir_VDD.png` and `runs/repair_compact_ir_VSS.png` (VDD 12.91 mV, VSS 11.93 mV).
 
 ## Status
 
-Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts, unchanged, the timing group passes in all three configurations with the new mode, and its worst paths equal the functional mode's (run 82, `runs/atspeed_mode.rst`). The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results of runs 83 and 84 are open against their targets:
+The main branch holds a repair of the status hold-back after release 3.0. Ingest now starts its hold-back at edge S from the pass engine's own start decision, so that exactly the pulses that start a pass hold the stream, and it holds the beat for word 1023 until the pass has read that word (*socotra-sncp interface*, section Ordering, rule 1). Three cases in the bench's `ingest` run failed before the repair and pass after it. The change is not metal-only, so both variants were laid out again from synthesis with the unchanged flow and settings. In run 85 all three configurations are signed off with SIGNOFF PASS on the new layouts, with every own step, and both layouts' stuck-at scan tests pass. `make signoff` did not reach its summary: it was stopped during the standard block's 800 ps run of the transition patterns, and the derivative's stuck-at steps and every configuration's capture step ran by hand from the same make targets (`runs/hold_back_repair.rst`). The tag `v3.0` keeps release 3.0's layouts, from before the repair.
 
-* Transition-delay test coverage: 83.58% on the derivative (run 83, fault coverage 78.95%, 7,484 patterns, 51.8 ms at 100 MHz) against the goal of 90%. Structural AU limits it: 18,039 faults that only a switching `scan_en` could test (the falling SE pins among them), 8,228 behind held inputs, 7,117 seen only at outputs, together 9.0% of the testable faults, and 22,966 behind the macros, which the RAM-sequential patterns reach only in part. The standard layout reaches 82.52% (fault coverage 78.06%, 9,111 patterns, 63.1 ms), limited the same way (`runs/transition_test.rst`).
-* Capture-cycle IR drop against 2.4% (run 84, `runs/capture_ir.rst`): the derivative's busiest capture cycle draws 104.9 mW and reads VDD 3.17%, VSS 2.86%; the standard layout's 101.3 mW at 912 ps (VDD 2.80%, VSS 2.39%) and 111.5 mW at 800 ps (VDD 3.17%, VSS 2.70%). The adjacent fill does not lower the busiest cycle's power.
+Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts (run 82, `runs/atspeed_mode.rst`) and on the new layouts of run 85 the timing group passes in all three configurations with the new mode, and its worst setup and hold slacks equal the functional mode's. The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results of runs 83 and 84 are open against their targets:
+
+* Transition-delay test coverage against the goal of 90%: 83.29% on both new layouts (run 85; fault coverage 78.81% with 7,863 patterns, 54.4 ms at 100 MHz, on the standard block, and 78.75% with 8,521 patterns, 59.0 ms, on the derivative), after 83.58% on release 3.0's derivative (run 83). Structural AU limits it: on the standard layout 17,812 faults that only a switching `scan_en` could test (the falling SE pins among them), 9,346 behind held inputs and 6,713 seen only at outputs, together about 9% of the testable faults, and 23,942 behind the macros, which the RAM-sequential patterns reach only in part (`runs/transition_test.rst`).
+* The transition patterns' forced-fault simulation catches 48 of 50 faults on the standard layout (run 85). The two missed are slow-to-fall faults on clock pins, which the generator and the simulator model differently (`runs/hold_back_repair.rst`). Every pattern passes loaded directly on both layouts, and through the chains on the standard layout.
+* Capture-cycle IR drop against 2.4%: on the new layouts the busiest capture cycle draws 104.9 mW at 912 ps (VDD 2.92%, VSS 2.45%), 115.6 mW at 800 ps (VDD 3.29%, VSS 2.78%) and 102.2 mW on the derivative (VDD 3.31%, VSS 2.45%) (run 85, after run 84 on release 3.0's layouts, `runs/capture_ir.rst`). The adjacent fill does not lower the busiest cycle's power.
 * The release run of `make signoff` on a `git archive` of a tag, with both tests, their simulations and the capture step, has not been made.
 
-Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and the standard variant's final DEF is still the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off passed with every own step (run 80), and its own scan test reaches 98.52%. In the release run 81 all three configurations are signed off with SIGNOFF PASS and both scan tests pass, and the summary of `make signoff` is PASS.
+Release 3.0 adds the compact derivative beside the standard block, which keeps release 2.1's layout: the flow takes the outline, the macro places, the pins, the bumps and the floorplan settings from a variant in `flow/variants/`, each variant builds in its own folder, and in release 3.0 the standard variant's final DEF was the same file as in runs 67 and 73 (SHA-256 `7bc903176f801777`). The derivative lays the same synthesized netlist out in the 272.16 x 181.44 um outline: upright macros in two bank rows with the 8.88 um gap between them as the bus channel, 8 um pin channels, the bus's port cells with its stage registers, M9 straps extended north to reach the top row of its 20 bumps, and a starting-utilization ceiling of 63% that its slot fixes (*socotra-sncp specification*, section Compact derivative). Three arrangements were compared at global route and the chosen one routed in detail (runs 74 to 78, `runs/compact_floorplan.rst`). Its sign-off passed with every own step (run 80), and its own scan test reaches 98.52%. In the release run 81 all three configurations are signed off with SIGNOFF PASS and both scan tests pass, and the summary of `make signoff` is PASS.
 
 Release 2.0 is the commit tagged `v2.0`. It holds release 1.2's function, freeze and clear freeze included, in `rtl/`, `model/`, `tb/` and `design.json`, laid out anew and closed at 800 ps. Five RTL changes shortened the paths that placement named at 800 ps without changing any cycle that the bench measures (*socotra-sncp specification*, section Speed grades, and `runs/timing_1250.rst`). One set of constraints serves both grades, with the core period and the core port budgets as variables that each configuration sets for its modes.
 
@@ -81,13 +84,13 @@ Release 1.1's power goal of 53.0 mW retired with release 1.1's layout. The stand
 
 What stays open or unchecked:
 
-* The compact derivative's detailed routing takes 16.5 minutes against about one for the standard block, because its gap meets the config macros' pin channels where the router's last violations cluster. Its sign-off run 80 is on run 78's layout with the routing ECO stage's slew split: the first sign-off of run 78 (run 79) failed slew on 6 scan enable pins of stage 2 (at most 322.4 ps against 320), and it was stopped when the layout under it changed.
+* The compact derivative's detailed routing takes 21.7 minutes against 1.5 for the standard block (run 85), because its gap meets the config macros' pin channels where the router's last violations cluster.
 * The derivative's bus pins stand closer than the standard's and 366 of each bus's 512 pins lie beside the banks on M6, so a chip routes the bus onto M6 near the block's west and east edges.
 * The derivative is signed off at the standard grade only. Its layout was not judged at 800 ps.
-* Control mutants: 18 of 20, against release 1.2's 20 of 20. The RTL changes moved the draw. Mutant 109 (the BIST's operation count) is now caught by the BIST length bench. Mutants 105 (the config capture register also clocked on a write) and 108 (the state write buffer kept full while the macro is free) change nothing at the ports at 4 lanes: the capture register is read only after the next read has loaded it, and the write buffer loses a word only when its bank is busy in two cycles in a row, which 4 lanes never do. Both stay as listed misses. The bars of the sign-off command (26 of 30, 14 of 20) pass.
+* Control mutants: 18 of 20, against release 1.2's 20 of 20. The RTL changes moved the draw. Mutant 109 (the BIST's operation count) is now caught by the BIST length bench. Mutants 104 (the config capture register also clocked on a write) and 107 (the state write buffer kept full while the macro is free) change nothing at the ports at 4 lanes: the capture register is read only after the next read has loaded it, and the write buffer loses a word only when its bank is busy in two cycles in a row, which 4 lanes never do. Both stay as listed misses. The bars of the sign-off command (26 of 30, 14 of 20) pass.
 * The SRAM macros have typical-only timing views and no layout. Macro paths, power and IR drop are estimates, and the SRAM cells are empty in the GDS (`doc/integration.rst`).
-* The standard block's scan test leaves 5,779 faults AU and 1,120 ND. 5,695 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 932 ND faults stop a scan enable in a way that the chain test does not reveal, and 188 searches aborted. The derivative's leaves 4,451 AU (4,397 behind a macro) and 1,042 ND (856 scan enables, 186 aborted). Neither test's single-pulse patterns are compacted after generation. Transition and at-speed faults, IDDQ and the macros' own cells are not tested.
-* Hold at FF ends at +5.4 ps in the standard block and +5.9 ps in the derivative against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
+* The standard block's stuck-at test leaves 4,914 faults AU and 1,233 ND (run 85). 4,872 of the AU faults lie behind a macro: write data and address logic that no justified sequence reaches, the capture registers' scan enables stuck at 0, and the macros' enable and clock pins stuck at 0. 1,051 ND faults stop a scan enable in a way that the chain test does not reveal, and 182 searches aborted. The derivative's leaves 4,555 AU (4,515 behind a macro) and 1,072 ND (888 scan enables, 184 aborted). Neither test's single-pulse patterns are compacted after generation. IDDQ and the macros' own cells are not tested.
+* Hold at FF ends at +5.4 ps in the standard block and +6.9 ps in the derivative against a repair target of 8 ps, because sign-off reads FF hold a few ps below the flow.
 * Four mutants outside control logic survive, because no run at 4 lanes can observe their change (`runs/mutants.rst`), and one RTL line is not covered (a split-word loop that 4 lanes never reach).
 * The placed timing reached -16.9 ps (2.1% of the period) only with setup repaired on ideal clocks at placement. Without that repair the worst placed path stayed between -134 and -146 ps, on unbuffered fan-outs of the macro data selects.
 
@@ -143,7 +146,7 @@ The block has two layouts of one netlist, each from a variant in `flow/variants/
 
 ## Testing
 
-Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage once through the sign-off command at the 1,250 MHz grade, since the RTL is shared, then the lock checks of the standard grade and of the compact derivative, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included) and the equivalence check. Each variant's flow through global placement with its checks and its early sign-off on the placed DEF run side by side, each on half of the cores, and then each variant's floorplan and scan check (and the standard's on a copy with one macro turned, which must fail). Each configuration's bump feed points are compared with its own variant's grid, and the compact grid must fail against a copy of its configuration that carries the standard's list. CI took 15 minutes on a clean clone of commit 33084f0 with an empty home folder, 11 steps passed, while the release run's second wave ran on the machine (14 minutes on e0b8a0c beside a detailed route). It prints each step's start and result as it goes.
+Run `make ci`, which `.ci/run` calls on every landing. It runs the testbench, the BIST length bench, mutants and coverage once through the sign-off command at the 1,250 MHz grade, since the RTL is shared, then the lock checks of the standard grade and of the compact derivative, a check that the constraints refuse to load without a speed grade, the test generator's own tests on its circuits made by hand (each bad input included) and the equivalence check. Each variant's flow through global placement with its checks and its early sign-off on the placed DEF run side by side, each on half of the cores, and then each variant's floorplan and scan check (and the standard's on a copy with one macro turned, which must fail). Each configuration's bump feed points are compared with its own variant's grid, and the compact grid must fail against a copy of its configuration that carries the standard's list. CI took 23 minutes on a clean clone of commit b67aebe with an empty home folder, 11 steps passed, while run 85's scan tests and capture steps ran on the machine (about 13 minutes on a quiet machine in earlier runs). It prints each step's start and result as it goes.
 
 ## Contents
 
