@@ -63,9 +63,9 @@ The IR maps of the standard block, at the 1,250 MHz grade with its higher power,
 
 The main branch holds a repair of the status hold-back after release 3.0. Ingest now starts its hold-back at edge S from the pass engine's own start decision, so that exactly the pulses that start a pass hold the stream, and it holds the beat for word 1023 until the pass has read that word (*socotra-sncp interface*, section Ordering, rule 1). Three cases in the bench's `ingest` run failed before the repair and pass after it. The change is not metal-only, so both variants were laid out again from synthesis with the unchanged flow and settings. In run 85 all three configurations are signed off with SIGNOFF PASS on the new layouts, with every own step, and both layouts' stuck-at scan tests pass. `make signoff` did not reach its summary: it was stopped during the standard block's 800 ps run of the transition patterns, and the derivative's stuck-at steps and every configuration's capture step ran by hand from the same make targets (`runs/hold_back_repair.rst`). The tag `v3.0` keeps release 3.0's layouts, from before the repair.
 
-Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts (run 82, `runs/atspeed_mode.rst`) and on the new layouts of run 85 the timing group passes in all three configurations with the new mode, and its worst setup and hold slacks equal the functional mode's. The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results of runs 83 and 84 are open against their targets:
+Release 3.1, the transition-delay scan test of both layouts, is in progress and not released. The locked limits now give every configuration a mode `atspeed`, which times the launch-to-capture interval at the grade's periods with the functional port budgets. On release 3.0's layouts (run 82, `runs/atspeed_mode.rst`) and on the new layouts of run 85 the timing group passes in all three configurations with the new mode, and its worst setup and hold slacks equal the functional mode's. The generator in `dft/` now also makes launch-on-capture patterns for slow-to-rise and slow-to-fall faults, with RAM-sequential patterns through the macros, and the simulator runs them on the final netlist (*socotra-sncp specification*, section At-speed test). `make capture-ir` is the project's own capture-cycle power and IR analysis, because the sign-off's power and IR checks take the testbench's workload, and the testbench cannot load the chains. These results are open against their targets:
 
-* Transition-delay test coverage against the goal of 90%: 83.29% on both new layouts (run 85; fault coverage 78.81% with 7,863 patterns, 54.4 ms at 100 MHz, on the standard block, and 78.75% with 8,521 patterns, 59.0 ms, on the derivative), after 83.58% on release 3.0's derivative (run 83). Structural AU limits it: on the standard layout 17,812 faults that only a switching `scan_en` could test (the falling SE pins among them), 9,346 behind held inputs and 6,713 seen only at outputs, together about 9% of the testable faults, and 23,942 behind the macros, which the RAM-sequential patterns reach only in part (`runs/transition_test.rst`).
+* Transition-delay test coverage against the goal of 90%: 83.29% on both new layouts (run 85; fault coverage 78.81% with 7,863 patterns, 54.4 ms at 100 MHz, on the standard block, and 78.75% with 8,521 patterns, 59.0 ms, on the derivative), after 83.58% on release 3.0's derivative (run 83). Structural AU limits it: on the standard layout 17,812 faults that only a switching `scan_en` could test (the falling SE pins among them), 9,346 behind held inputs and 6,713 seen only at outputs, together about 9% of the faults, and 23,942 behind the macros, which the RAM-sequential patterns reach only in part (`runs/transition_test.rst`).
 * The transition patterns' forced-fault simulation catches 48 of 50 faults on the standard layout (run 85). The two missed are slow-to-fall faults on clock pins, which the generator and the simulator model differently (`runs/hold_back_repair.rst`). Every pattern passes loaded directly on both layouts, and through the chains on the standard layout.
 * Capture-cycle IR drop against 2.4%: on the new layouts the busiest capture cycle draws 104.9 mW at 912 ps (VDD 2.92%, VSS 2.45%), 115.6 mW at 800 ps (VDD 3.29%, VSS 2.78%) and 102.2 mW on the derivative (VDD 3.31%, VSS 2.45%) (run 85, after run 84 on release 3.0's layouts, `runs/capture_ir.rst`). The adjacent fill does not lower the busiest cycle's power.
 * The release run of `make signoff` on a `git archive` of a tag, with both tests, their simulations and the capture step, has not been made.
