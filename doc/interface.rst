@@ -671,7 +671,7 @@ Ordering
 
 These rules hold at the ports.
 
-1. A pass evaluates the status beats transferred at or before edge S of its pulse. From edge S on, while a pass is running or waiting, a beat for word w transfers only at an edge after R(w). A beat held back for word w transfers by edge R(w) + 4 unless the ingest skid buffer is full, and it is kept for the next pass. No beat is lost by this hold-back. With passes disabled, a pulse holds nothing back.
+1. A pass evaluates the status beats transferred at or before edge S of its pulse. From edge S on, while a pass is running or waiting, a beat for word w transfers only at an edge after R(w). A beat held back for word w transfers by edge R(w) + 4, and it is kept for the next pass. No beat is lost by this hold-back. With passes disabled, a pulse holds nothing back.
 2. Status frames align on ``status_tlast``. The beat after a ``tlast`` is word 0. A ``tlast`` on a beat before beat 1,023 ends the frame early. That beat is written, the later words keep their older status, and ``EARLY_TLAST`` counts the frame. Beats after beat 1,023 are dropped up to and including the next ``tlast``, and ``EXTRA_BEATS`` counts each dropped beat.
 3. Passes never overlap, and a started pass never stalls. A pulse sampled while a pass is running or waiting starts no pass and adds 1 to ``OVERRUNS``. A pulse sampled before the edge of the last state write is such a pulse, and a pulse sampled at that edge or later starts a pass. Ticks are counted on every pulse, and a pass uses the ticks counted since the previous pass start, the tick on its own pulse included.
 4. The config engine reads and writes tables only between passes. A write or command is used by every pass that starts after its acknowledgement. A pass that starts between the end of the write and the transfer of its acknowledgement (``cfg_out_tready`` low) can use it too. A pass sees a write entirely or not at all, resend marks included.
